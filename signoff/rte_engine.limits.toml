@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+# planned 26,000 cells; synthesis settings alone move the count by half
+cells = 52000
+
+[limits]
+# 3% per rail, shared with the top's 2%
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.4
+macro_mw.fakeregfile_64x64 = 0.9
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# functional and MBIST
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
