@@ -181,12 +181,12 @@ response to the write that starts the memory BIST comes when the test ends.
      - ``MBIST_CONTROL``
      - write
      - 0
-     - writing 1 in bit 0 starts the memory BIST; reads 0
+     - writing 1 in bit 0 starts the memory BIST; a read returns 0 with status ``OK``
    * - 0x05
      - ``MBIST_RESULT``
      - read
      - 0
-     - bit ``5*k + m`` is the fail flag of macro *m* of engine *k* from the last completed run
+     - bit ``5*k + m`` is the fail flag of macro *m* of engine *k* from the last completed run; a refused start leaves it unchanged
 
 A read returns the register in the response's data. A write to a register that can be written returns data 0
 and status ``OK``. A read or write of any other address, and a write to ``ID``, ``MBIST_RESULT`` or ``MBIST_CONTROL``
@@ -405,8 +405,8 @@ a header.
 Memory BIST
 -----------
 
-A configuration write of 1 to ``MBIST_CONTROL`` starts the test. From the edge after that packet is accepted,
-``cts_ready`` and ``ack_ready`` are 0. Traffic already inside the block carries on: descriptors and completions
+A configuration write of 1 to ``MBIST_CONTROL`` starts the test. ``cts_ready`` and ``ack_ready`` are 0 from the
+edge that accepts the packet, so no flit or acknowledgment is accepted after it. Traffic already inside the block carries on: descriptors and completions
 already queued leave as ``desc_ready`` and ``cpl_ready`` allow. When every queue inside the block is empty, the
 test starts if every context is free, and otherwise is refused. A refusal is answered with status
 ``MBIST_REFUSED`` and data 0, and the ports reopen.

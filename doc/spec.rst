@@ -109,8 +109,11 @@ is still in reset.
 Top to engine interface
 -----------------------
 
-Every interface between the top and an engine is registered at the sending side and at the receiving side, and
-carries valid and data one way and a credit the other. A credit is a one-cycle pulse that returns one entry of
+Every interface between the top and an engine leaves a register at the sending side and is captured by a register
+at the receiving side one cycle later, and carries valid and data one way and a credit the other. Toward an
+engine the sender is the top's south pin register and the receiver the engine's input register. Toward the top the
+sender is the engine's output register, and the receiver is either an entry of the top's receive queue or, when
+that queue is empty, the north pin register, reached through the bypass and the arbiter. A credit is a one-cycle pulse that returns one entry of
 the receiving queue. The sender starts with the receiver's depth in credits and sends only while it has one.
 
 .. list-table:: ``rte_engine`` ports
