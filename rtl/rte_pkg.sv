@@ -105,4 +105,21 @@ package rte_pkg;
     logic [47:0] address;
   } extent_t;
 
+  // top internals
+  localparam int REQUEST_CREDITS = 4;
+  localparam int RESPONSE_CREDITS = 4;
+  localparam int RESET_RELEASE_CYCLES = 2;
+  localparam int BIST_MACROS = 5;
+  localparam int BIST_FLAGS = ENGINES * BIST_MACROS;
+  localparam int MBIST_SETTLE_CYCLES = 8;
+  localparam int MBIST_FLAG_DELAY = 8;
+
+  // engine internal: link state of an extent pair
+  localparam logic [2:0] LINK_UNWRITTEN = 3'd0;
+  localparam logic [2:0] LINK_NEXT = 3'd1;
+  localparam logic [2:0] LINK_LAST_EVEN = 3'd2;
+  localparam logic [2:0] LINK_LAST_ODD = 3'd3;
+  localparam logic [2:0] LINK_TRUNCATED_EVEN = 3'd4;
+  localparam logic [2:0] LINK_CANCELLED = 3'd5;
+
 endpackage

@@ -1,0 +1,71 @@
+module rte_top_output #(
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic rst_n,
+
+  input  logic in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic in_space,
+
+  output logic out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic out_ready,
+
+  output logic idle
+);
+
+  localparam int DEPTH = 2;
+
+  logic [1:0] count;
+  logic [WIDTH-1:0] head_data;
+  logic load;
+  logic queued;
+  logic store;
+  logic drain;
+
+  // out_ready drives the load enable directly and never reaches the arbiter
+  assign load = out_ready | ~out_valid;
+  assign queued = count != 2'd0;
+  assign store = in_valid & ~(load & ~queued);
+  assign drain = load & queued;
+  assign in_space = count != 2'(DEPTH);
+  assign idle = ~out_valid & ~queued;
+
+  rte_top_fifo #(
+    .WIDTH(WIDTH),
+    .DEPTH(DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .reset(reset),
+    .write(in_valid),
+    .push(store),
+    .push_data(in_data),
+    .pop(drain),
+    .head_data(head_data),
+    .count(count)
+  );
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= queued | in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= queued ? head_data : in_data;
+    end
+  end
+
+`ifndef SYNTHESIS
+  push_space: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> in_space);
+  hold_until_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !rst_n)
+    out_valid && !out_ready |=> out_valid && $stable(out_data));
+`endif
+
+endmodule
