@@ -112,6 +112,7 @@ foreach inst $macros {
 # pin sides
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set side ""
   foreach {pattern wanted} $targets(pin_sides) {
     if {[string match $pattern $name]} {
@@ -135,6 +136,39 @@ foreach bterm [$block getBTerms] {
 }
 puts "pin_side: [llength [$block getBTerms]] pins checked"
 
+# next scan flop fed from a net, directly or through a few buffers; "end" at the chain's output port
+proc next_in_chain {net out_name depth} {
+  global targets
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $out_name} {
+      return end
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match $targets(scan_cell) [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+  }
+  if {$depth == 0} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal]} continue
+      set found [next_in_chain [$out getNet] $out_name [expr {$depth - 1}]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
 # scan chains
 set chain_lengths {}
 set chained {}
@@ -147,37 +181,17 @@ for {set index 0} {$index < $targets(chains)} {incr index} {
   set net [$port getNet]
   set length 0
   set ended 0
-  set steps 0
-  while {$net ne "NULL" && $steps < 100000} {
-    incr steps
-    set next "NULL"
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "$targets(scan_out)\[[expr {$index + $targets(chain_offset)}]\]"} {
-        set ended 1
-      }
+  set out_name "$targets(scan_out)\[[expr {$index + $targets(chain_offset)}]\]"
+  while {$net ne "NULL" && $length < 100000} {
+    set step [next_in_chain $net $out_name 3]
+    if {$step eq "end"} {
+      set ended 1
+      break
     }
-    if {$ended} break
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match $targets(scan_cell) $master_name] && $pin eq "SI"} {
-        incr length
-        lappend chained [$inst getName]
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $master_name]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} {
-            set next [$out getNet]
-          }
-        }
-        break
-      }
-    }
-    set net $next
+    if {$step eq "NULL"} break
+    incr length
+    lappend chained [$step getName]
+    set net [[$step findITerm QN] getNet]
   }
   result $ended chain "chain $index reaches $targets(scan_out)\[[expr {$index + $targets(chain_offset)}]\] through $length flops"
   lappend chain_lengths $length
