@@ -134,12 +134,14 @@ address plus its length. The end of extent -1 is the base address. Addresses are
 
 A clear-to-send is rejected, with an error completion and no descriptor, when its extent count is 0
 (``NO_EXTENTS``), above 512 (``TOO_MANY_EXTENTS``), or when its tag's context is open (``TAG_BUSY``). Its flits are
-taken from the port and discarded. Otherwise the message opens the context (see Transfers).
+taken from the port and discarded. Otherwise the message opens the context, which advances the tag's
+generation (see Acknowledgments), and its extents are issued as descriptors.
 
 A code of length 0 truncates the transfer: the extents before it are issued and acknowledged as usual, the code
 and everything after it in the message are discarded, and when the extents before it have all retired the
 transfer ends with an error completion of cause ``ZERO_LENGTH_EXTENT`` in place of its transfer completion. If the
-first code has length 0, that completion follows at once. A truncated transfer issues no descriptor with
+first code has length 0, the context still opens, so the generation advances, and that completion follows at
+once. A truncated transfer issues no descriptor with
 ``last`` set and is not checked against its total length.
 
 Configuration packets

@@ -130,7 +130,7 @@ the receiving queue. The sender starts with the receiver's depth in credits and 
    * - ``flit_valid``, ``flit_data``, ``flit_credit``
      - in, in, out
      - 1, 512, 1
-     - flits of clear-to-send messages for this engine; 3 credits
+     - flits of clear-to-send messages for this engine, and no other kind; 3 credits
    * - ``ack_valid``, ``ack_data``, ``ack_credit``
      - in, in, out
      - 1, 48, 1
@@ -203,7 +203,8 @@ wrappers. Every field is sampled in each cycle; an operation is one cycle with `
      - the same for the expected read data
    * - ``bist_mask``
      - 2
-     - write mask by half, bit 0 for bits 31:0; 2'b11 writes the whole word
+     - write mask by half, bit 0 for bits 31:0, applied to every macro that takes part; 2'b11 writes the whole
+       word
    * - ``bist_c_only``
      - 1
      - the operation applies to C alone; the other macros neither write nor compare
@@ -223,3 +224,9 @@ macro sits behind a wrapper, ``rte_sram_128x64`` or ``rte_sram_64x64``, which ho
 functional pins and the collar's, and the enable blocking of ``test_mode``. A macro reads one cycle after the
 address edge. When a read and a write meet on one word in one cycle, the read data is undefined; the simulation
 model returns the old word inverted, so that logic which relies on it fails its tests. The RTL bypasses instead.
+
+.. include:: spec/engine.rst
+
+.. include:: spec/top.rst
+
+.. include:: spec/implementation.rst

@@ -1,0 +1,45 @@
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [63:0] wdata_in,
+  input  logic [5:0] raddr_in,
+  input  logic [5:0] waddr_in,
+  input  logic [63:0] wmask_in,
+  input  logic wen_in,
+  input  logic ren_in,
+  input  logic wclk,
+  input  logic rclk
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] stuck;
+  string fault_path;
+
+  // fault hook for the bist fail test: +sram_fault=<hierarchical path of this instance>
+  initial begin
+    stuck = '0;
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      if (fault_path == $sformatf("%m")) begin
+        stuck = 64'd1;
+      end
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= ((wdata_in | stuck) & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // a read of the word written in the same cycle returns the old word inverted
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~memory[raddr_in];
+      end
+      else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,47 @@
+module rte_context_table
+  import rte_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic open_valid,
+  input  logic [5:0] open_context,
+  input  logic close_valid,
+  input  logic [5:0] close_context,
+
+  input  logic [5:0] lookup_context,
+  output logic [7:0] lookup_generation,
+  output logic [CONTEXTS-1:0] valid
+);
+
+  // generations keep their value through reset and bist, so they have no reset
+  logic [7:0] generation [CONTEXTS];
+
+  always_ff @(posedge clk) begin
+    if (open_valid) begin
+      generation[open_context] <= generation[open_context] + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end
+    else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (open_valid && open_context == 6'(c)) begin
+          valid[c] <= 1'b1;
+        end
+        else if (close_valid && close_context == 6'(c)) begin
+          valid[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign lookup_generation = generation[lookup_context];
+
+  open_only_free: assert property (@(posedge clk) disable iff (rst) !(open_valid && valid[open_context]));
+  close_only_open: assert property (@(posedge clk) disable iff (rst) !(close_valid && !valid[close_context]));
+
+endmodule
