@@ -1,5 +1,7 @@
 include tools/tools.mk
 -include formal/model.mk
+-include flow/rte_top/top.mk
+include ci.mk
 
 .PHONY: FORCE synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence
 .DELETE_ON_ERROR:

@@ -1,0 +1,78 @@
+{
+  "top": "rte_engine",
+  "files": [
+    "rtl/rte_pkg.sv",
+    "rtl/rte_ack_merge.sv",
+    "rtl/rte_ack_queue.sv",
+    "rtl/rte_bist_collar.sv",
+    "rtl/rte_clock_gate.sv",
+    "rtl/rte_context_table.sv",
+    "rtl/rte_decode.sv",
+    "rtl/rte_engine.sv",
+    "rtl/rte_extent_pool.sv",
+    "rtl/rte_extent_queue.sv",
+    "rtl/rte_flit_buffer.sv",
+    "rtl/rte_sram_128x64.sv",
+    "rtl/rte_sram_64x64.sv",
+    "rtl/rte_table_writer.sv",
+    "rtl/rte_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rte_tb",
+    "files": [
+      "rtl/rte_config.sv",
+      "rtl/rte_egress.sv",
+      "rtl/rte_ingress.sv",
+      "rtl/rte_mbist.sv",
+      "rtl/rte_top.sv",
+      "rtl/rte_top_arbiter.sv",
+      "rtl/rte_top_fifo.sv",
+      "rtl/rte_top_output.sv",
+      "rtl/rte_top_queue.sv",
+      "model/rte_model.sv",
+      "tb/rte_message.sv",
+      "tb/rte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=config"
+    ],
+    "instance": "dut.u_engine0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rte_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rte_engine/config.mk",
+    "sdc": [
+      "constraints/rte_engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,28 @@
+include = ["signoff/rte_engine.limits.toml", "signoff/rte_engine.budgets.toml"]
+design = "designs/rte_engine.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rte_engine/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rte_engine/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rte_engine/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched in the layout"
+stage = "layout"
