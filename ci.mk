@@ -1,1 +1,5 @@
 .PHONY: ci
+
+# the README's test command
+ci:
+	bash .ci/steps
