@@ -50,7 +50,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=config"
+      "+test=workload",
+      "+test=latency",
+      "+test=alternate",
+      "+test=config",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=long",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=rte_tb.dut.u_engine2.u_c.u_macro",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_engine0"
   },

@@ -370,7 +370,15 @@ Requests that meet
    * - acknowledgments of one transfer from different extents, back to back
      - all are applied; the transfer completes once, after the last
    * - an acknowledgment and the extent it names being retired by an earlier one
-     - the later acknowledgment sees the retired extent and is rejected ``NOT_IN_TRANSFER``
+     - the later acknowledgment sees the retired extent and is rejected ``NOT_IN_TRANSFER`` or
+       ``COUNT_UNDERFLOW``; which one is free
+   * - a clear-to-send whose count is 0 or above 512 on an open tag
+     - rejected ``TAG_BUSY``, ``NO_EXTENTS`` or ``TOO_MANY_EXTENTS``; which cause is free
+   * - a read of an error counter and an error completion that leaves at the edge that accepts the read
+     - the read returns the count with or without that completion; which one is free
+   * - an acknowledgment that closes a transfer and a clear-to-send that reuses its tag
+     - the clear-to-send is accepted if its header is read after the completion is queued, else rejected
+       ``TAG_BUSY``
    * - a clear-to-send on an open tag
      - rejected ``TAG_BUSY``; the open transfer is unchanged
    * - a clear-to-send on a tag whose completion is queued but has not left

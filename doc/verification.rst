@@ -1,0 +1,237 @@
+Verification plan
+=================
+
+Bowenite-RTE is verified at the ports of ``rte_top`` by one self-checking testbench, ``rte_tb`` (``tb/rte_tb.sv``),
+written from the interface document (Bowenite-RTE interface) and not from the RTL. The bench drives every port, and
+a reference model, the class ``rte_model`` in the package ``rte_model_pkg`` (``model/rte_model.sv``), predicts
+every descriptor, completion and configuration response from the flits and acknowledgments that the block
+accepted. Messages are built by the class ``rte_message`` (``tb/rte_message.sv``). The bench reaches nothing
+inside ``dut``, overrides no parameter, uses no DPI and writes no file.
+
+Bench
+-----
+
+The bench plays the three neighbours of the block. Every handshake is observed at the rising edge of ``clk``, and
+the next inputs are driven after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Neighbour
+     - Behaviour
+   * - ``cts_*``
+     - receive pipeline
+     - sends messages flit by flit, with optional random gaps, and after a reset drops the rest of a message that
+       was cut, including the flit on offer, so that it starts again with a header
+   * - ``desc_*``
+     - transmit side
+     - takes descriptors with its own ``desc_ready`` pattern: always 1, random, 1 only after ``valid`` was seen, or
+       held at 0
+   * - ``ack_*``
+     - transmit side
+     - returns one acknowledgment for every descriptor after a random delay, in random order. A run can hold
+       acknowledgments back, return failed writes, split an acknowledgment in two, repeat one, or send stale and
+       made-up ones
+   * - ``cpl_*``
+     - host queue manager
+     - takes completions with its own ``cpl_ready`` pattern, as for descriptors
+
+Every transfer gets a unique cookie, so a completion names the message that caused it. Tags are chosen only among
+contexts that the model knows to be free, except where a run provokes ``TAG_BUSY`` on purpose.
+
+Checks
+------
+
+The model checks the following on every run.
+
+* Each descriptor is the next one of its transfer in offset order, with the address, length, offset, tag, index
+  and the ``first`` and ``last`` flags that the extent codes give. A descriptor that is not owed fails.
+* The generation is taken from the first descriptor of a context whose generation is not yet known (after power-up,
+  or after a reset that cut an open that no descriptor had confirmed). From then on each open must carry the
+  previous generation plus one, across resets and memory tests.
+* The extent slot is the same for every descriptor of one extent, and a slot is never given to a new extent while
+  the extent that holds it has not retired.
+* An engine changes transfers only at an extent edge.
+* Every completion is owed, with its kind, tag, status and data. Transfer completions report ``LENGTH_MISMATCH``
+  and ``REMOTE_ERROR`` as the model accumulates them. Acknowledgments are applied or rejected with the first
+  matching cause of the interface document.
+* A transfer completion does not leave ahead of the error completion of an acknowledgment of the same transfer
+  that was accepted before the acknowledgment that retired its last extent.
+* Configuration responses come in packet order, with the register values that the packets before them left.
+* Bits 63 to 50 of every completion are zero.
+* At the end of a run nothing is owed and every transfer has ended.
+
+The bench adds the checks on the handshake outputs.
+
+* A descriptor or completion that is offered and not taken is offered again, unchanged, at the next edge.
+* From the edge after the first edge that samples ``rst_n`` low, and until ``cts_ready`` and ``ack_ready`` have
+  risen, all four handshake outputs are 0. The two ready outputs rise within 8 cycles after the first edge that
+  samples ``rst_n`` high.
+* At every edge after the one that accepts a start of the memory test, ``cts_ready`` and ``ack_ready`` are 0 until
+  4 cycles before the response is taken, and ``desc_valid`` is 0 until the response when the test runs.
+* A run that does not finish within its cycle limit fails (watchdog).
+
+Outcomes left open by the interface document are accepted in each of their forms. The model keeps a set of allowed
+causes for these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Accepted
+   * - acknowledgment of a transfer that a reset cut off, or of an earlier open of the tag, while the tag reopens
+     - ``CONTEXT_FREE`` or ``STALE_GENERATION``
+   * - acknowledgment of an extent that has retired
+     - ``NOT_IN_TRANSFER`` or ``COUNT_UNDERFLOW`` (``BAD_ACK_LENGTH`` for length 0)
+   * - acknowledgment of a transfer whose completion is queued
+     - ``CONTEXT_FREE``, or the causes of a retired extent
+   * - clear-to-send on a tag whose completion is queued but has not left
+     - accepted, or ``TAG_BUSY``, as the first descriptor or completion of the message shows
+   * - clear-to-send with a bad extent count on an open tag
+     - the count's cause or ``TAG_BUSY``
+   * - read of ``CTS_ERRORS`` or ``ACK_ERRORS``
+     - any value between the error completions that left after the last clear was answered and before the read
+       was accepted, and those that left after the clear was accepted and before the read was answered
+
+A flit or acknowledgment accepted at the first edge that samples ``rst_n`` low is taken as lost, and a descriptor or
+completion offered at that edge is ignored. A transfer whose open was accepted but not yet confirmed by a descriptor
+when a reset came leaves its tag with an unknown generation.
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=NAME`` with ``+seed=N`` where the run is random (default 1). Every run
+starts with a reset of 20 cycles. ``+trace`` prints every flit, acknowledgment, descriptor and completion with its
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 28 18
+
+   * - Run
+     - Drives
+     - Checks beyond the model
+     - Covers
+   * - ``workload``
+     - about 4,000 cycles of mixed transfers of 1 to 12 extents on all four engines, ``desc_ready`` and
+       ``cpl_ready`` at 1, acknowledgments after 2 to 16 cycles, an occasional register read
+     - prints ``FIGURE descriptors_per_kcycle``, counted over 3,000 cycles of steady traffic
+     - rate target, R3, R4, activity for power
+   * - ``latency``
+     - one transfer at a time, on each engine, of 3 and of 27 extents, with no other traffic and ready at 1.
+       Every acknowledgment but the last is returned, then the last alone.
+     - prints ``FIGURE cts_to_descriptor_cycles`` and ``FIGURE ack_to_completion_cycles`` (worst case) and fails
+       above 13 and 12
+     - latency targets, R13
+   * - ``alternate``
+     - two transfers of sixteen page-aligned 4 KiB extents on one engine, once on each engine, two of them with
+       ``desc_ready`` held at 0 until both messages are decoded
+     - the 32 descriptors leave in 32 consecutive cycles, and one a cycle while both transfers issue
+     - R8, rate of the descriptor port
+   * - ``config``
+     - 240 random register reads and writes, with random data in the fields marked zero, interleaved with
+       transfers and bad kinds, ``cpl_ready`` random
+     - response order, read after write, ``BAD_ADDRESS`` cases, reads of ``MBIST_CONTROL``
+     - registers
+   * - ``backpressure``
+     - mixed transfers under random ``desc_ready`` and ``cpl_ready`` (random, after valid, bursts), random gaps on
+       ``cts_valid`` and ``ack_valid``, acknowledgments after 1 to 60 cycles
+     - every descriptor and completion exactly once, hold rule of both outputs
+     - R3
+   * - ``errors``
+     - stale acknowledgments on a free and on a reopened tag, ``TAG_BUSY``, zero-length, too long, unknown index and
+       wrong-slot acknowledgments, duplicates back to back, a duplicate that still fits its extent, addresses that
+       wrap at 2\ :sup:`48` with the largest extent and gaps, extent counts of 0, 513 and 1023 each followed by a
+       message, zero-length codes first, in the first flit and in a later flit, length mismatch, failed writes, bad
+       kinds, bad addresses, error counters read and cleared, reuse of a tag whose completion is queued, split
+       acknowledgments
+     - generation plus one on reuse, error counters exact while idle
+     - R5, R9, error causes, requests that meet
+   * - ``long``
+     - A 512-extent message. A held acknowledgment while 700 extents stream through the same engine. A 512-extent
+       message decoded while 120 held acknowledgments are returned to that engine. A 300-extent transfer whose
+       acknowledgments are held until the pool stops decode, then the tail pair and an older pair completed back
+       to back, tail first
+     - no stall of ``ack_ready`` longer than 32 cycles during the long decode
+     - R5, R6, R7, S1
+   * - ``mbist``
+     - A test on an idle block with a register read behind it. A start while transfers are open, and one while
+       completions are still queued. A stale acknowledgment across a reset and a test, and traffic afterwards.
+     - status, data and ``MBIST_RESULT`` of 0, refusal, prints ``FIGURE mbist_cycles`` (fails at 20,000)
+     - MBIST target, R11, S4
+   * - ``mbist_fault``
+     - a test in which the macro model named by ``+sram_fault`` fails (its path is
+       ``rte_tb.dut.u_engine<k>.<wrapper>.u_macro``, with the wrappers ``u_e0``, ``u_e1``, ``u_c``, ``u_a`` and
+       ``u_b`` for macros 0 to 4)
+     - status ``MBIST_FAILED`` with exactly the flag ``5*k + m``, in the response and in ``MBIST_RESULT``
+     - MBIST per macro
+   * - ``reset``
+     - A reset alone, with a read and a stale acknowledgment offered for the first ready cycle. Five resets in
+       mid-message during traffic, one with ``desc_ready`` and ``cpl_ready`` held at 0 and one of exactly 16
+       cycles, after each of which the cut tags reopen while up to 60 of their acknowledgments return. Sixteen
+       resets after which a cut transfer reopens with the same extents behind another open, and one of its stale
+       acknowledgments follows the header, one cycle later in each round. Six resets after which stale
+       acknowledgments arrive in every cycle while the tag reopens behind a long message. A reset of 16 cycles
+       while idle, after which the registers read their reset values, and one during the memory test.
+     - output behaviour in and after reset, stale acknowledgments rejected
+     - R9, R10, S2, reset requirements
+   * - ``random``
+     - 6,000 cycles of random transfers (1 to 140 extents, failed writes, split, stale and made-up acknowledgments,
+       zero-length codes, bad counts, length mismatches, noise in ignored fields), register accesses and bad kinds,
+       with ready patterns changed every 500 cycles
+     - model only
+     - general
+   * - ``xcheck``
+     - one small transfer and a register read, no acknowledgment
+     - ``cts_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are never unknown after reset
+     - four-state check after reset
+
+The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. It sends no
+acknowledgment, because the generation registers hold unknown data until their first open. The sign-off entries
+are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.u_macro`` (flag 12) and
+``random`` with ``+seed=1`` and ``+seed=2``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Measured from
+     - To
+   * - ``descriptors_per_kcycle``
+     - ``workload``
+     - descriptors taken in a window of 3,000 cycles that starts 600 cycles into the run
+     - per 1,000 cycles
+   * - ``cts_to_descriptor_cycles``
+     - ``latency``
+     - the edge that accepts the header
+     - the edge after which ``desc_valid`` shows the first descriptor
+   * - ``ack_to_completion_cycles``
+     - ``latency``
+     - the edge that accepts the acknowledgment that retires the last extent
+     - the edge after which ``cpl_valid`` shows the completion
+   * - ``mbist_cycles``
+     - ``mbist``
+     - the edge that accepts the start
+     - the edge that takes the response
+
+Not checked
+-----------
+
+* Ordering between the two input ports is not defined by the interface, so the bench never sends a clear-to-send
+  on a tag while an acknowledgment that could close it is on its way, and never sends a made-up acknowledgment for a
+  context whose open is still on its way.
+* The free order of completions and of descriptors between transfers is not checked beyond the rules above, and
+  no run measures how fairly the engines share the descriptor port.
+* The rate of 16-code flits through decode (R4) is seen only through the descriptor rate of ``workload``, since
+  the cycles a flit spends in the lanes are not visible at the ports.
+* Counters are not driven to their saturation at 0xFFFF.
+* Generations are not wrapped through 256 opens of one tag.
+* The content of the memories after a memory test, and the write mask element of the test, are seen only through
+  the response flags.
+* Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked here.
+* A reset during the memory test is checked only for the outputs, the result register and the traffic after it.

@@ -1,0 +1,1579 @@
+module rte_tb;
+
+  import rte_pkg::*;
+  import rte_model_pkg::*;
+  import rte_message_pkg::*;
+
+  logic clk;
+  logic rst_n;
+  logic cts_valid;
+  logic cts_ready;
+  logic [FLIT_BITS-1:0] cts_data;
+  logic ack_valid;
+  logic ack_ready;
+  logic [ACK_BITS-1:0] ack_data;
+  logic desc_valid;
+  logic desc_ready;
+  logic [DESC_BITS-1:0] desc_data;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [CPL_BITS-1:0] cpl_data;
+  logic scan_en;
+  logic test_mode;
+  logic [99:0] scan_in;
+  logic [99:0] scan_out;
+
+  rte_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cts_valid(cts_valid),
+    .cts_ready(cts_ready),
+    .cts_data(cts_data),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  bit trace;
+  real period_ns;
+  longint watchdog;
+  rte_model model;
+
+  // cycle count and reset tracking
+  longint cycle;
+  bit in_reset;
+  longint reset_edge;
+  longint release_edge;
+  bit awaiting_ready;
+  bit cts_ready_seen;
+  bit ack_ready_seen;
+  bit outputs_checked;
+  bit xcheck;
+
+  // clear-to-send sender
+  logic [FLIT_BITS-1:0] cts_flits[$];
+  bit cts_first[$];
+  int cts_tag[$];
+  bit cts_offer_first;
+  int cts_offer_tag;
+  int cts_gap_percent;
+  int tag_queued[256];
+  bit tag_reserved[256];
+  int backlog[ENGINES];
+  logic [31:0] cookie_next;
+  logic [7:0] response_tag_next;
+
+  // transmit side
+  logic [ACK_BITS-1:0] ack_pool[$];
+  longint ack_due[$];
+  logic [ACK_BITS-1:0] held_acks[$];
+  logic [ACK_BITS-1:0] sent_acks[$];
+  bit hold_all_acks;
+  bit hold_extent[int];
+  int ack_delay_min;
+  int ack_delay_max;
+  int ack_gap_percent;
+  int ack_fail_percent;
+  int ack_split_percent;
+  bit ack_in_order;
+
+  // receivers of descriptors and completions
+  int desc_ready_mode;
+  int desc_ready_percent;
+  int cpl_ready_mode;
+  int cpl_ready_percent;
+  bit desc_hold;
+  logic [DESC_BITS-1:0] desc_held;
+  bit cpl_hold;
+  logic [CPL_BITS-1:0] cpl_held;
+
+  // measurements
+  longint header_cycle[256];
+  longint first_desc_cycle[256];
+  longint last_ack_cycle;
+  longint transfer_cpl_cycle[256];
+  longint desc_count;
+  longint desc_window_start;
+  longint desc_window_end;
+  longint desc_window_count;
+  longint last_desc_cycle;
+  longint mbist_edge;
+  longint mbist_ready_last;
+  bit mbist_watch;
+  bit mbist_runs;
+  longint mbist_cycles_longest;
+  longint ack_stall;
+  longint ack_stall_longest;
+  longint alternate_start;
+  int alternate_count;
+  int alternate_firsts;
+  int alternate_engine;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_AFTER_VALID = 2;
+  localparam int READY_HELD_LOW = 3;
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  function void fail(string text);
+    model.now = cycle;
+    model.fail(text);
+  endfunction
+
+  function logic [31:0] next_cookie();
+    cookie_next = cookie_next + 32'd1;
+    return cookie_next;
+  endfunction
+
+  function logic [7:0] next_response_tag();
+    response_tag_next = response_tag_next + 8'd1;
+    return response_tag_next;
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  // handshakes and next inputs
+  always @(posedge clk) begin
+    bit cts_taken;
+    bit ack_taken;
+    bit desc_taken;
+    bit cpl_taken;
+    bit cts_cut;
+    cycle = cycle + 1;
+    cts_taken = 0;
+    cts_cut = 0;
+    ack_taken = 0;
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: the run did not finish in %0d cycles", watchdog));
+      finish_now();
+    end
+
+    if (xcheck && outputs_checked && $isunknown({cts_ready, ack_ready, desc_valid, cpl_valid}))
+      fail($sformatf("control output unknown: cts_ready %b ack_ready %b desc_valid %b cpl_valid %b", cts_ready, ack_ready,
+                     desc_valid, cpl_valid));
+
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_edge = cycle;
+        model.reset(cycle);
+        cts_cut = sender_reset();
+        if (trace)
+          $display("%0d reset", cycle);
+      end else if (cts_ready !== 1'b0 || ack_ready !== 1'b0 || desc_valid !== 1'b0 || cpl_valid !== 1'b0) begin
+        fail($sformatf("in reset since cycle %0d: cts_ready %b ack_ready %b desc_valid %b cpl_valid %b", reset_edge, cts_ready,
+                       ack_ready, desc_valid, cpl_valid));
+      end
+      desc_hold = 0;
+      cpl_hold = 0;
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        release_edge = cycle;
+        awaiting_ready = 1;
+        cts_ready_seen = 0;
+        ack_ready_seen = 0;
+        outputs_checked = 1;
+      end
+      if (outputs_checked)
+        check_outputs();
+      desc_taken = desc_valid === 1'b1 && desc_ready === 1'b1;
+      cpl_taken = cpl_valid === 1'b1 && cpl_ready === 1'b1;
+      if (desc_taken)
+        take_descriptor(desc_data);
+      if (cpl_taken)
+        take_completion(cpl_data);
+      desc_hold = desc_valid === 1'b1 && !desc_taken;
+      desc_held = desc_data;
+      cpl_hold = cpl_valid === 1'b1 && !cpl_taken;
+      cpl_held = cpl_data;
+      cts_taken = cts_valid === 1'b1 && cts_ready === 1'b1;
+      ack_taken = ack_valid === 1'b1 && ack_ready === 1'b1;
+      if (cts_taken)
+        take_flit();
+      if (ack_taken) begin
+        if (trace)
+          $display("%0d ack %012h tag %02h generation %02h slot %0d index %0d length %0d status %0d", cycle, ack_data, ack_data[7:0],
+                   ack_data[15:8], ack_data[23:16], ack_data[32:24], ack_data[45:33], ack_data[47:46]);
+        model.ack(ack_data, cycle);
+        sent_acks.push_back(ack_data);
+        last_ack_cycle = cycle;
+      end
+      if (ack_valid === 1'b1 && ack_ready !== 1'b1)
+        ack_stall++;
+      else
+        ack_stall = 0;
+      if (ack_stall > ack_stall_longest)
+        ack_stall_longest = ack_stall;
+    end
+
+    if (model.errors > 20) begin
+      $display("BENCH FAIL: more than 20 errors, run stopped");
+      finish_now();
+    end
+
+    drive_cts(cts_taken || cts_cut);
+    drive_ack(ack_taken);
+    drive_ready();
+  end
+
+  // output checks
+  function void check_outputs();
+    if (awaiting_ready) begin
+      if (cts_ready === 1'b1)
+        cts_ready_seen = 1;
+      if (ack_ready === 1'b1)
+        ack_ready_seen = 1;
+      if (!(cts_ready_seen && ack_ready_seen) && (desc_valid !== 1'b0 || cpl_valid !== 1'b0))
+        fail($sformatf("desc_valid %b or cpl_valid %b before the ports reopened after reset", desc_valid, cpl_valid));
+      if (cts_ready_seen && ack_ready_seen)
+        awaiting_ready = 0;
+      else if (cycle - release_edge >= 9) begin
+        fail($sformatf("cts_ready %b ack_ready %b: not both risen 8 cycles after the release at cycle %0d", cts_ready, ack_ready,
+                       release_edge));
+        awaiting_ready = 0;
+      end
+    end
+    if (desc_hold && (desc_valid !== 1'b1 || desc_data !== desc_held))
+      fail($sformatf("descriptor %032h withdrawn or changed before it was taken (valid %b data %032h)", desc_held, desc_valid,
+                     desc_data));
+    if (cpl_hold && (cpl_valid !== 1'b1 || cpl_data !== cpl_held))
+      fail($sformatf("completion %016h withdrawn or changed before it was taken (valid %b data %016h)", cpl_held, cpl_valid,
+                     cpl_data));
+    if (mbist_watch) begin
+      if (cycle >= mbist_edge + 1 && (cts_ready !== 1'b0 || ack_ready !== 1'b0))
+        mbist_ready_last = cycle;
+      if (mbist_runs && desc_valid !== 1'b0)
+        fail("desc_valid during the memory test");
+    end
+  endfunction
+
+  function void take_descriptor(logic [DESC_BITS-1:0] data);
+    descriptor_t seen;
+    seen = data;
+    if (trace)
+      $display("%0d descriptor tag %02h generation %02h slot %0d index %0d offset %0d length %0d first %0b last %0b", cycle, seen.tag,
+               seen.generation, seen.slot, seen.index, seen.offset, seen.length, seen.first, seen.last);
+    model.descriptor(data, cycle);
+    desc_count++;
+    if (cycle >= desc_window_start && cycle < desc_window_end)
+      desc_window_count++;
+    last_desc_cycle = cycle;
+    if (backlog[seen.tag % ENGINES] > 0)
+      backlog[seen.tag % ENGINES]--;
+    if (seen.first)
+      first_desc_cycle[seen.tag] = cycle;
+    if (alternate_engine == seen.tag % ENGINES && seen.first)
+      alternate_firsts++;
+    if (alternate_start == 0 && alternate_firsts == 2)
+      alternate_start = cycle;
+    if (alternate_start != 0)
+      alternate_count++;
+    if (!xcheck)
+      transmit(seen);
+  endfunction
+
+  function void take_completion(logic [CPL_BITS-1:0] data);
+    completion_t seen;
+    seen = data;
+    if (trace)
+      $display("%0d completion kind %0d tag %02h status %02h data %08h", cycle, seen.kind, seen.tag, seen.status, seen.data);
+    model.completion(data, cycle);
+    if (seen.kind == CPL_TRANSFER || seen.kind == CPL_ERROR && seen.status == CAUSE_ZERO_LENGTH_EXTENT)
+      transfer_cpl_cycle[seen.tag] = cycle;
+    if (mbist_watch && !model.mbist_waiting) begin
+      if (mbist_ready_last >= mbist_edge + 1 && mbist_ready_last < cycle - 4)
+        fail($sformatf("cts_ready or ack_ready was 1 at cycle %0d, while the memory test started at cycle %0d waited", mbist_ready_last,
+                       mbist_edge));
+      if (mbist_runs && model.mbist_cycles > mbist_cycles_longest)
+        mbist_cycles_longest = model.mbist_cycles;
+      if (mbist_runs && model.mbist_cycles >= 20000)
+        fail($sformatf("the memory test took %0d cycles, bound 20000", model.mbist_cycles));
+      mbist_watch = 0;
+    end
+  endfunction
+
+  function void take_flit();
+    if (trace)
+      $display("%0d flit %s %08h %08h %08h", cycle, cts_offer_first ? "header" : "codes", cts_data[31:0], cts_data[63:32],
+               cts_data[95:64]);
+    model.flit(cts_data, cycle);
+    if (cts_offer_first && cts_offer_tag >= 0) begin
+      tag_queued[cts_offer_tag]--;
+      header_cycle[cts_offer_tag] = cycle;
+    end
+    if (model.mbist_waiting && !mbist_watch) begin
+      mbist_watch = 1;
+      mbist_runs = model.mbist_runs;
+      mbist_edge = cycle;
+      mbist_ready_last = 0;
+    end
+  endfunction
+
+  // the offered flit and the rest of its message are dropped at a reset
+  function bit sender_reset();
+    bit cut;
+    cut = cts_valid === 1'b1;
+    if (cut && cts_offer_first && cts_offer_tag >= 0)
+      tag_queued[cts_offer_tag]--;
+    while (cut && cts_flits.size() > 0 && !cts_first[0]) begin
+      void'(cts_flits.pop_front());
+      void'(cts_first.pop_front());
+      void'(cts_tag.pop_front());
+    end
+    cts_valid <= 1'b0;
+    cts_offer_first = 0;
+    foreach (backlog[engine])
+      backlog[engine] = 0;
+    mbist_watch = 0;
+    return cut;
+  endfunction
+
+  function void drive_cts(bit free);
+    if (cts_valid === 1'b1 && !free)
+      return;
+    cts_valid <= 1'b0;
+    if (cts_flits.size() == 0)
+      return;
+    if (rst_n !== 1'b1 && !cts_first[0])
+      return;
+    if (chance(cts_gap_percent))
+      return;
+    cts_valid <= 1'b1;
+    cts_data <= cts_flits.pop_front();
+    cts_offer_first = cts_first.pop_front();
+    cts_offer_tag = cts_tag.pop_front();
+  endfunction
+
+  function void drive_ack(bit taken);
+    int choice;
+    int count;
+    if (ack_valid === 1'b1 && !taken)
+      return;
+    ack_valid <= 1'b0;
+    if (chance(ack_gap_percent))
+      return;
+    choice = -1;
+    count = 0;
+    foreach (ack_pool[i])
+      if (ack_due[i] <= cycle) begin
+        count++;
+        if (choice < 0 || !ack_in_order && $urandom % count == 0)
+          choice = i;
+        if (ack_in_order)
+          break;
+      end
+    if (choice < 0)
+      return;
+    ack_valid <= 1'b1;
+    ack_data <= ack_pool[choice];
+    ack_pool.delete(choice);
+    ack_due.delete(choice);
+  endfunction
+
+  function bit ready_value(int mode, int percent, logic valid);
+    case (mode)
+      READY_ALWAYS: return 1'b1;
+      READY_RANDOM: return chance(percent);
+      READY_AFTER_VALID: return valid === 1'b1 && chance(percent);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function void drive_ready();
+    desc_ready <= ready_value(desc_ready_mode, desc_ready_percent, desc_valid);
+    cpl_ready <= ready_value(cpl_ready_mode, cpl_ready_percent, cpl_valid);
+  endfunction
+
+  // transmit side
+  function void transmit(descriptor_t seen);
+    ack_t answer;
+    ack_t part;
+    answer.tag = seen.tag;
+    answer.generation = seen.generation;
+    answer.slot = seen.slot;
+    answer.index = seen.index;
+    answer.length = seen.length;
+    answer.status = 2'b00;
+    if (chance(ack_fail_percent))
+      answer.status = 2'(random_range(1, 3));
+    if (hold_all_acks || hold_extent.exists(int'(seen.tag) * 1024 + int'(seen.index))) begin
+      held_acks.push_back(answer);
+      return;
+    end
+    if (answer.length > 1 && chance(ack_split_percent)) begin
+      part = answer;
+      part.length = 13'(random_range(1, int'(answer.length) - 1));
+      answer.length = answer.length - part.length;
+      schedule_ack(part, random_range(ack_delay_min, ack_delay_max));
+    end
+    schedule_ack(answer, random_range(ack_delay_min, ack_delay_max));
+  endfunction
+
+  function void schedule_ack(logic [ACK_BITS-1:0] data, int delay);
+    ack_pool.push_back(data);
+    ack_due.push_back(cycle + delay);
+  endfunction
+
+  // release held acknowledgments
+  function int release_acks(int tag, int index, int slot_pair);
+    ack_t held;
+    int count;
+    count = 0;
+    for (int i = 0; i < held_acks.size(); i++) begin
+      held = held_acks[i];
+      if ((tag < 0 || held.tag == 8'(tag)) && (index < 0 || held.index == 9'(index)) && (slot_pair < 0 || held.slot[7:1] == 7'(slot_pair))) begin
+        schedule_ack(held, 1 + count);
+        held_acks.delete(i);
+        i--;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // stimulus
+  task automatic send(rte_message message);
+    for (int f = 0; f < message.flits(); f++) begin
+      cts_flits.push_back(message.flit(f));
+      cts_first.push_back(f == 0);
+      cts_tag.push_back(f == 0 && message.kind == KIND_CTS ? int'(message.tag) : -1);
+    end
+    if (message.kind == KIND_CTS) begin
+      tag_queued[message.tag]++;
+      for (int k = 0; k < message.codes.size() && k < message.extents(); k++) begin
+        if (message.codes[k][15:0] == 0)
+          break;
+        backlog[message.tag % ENGINES] += (int'(message.codes[k][15:0]) + MAX_PAYLOAD - 1) / MAX_PAYLOAD;
+      end
+    end
+  endtask
+
+  function bit tag_usable(int tag);
+    return tag_queued[tag] == 0 && !tag_reserved[tag] && model.tag_free(tag);
+  endfunction
+
+  function int pick_tag(int engine);
+    int start;
+    int tag;
+    start = $urandom % CONTEXTS;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      tag = ((start + i) % CONTEXTS) * ENGINES + engine;
+      if (tag_usable(tag))
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  // random transfer, profile 0 mixed, 1 small, 2 large, 3 single piece, 4 near the largest
+  function rte_message random_transfer(int tag, int extents, int profile);
+    rte_message message;
+    int length;
+    int pages;
+    message = new();
+    message.tag = 8'(tag);
+    message.cookie = next_cookie();
+    message.base = {$urandom, $urandom};
+    for (int k = 0; k < extents; k++) begin
+      case (profile)
+        1: length = random_range(1, 2048);
+        2: length = random_range(4097, 20000);
+        3: length = random_range(1, 4096);
+        4: length = chance(50) ? 65535 : random_range(60000, 65535);
+        default: begin
+          case ($urandom % 10)
+            0, 1, 2: length = random_range(1, 4096);
+            3, 4, 5, 6: length = random_range(4097, 12288);
+            7, 8: length = random_range(12289, 24576);
+            default: length = 4096 * random_range(1, 4);
+          endcase
+        end
+      endcase
+      case ($urandom % 8)
+        0: pages = -random_range(1, 32768);
+        1: pages = random_range(1, 32767);
+        2, 3: pages = random_range(-3, 3);
+        default: pages = 0;
+      endcase
+      message.add(length, pages);
+    end
+    message.total = message.sum();
+    return message;
+  endfunction
+
+  function rte_message config_packet(logic [3:0] kind, logic [7:0] address, logic [31:0] value);
+    rte_message message;
+    message = new();
+    message.kind = kind;
+    message.tag = next_response_tag();
+    message.address = address;
+    message.value = value;
+    return message;
+  endfunction
+
+  task automatic send_config(logic [3:0] kind, logic [7:0] address, logic [31:0] value);
+    send(config_packet(kind, address, value));
+  endtask
+
+  // new transfer on a free tag
+  task automatic send_random_transfer(int engine, int extents, int profile, output int tag);
+    tag = pick_tag(engine);
+    if (tag >= 0)
+      send(random_transfer(tag, extents, profile));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function bit quiet();
+    return model.outstanding() == 0 && ack_pool.size() == 0 && cts_flits.size() == 0 && cts_valid !== 1'b1 && ack_valid !== 1'b1;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!quiet())
+      fail($sformatf("not quiet after %0d cycles: %0d outputs owed, %0d acknowledgments and %0d flits to send", limit,
+                     model.outstanding(), ack_pool.size(), cts_flits.size()));
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_descriptors(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (desc_count < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (desc_count < count)
+      fail($sformatf("only %0d of %0d descriptors after %0d cycles", desc_count, count, limit));
+  endtask
+
+  task automatic apply_reset(int length);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while ((cts_ready !== 1'b1 || ack_ready !== 1'b1) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic set_receivers(int desc_mode, int desc_percent, int cpl_mode, int cpl_percent);
+    desc_ready_mode = desc_mode;
+    desc_ready_percent = desc_percent;
+    cpl_ready_mode = cpl_mode;
+    cpl_ready_percent = cpl_percent;
+  endtask
+
+  task automatic set_transmit(int delay_min, int delay_max, int gap_percent, int fail_percent, int split_percent);
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+    ack_gap_percent = gap_percent;
+    ack_fail_percent = fail_percent;
+    ack_split_percent = split_percent;
+  endtask
+
+  // a stale or made-up acknowledgment
+  task automatic send_ack(logic [7:0] tag, logic [7:0] generation, logic [7:0] slot, int index, int length, int status, int delay);
+    ack_t made;
+    made.tag = tag;
+    made.generation = generation;
+    made.slot = slot;
+    made.index = 9'(index);
+    made.length = 13'(length);
+    made.status = 2'(status);
+    schedule_ack(made, delay);
+  endtask
+
+  function void finish_now();
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s, seed %0d", model.errors, test_name, seed);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    wait_quiet(20000);
+    if (held_acks.size() != 0)
+      fail($sformatf("%0d acknowledgments still held by the test", held_acks.size()));
+    model.final_check();
+    $display("%s: %0d cycles, %0d descriptors, %0d completions, %0d acknowledgments", test_name, cycle, model.descriptors,
+             model.completions, sent_acks.size());
+    finish_now();
+  endtask
+
+  // background traffic
+  task automatic traffic(longint stop_cycle, int open_limit, int extents_max, int profile, int config_percent);
+    int tag;
+    while (cycle < stop_cycle) begin
+      for (int engine = 0; engine < ENGINES; engine++)
+        if (backlog[engine] < 48 && model.open_transfers(engine) < open_limit && cts_flits.size() < 40)
+          send_random_transfer(engine, random_range(1, extents_max), profile, tag);
+      if (chance(config_percent))
+        send_config(KIND_CONFIG_READ, REG_SCRATCH, 0);
+      @(negedge clk);
+    end
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    set_transmit(2, 16, 0, 0, 0);
+    watchdog = 20000;
+    desc_window_start = cycle + 600;
+    desc_window_end = desc_window_start + 3000;
+    traffic(desc_window_end + 50, 12, 12, 0, 1);
+    wait_quiet(5000);
+    $display("FIGURE descriptors_per_kcycle %0d", desc_window_count * 1000 / (desc_window_end - desc_window_start));
+    finish_run();
+  endtask
+
+  task automatic test_latency();
+    rte_message message;
+    int tag;
+    int last;
+    longint start_count;
+    longint cts_latency;
+    longint ack_latency;
+    longint cts_worst;
+    longint ack_worst;
+    cts_worst = 0;
+    ack_worst = 0;
+    watchdog = 20000;
+    set_transmit(1, 1, 0, 0, 0);
+    for (int round = 0; round < 2 * ENGINES; round++) begin
+      tag = pick_tag(round % ENGINES);
+      message = random_transfer(tag, (round < ENGINES) ? 3 : 27, 3);
+      hold_all_acks = 1;
+      start_count = desc_count;
+      send(message);
+      wait_descriptors(start_count + message.codes.size(), 200);
+      wait_cycles(20);
+      cts_latency = first_desc_cycle[tag] - 1 - header_cycle[tag];
+      last = message.codes.size() - 1;
+      hold_all_acks = 0;
+      for (int index = 0; index < last; index++)
+        void'(release_acks(tag, index, -1));
+      wait_cycles(40);
+      void'(release_acks(tag, last, -1));
+      wait_quiet(200);
+      ack_latency = transfer_cpl_cycle[tag] - 1 - last_ack_cycle;
+      $display("latency: tag %02h, %0d extents: clear-to-send to descriptor %0d cycles, acknowledgment to completion %0d cycles",
+               tag, message.codes.size(), cts_latency, ack_latency);
+      if (cts_latency > cts_worst)
+        cts_worst = cts_latency;
+      if (ack_latency > ack_worst)
+        ack_worst = ack_latency;
+    end
+    $display("FIGURE cts_to_descriptor_cycles %0d", cts_worst);
+    $display("FIGURE ack_to_completion_cycles %0d", ack_worst);
+    if (cts_worst > 13)
+      fail($sformatf("clear-to-send to first descriptor took %0d cycles, bound 13", cts_worst));
+    if (ack_worst > 12)
+      fail($sformatf("acknowledgment to completion took %0d cycles, bound 12", ack_worst));
+    finish_run();
+  endtask
+
+  // two transfers of sixteen 4 KiB pages on one engine
+  task automatic alternate_pair(int engine, bit stall);
+    rte_message message;
+    int tags[2];
+    longint start_count;
+    longint start;
+    start_count = desc_count;
+    if (stall)
+      set_receivers(READY_HELD_LOW, 0, READY_ALWAYS, 100);
+    for (int i = 0; i < 2; i++) begin
+      tags[i] = pick_tag(engine);
+      tag_reserved[tags[i]] = 1;
+      message = new();
+      message.tag = 8'(tags[i]);
+      message.cookie = next_cookie();
+      message.base = {$urandom, 12'h000};
+      for (int k = 0; k < 16; k++)
+        message.add(4096, random_range(0, 3));
+      message.total = message.sum();
+      send(message);
+    end
+    if (stall) begin
+      wait_cycles(60);
+      set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    end
+    alternate_start = 0;
+    alternate_count = 0;
+    alternate_firsts = 0;
+    alternate_engine = engine;
+    wait_descriptors(start_count + 32, 300);
+    start = (first_desc_cycle[tags[0]] < first_desc_cycle[tags[1]]) ? first_desc_cycle[tags[0]] : first_desc_cycle[tags[1]];
+    $display("alternate: engine %0d, stall %0b, 32 descriptors from cycle %0d to %0d, %0d of them while both transfers issued",
+             engine, stall, start, last_desc_cycle, alternate_count);
+    if (last_desc_cycle - alternate_start + 1 != alternate_count)
+      fail($sformatf("alternate: engine %0d issued %0d descriptors in the %0d cycles in which both transfers had extents left",
+                     engine, alternate_count, last_desc_cycle - alternate_start + 1));
+    if (last_desc_cycle - start != 31)
+      fail($sformatf("alternate: engine %0d took %0d cycles for its 32 descriptors", engine, last_desc_cycle - start + 1));
+    wait_quiet(1000);
+    tag_reserved[tags[0]] = 0;
+    tag_reserved[tags[1]] = 0;
+  endtask
+
+  task automatic test_alternate();
+    watchdog = 10000;
+    set_transmit(2, 12, 0, 0, 0);
+    alternate_pair(0, 0);
+    alternate_pair(1, 1);
+    alternate_pair(2, 0);
+    alternate_pair(3, 1);
+    finish_run();
+  endtask
+
+  task automatic test_config();
+    logic [7:0] address;
+    logic [31:0] value;
+    rte_message message;
+    int tag;
+    watchdog = 20000;
+    set_receivers(READY_ALWAYS, 100, READY_RANDOM, 60);
+    send_config(KIND_CONFIG_READ, REG_ID, 0);
+    send_config(KIND_CONFIG_WRITE, REG_ID, 32'h1234_5678);
+    send_config(KIND_CONFIG_READ, REG_SCRATCH, 0);
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_MBIST_CONTROL, 0);
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_RESULT, 32'hFFFF_FFFF);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'hFFFF_FFFE);
+    wait_quiet(500);
+    for (int i = 0; i < 240; i++) begin
+      value = $urandom;
+      case ($urandom % 8)
+        0: address = 8'(random_range(6, 255));
+        1: address = REG_ID;
+        2, 3, 4: address = REG_SCRATCH;
+        5: address = REG_CTS_ERRORS;
+        6: address = REG_ACK_ERRORS;
+        default: address = REG_MBIST_RESULT;
+      endcase
+      message = config_packet(chance(50) ? KIND_CONFIG_WRITE : KIND_CONFIG_READ, address, value);
+      message.noise = chance(30);
+      send(message);
+      if (address == REG_SCRATCH && chance(50))
+        send_config(KIND_CONFIG_READ, REG_SCRATCH, 0);
+      if (chance(10)) begin
+        message = new();
+        message.kind = 4'($urandom % 2 == 0 ? 0 : random_range(4, 15));
+        message.raw = {message.kind, 28'($urandom)};
+        send(message);
+      end
+      if (chance(20))
+        send_random_transfer($urandom % ENGINES, random_range(1, 16), 0, tag);
+      if (chance(30))
+        wait_cycles(random_range(1, 6));
+    end
+    wait_quiet(4000);
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    watchdog = 30000;
+    set_transmit(1, 60, 30, 0, 0);
+    cts_gap_percent = 30;
+    set_receivers(READY_RANDOM, 50, READY_RANDOM, 40);
+    traffic(cycle + 2000, 8, 20, 0, 2);
+    set_receivers(READY_AFTER_VALID, 60, READY_AFTER_VALID, 50);
+    traffic(cycle + 2000, 8, 20, 0, 2);
+    set_receivers(READY_RANDOM, 90, READY_RANDOM, 10);
+    ack_in_order = 1;
+    traffic(cycle + 1500, 8, 20, 0, 2);
+    set_receivers(READY_RANDOM, 20, READY_RANDOM, 90);
+    traffic(cycle + 1000, 8, 20, 0, 2);
+    finish_run();
+  endtask
+
+  // held acknowledgment lookup
+  function int held_index(int tag, int index);
+    ack_t held;
+    foreach (held_acks[i]) begin
+      held = held_acks[i];
+      if (held.tag == 8'(tag) && held.index == 9'(index))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_errors();
+    rte_message message;
+    ack_t old;
+    ack_t first;
+    ack_t second;
+    int tag;
+    int other;
+    int spare;
+    logic [7:0] generation;
+    watchdog = 40000;
+    set_transmit(2, 10, 0, 0, 0);
+
+    // stale acknowledgment on a free context
+    tag = pick_tag(0);
+    send(random_transfer(tag, 3, 3));
+    wait_quiet(1000);
+    generation = model.generation_of(tag);
+    old = sent_acks[sent_acks.size() - 1];
+    schedule_ack(old, 1);
+    wait_quiet(200);
+
+    // tag reuse, then stale, busy and malformed requests while open
+    hold_all_acks = 1;
+    message = random_transfer(tag, 4, 3);
+    send(message);
+    wait_cycles(60);
+    if (model.generation_of(tag) != generation + 8'd1)
+      fail($sformatf("tag %02h reopened with generation %02h after %02h", tag, model.generation_of(tag), generation));
+    schedule_ack(old, 1);
+    send(random_transfer(tag, 2, 3));
+    first = held_acks[held_index(tag, 0)];
+    second = held_acks[held_index(tag, 1)];
+    send_ack(first.tag, first.generation, first.slot, 0, 0, 0, 2);
+    send_ack(first.tag, first.generation, first.slot, 0, int'(first.length) + 1, 0, 3);
+    send_ack(first.tag, first.generation, first.slot, 9, 1, 0, 4);
+    send_ack(first.tag, first.generation, second.slot, 0, 1, 0, 5);
+    wait_cycles(40);
+    hold_all_acks = 0;
+    ack_in_order = 1;
+    // duplicate in the next cycle, then the rest back to back
+    void'(release_acks(tag, 0, -1));
+    schedule_ack(first, 2);
+    void'(release_acks(tag, -1, -1));
+    wait_quiet(500);
+    ack_in_order = 0;
+
+    // a duplicate that fits what remains of its extent is applied, so the real one underflows
+    tag = pick_tag(1);
+    hold_all_acks = 1;
+    message = new();
+    message.tag = 8'(tag);
+    message.cookie = next_cookie();
+    message.base = 48'h7FFF_FFFF_F000;
+    message.add(8192, 0);
+    message.add(100, 1);
+    message.total = message.sum();
+    send(message);
+    wait_cycles(60);
+    first = held_acks[0];
+    ack_in_order = 1;
+    schedule_ack(first, 1);
+    schedule_ack(first, 2);
+    hold_all_acks = 0;
+    void'(release_acks(tag, -1, -1));
+    wait_quiet(500);
+    ack_in_order = 0;
+
+    // address wrap, largest extent and gaps
+    message = new();
+    message.tag = 8'(pick_tag(2));
+    message.cookie = next_cookie();
+    message.base = 48'hFFFF_FFFF_FF00;
+    message.add(8192, 0);
+    message.add(65535, -32768);
+    message.add(1, 32767);
+    message.add(4097, -1);
+    message.total = message.sum();
+    send(message);
+    wait_quiet(500);
+
+    // tags never opened
+    send_ack(8'(pick_tag(2)), 8'h00, 8'h00, 0, 64, 0, 1);
+    send_ack(8'(pick_tag(3)), 8'hFF, 8'h10, 3, 0, 1, 1);
+    wait_quiet(200);
+
+    // bad extent counts, each followed by a message that shows the flits were drained
+    message = new();
+    message.tag = 8'(pick_tag(1));
+    message.cookie = next_cookie();
+    message.count = 0;
+    send(message);
+    send(random_transfer(pick_tag(1), 5, 0));
+    message = new();
+    message.tag = 8'(pick_tag(2));
+    message.cookie = next_cookie();
+    message.count = 513;
+    send(message);
+    send_config(KIND_CONFIG_READ, REG_ID, 0);
+    message = new();
+    message.tag = 8'(pick_tag(3));
+    message.cookie = next_cookie();
+    message.count = 1023;
+    for (int k = 0; k < 40; k++)
+      message.add(100, 0);
+    send(message);
+    send(random_transfer(pick_tag(3), 20, 0));
+    wait_quiet(2000);
+
+    // zero-length codes first, in the first flit and in a later flit
+    tag = pick_tag(0);
+    message = random_transfer(tag, 4, 0);
+    message.codes[0] = rte_message::code(0, 3);
+    send(message);
+    wait_quiet(300);
+    send(random_transfer(tag, 2, 0));
+    message = random_transfer(pick_tag(1), 9, 0);
+    message.codes[5] = rte_message::code(0, 0);
+    send(message);
+    message = random_transfer(pick_tag(2), 40, 3);
+    message.codes[23] = rte_message::code(0, 1);
+    send(message);
+    wait_quiet(2000);
+
+    // length mismatch and failed writes
+    message = random_transfer(pick_tag(3), 6, 0);
+    message.total = message.total + 1;
+    send(message);
+    wait_quiet(500);
+    ack_fail_percent = 100;
+    send(random_transfer(pick_tag(3), 3, 0));
+    wait_quiet(500);
+    ack_fail_percent = 30;
+    message = random_transfer(pick_tag(0), 8, 0);
+    message.total = message.total - 1;
+    send(message);
+    wait_quiet(500);
+    ack_fail_percent = 0;
+
+    // bad kinds and addresses
+    for (int kind = 0; kind < 16; kind++)
+      if (!(kind inside {1, 2, 3})) begin
+        message = new();
+        message.kind = 4'(kind);
+        message.raw = {4'(kind), 28'($urandom)};
+        send(message);
+      end
+    send_config(KIND_CONFIG_READ, 8'h06, 0);
+    send_config(KIND_CONFIG_WRITE, 8'hFF, 32'h1);
+    send_config(KIND_CONFIG_WRITE, REG_ID, 32'h1);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_RESULT, 32'h1);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h0);
+    wait_quiet(500);
+
+    // error counters while quiet
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    send_config(KIND_CONFIG_WRITE, REG_CTS_ERRORS, 32'hFFFF_FFFF);
+    send_config(KIND_CONFIG_WRITE, REG_ACK_ERRORS, 32'h0);
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    wait_quiet(300);
+    message = new();
+    message.kind = 4'h9;
+    message.raw = 32'h9000_0000;
+    send(message);
+    send_ack(8'(pick_tag(1)), 8'h00, 8'h00, 0, 1, 0, 1);
+    send_ack(8'(pick_tag(2)), 8'h00, 8'h00, 0, 1, 0, 1);
+    wait_quiet(300);
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    wait_quiet(300);
+
+    // reuse of a tag whose completion is queued
+    tag = pick_tag(2);
+    hold_all_acks = 1;
+    send(random_transfer(tag, 2, 3));
+    wait_cycles(50);
+    set_receivers(READY_ALWAYS, 100, READY_HELD_LOW, 0);
+    hold_all_acks = 0;
+    void'(release_acks(tag, -1, -1));
+    wait_cycles(40);
+    send(random_transfer(tag, 2, 3));
+    wait_cycles(40);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    wait_quiet(1000);
+
+    // split acknowledgments and failed writes
+    set_transmit(1, 30, 10, 10, 30);
+    traffic(cycle + 1500, 6, 16, 0, 0);
+    finish_run();
+  endtask
+
+  // release all but one acknowledgment of a slot pair
+  function int keep_one_of_pair(int tag, int pair);
+    ack_t held;
+    int kept;
+    kept = -1;
+    foreach (held_acks[i]) begin
+      held = held_acks[i];
+      if (held.tag == 8'(tag) && held.slot[7:1] == 7'(pair))
+        kept = held.index;
+    end
+    foreach (held_acks[i]) begin
+      held = held_acks[i];
+      if (held.tag == 8'(tag) && held.slot[7:1] == 7'(pair) && held.index != 9'(kept))
+        void'(release_acks(tag, held.index, -1));
+    end
+    return kept;
+  endfunction
+
+  task automatic wait_settled(int limit);
+    longint count;
+    int still;
+    still = 0;
+    count = desc_count;
+    for (int waited = 0; waited < limit && still < 60; waited++) begin
+      @(negedge clk);
+      still = (desc_count == count) ? still + 1 : 0;
+      count = desc_count;
+    end
+  endtask
+
+  task automatic test_long();
+    rte_message message;
+    ack_t held;
+    int tag;
+    int held_tag;
+    int streamed;
+    int tail;
+    int older;
+    int tail_index;
+    int older_index;
+    watchdog = 60000;
+    set_transmit(2, 12, 0, 0, 0);
+
+    // 512 extents
+    tag = pick_tag(2);
+    send(random_transfer(tag, 512, 3));
+    wait_quiet(6000);
+
+    // one acknowledgment held while the engine streams
+    held_tag = pick_tag(0);
+    tag_reserved[held_tag] = 1;
+    hold_extent[held_tag * 1024 + 2] = 1;
+    send(random_transfer(held_tag, 4, 3));
+    streamed = 0;
+    while (streamed < 700) begin
+      tag = pick_tag(0);
+      if (tag >= 0 && backlog[0] < 80) begin
+        send(random_transfer(tag, 60, 3));
+        streamed += 60;
+      end
+      @(negedge clk);
+    end
+    wait_cycles(200);
+    while (model.outstanding() > 1 || ack_pool.size() != 0)
+      @(negedge clk);
+    hold_extent.delete();
+    void'(release_acks(held_tag, 2, -1));
+    wait_quiet(2000);
+    tag_reserved[held_tag] = 0;
+
+    // acknowledgments during a long decode
+    tag = pick_tag(3);
+    hold_all_acks = 1;
+    send(random_transfer(tag, 120, 3));
+    wait_settled(2000);
+    hold_all_acks = 0;
+    ack_stall_longest = 0;
+    send(random_transfer(pick_tag(3), 512, 3));
+    wait_cycles(4);
+    void'(release_acks(tag, -1, -1));
+    wait_quiet(8000);
+    $display("long: longest acknowledgment stall while engine 3 decoded 512 extents: %0d cycles", ack_stall_longest);
+    if (ack_stall_longest > 32)
+      fail($sformatf("acknowledgments waited %0d cycles while an engine decoded a long message", ack_stall_longest));
+
+    // the pool fills with 300 extents, then the tail pair and an older pair retire back to back, tail first
+    tag = pick_tag(1);
+    hold_all_acks = 1;
+    send(random_transfer(tag, 300, 3));
+    wait_settled(3000);
+    $display("long: %0d of 300 extents issued while every acknowledgment was held", held_acks.size());
+    held = held_acks[held_acks.size() - 1];
+    tail = held.slot[7:1];
+    held = held_acks[100];
+    older = held.slot[7:1];
+    tail_index = keep_one_of_pair(tag, tail);
+    older_index = keep_one_of_pair(tag, older);
+    wait_cycles(30);
+    ack_in_order = 1;
+    void'(release_acks(tag, tail_index, -1));
+    void'(release_acks(tag, older_index, -1));
+    wait_cycles(60);
+    ack_in_order = 0;
+    hold_all_acks = 0;
+    void'(release_acks(tag, -1, -1));
+    wait_quiet(6000);
+    finish_run();
+  endtask
+
+  // memory test with a read behind it
+  task automatic run_mbist(int limit);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h0000_0001);
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    wait_quiet(limit);
+  endtask
+
+  task automatic test_mbist();
+    int tag;
+    int count;
+    ack_t old;
+    logic [7:0] generation;
+    watchdog = 45000;
+    set_transmit(2, 12, 0, 0, 0);
+
+    run_mbist(21000);
+    if (model.mbist_count != 1)
+      fail("the memory test did not answer");
+
+    // refused while transfers are open
+    hold_all_acks = 1;
+    for (int engine = 0; engine < ENGINES; engine++)
+      send_random_transfer(engine, 6, 0, tag);
+    wait_cycles(80);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h8000_0001);
+    send_config(KIND_CONFIG_READ, REG_SCRATCH, 0);
+    wait_cycles(300);
+    hold_all_acks = 0;
+    void'(release_acks(-1, -1, -1));
+    wait_quiet(2000);
+
+    // completions still queued at the start
+    set_receivers(READY_ALWAYS, 100, READY_HELD_LOW, 0);
+    for (int engine = 0; engine < ENGINES; engine++)
+      send_random_transfer(engine, 4, 3, tag);
+    send_config(KIND_CONFIG_READ, REG_ID, 0);
+    count = 0;
+    while ((ack_pool.size() != 0 || model.descriptors_left(0) + model.descriptors_left(1) + model.descriptors_left(2)
+            + model.descriptors_left(3) != 0 || cts_flits.size() != 0) && count < 2000) begin
+      @(negedge clk);
+      count++;
+    end
+    wait_cycles(30);
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h0000_0001);
+    wait_cycles(40);
+    set_receivers(READY_ALWAYS, 100, READY_RANDOM, 70);
+    wait_quiet(21000);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+
+    // generation kept across reset and memory test
+    tag = pick_tag(2);
+    send(random_transfer(tag, 2, 3));
+    wait_quiet(500);
+    generation = model.generation_of(tag);
+    old = sent_acks[sent_acks.size() - 1];
+    apply_reset(16);
+    wait_ready(20);
+    run_mbist(21000);
+    hold_all_acks = 1;
+    send(random_transfer(tag, 3, 3));
+    wait_cycles(60);
+    if (model.generation_of(tag) != generation + 8'd1)
+      fail($sformatf("tag %02h reopened after reset and memory test with generation %02h, expected %02h", tag,
+                     model.generation_of(tag), generation + 8'd1));
+    schedule_ack(old, 1);
+    wait_cycles(30);
+    hold_all_acks = 0;
+    void'(release_acks(-1, -1, -1));
+    wait_quiet(500);
+
+    // traffic after the test
+    traffic(cycle + 1500, 8, 12, 0, 1);
+    $display("FIGURE mbist_cycles %0d", mbist_cycles_longest);
+    finish_run();
+  endtask
+
+  // result bit of a macro path
+  function int fault_flag(string path);
+    string wrappers[5];
+    string prefix;
+    wrappers = '{"u_e0", "u_e1", "u_c", "u_a", "u_b"};
+    prefix = "rte_tb.dut.u_engine";
+    if (path.len() < prefix.len() + 2 || path.substr(0, prefix.len() - 1) != prefix)
+      return -1;
+    for (int k = 0; k < ENGINES; k++)
+      for (int m = 0; m < 5; m++)
+        if (path == $sformatf("%s%0d.%s.u_macro", prefix, k, wrappers[m]))
+          return 5 * k + m;
+    return -1;
+  endfunction
+
+  task automatic test_mbist_fault();
+    string path;
+    int flag;
+    watchdog = 30000;
+    if (!$value$plusargs("sram_fault=%s", path))
+      path = "";
+    flag = fault_flag(path);
+    if (flag < 0) begin
+      fail($sformatf("mbist_fault needs +sram_fault=rte_tb.dut.u_engine<k>.<wrapper>.u_macro, not '%s'", path));
+      finish_now();
+    end
+    $display("mbist_fault: macro %s, flag %0d", path, flag);
+    model.mbist_flags = 20'h1 << flag;
+    run_mbist(21000);
+    if (model.mbist_count != 1)
+      fail("the memory test did not answer");
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    send_config(KIND_CONFIG_READ, REG_ID, 0);
+    finish_run();
+  endtask
+
+  // reset while a continuation flit is on offer
+  task automatic reset_mid_message(int length);
+    int waited;
+    waited = 0;
+    while (!(cts_valid === 1'b1 && !cts_offer_first) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("reset: no continuation flit was offered to cut");
+    apply_reset(length);
+  endtask
+
+  task automatic test_reset();
+    rte_message message;
+    rte_message long_message;
+    rte_message other_message;
+    ack_t old;
+    ack_t first;
+    ack_t second;
+    bit cut[256];
+    int other;
+    longint start;
+    int tag;
+    int count;
+    watchdog = 40000;
+    set_transmit(2, 40, 10, 0, 0);
+
+    // reset alone, with requests waiting for the first ready cycle
+    wait_cycles(20);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    send_config(KIND_CONFIG_READ, REG_ID, 0);
+    send_ack(8'h11, 8'h22, 8'h33, 4, 5, 0, 0);
+    wait_cycles(10);
+    rst_n = 1'b1;
+    wait_quiet(200);
+
+    // resets in mid-message
+    for (int round = 0; round < 5; round++) begin
+      traffic(cycle + random_range(150, 400), 6, 60, 0, 2);
+      if (round == 1)
+        set_receivers(READY_HELD_LOW, 0, READY_HELD_LOW, 0);
+      while (cts_flits.size() < 20) begin
+        send_random_transfer($urandom % ENGINES, random_range(30, 60), 0, tag);
+        @(negedge clk);
+      end
+      if (round == 1)
+        wait_cycles(20);
+      foreach (cut[t])
+        cut[t] = model.tag_current[t] >= 0;
+      reset_mid_message(round == 2 ? 16 : random_range(16, 24));
+      set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+
+      // cut tags reopen while their stale acknowledgments return
+      foreach (cut[t])
+        if (cut[t] && tag_usable(t))
+          send(random_transfer(t, random_range(1, 12), 0));
+      count = 0;
+      for (int i = sent_acks.size() - 1; i >= 0 && count < 60; i--) begin
+        old = sent_acks[i];
+        if (cut[old.tag]) begin
+          schedule_ack(old, random_range(0, 150));
+          count++;
+        end
+      end
+    end
+    traffic(cycle + 300, 6, 20, 0, 2);
+    wait_quiet(3000);
+
+    // The cut transfer reopens behind another open on the same engine with the same extents, so it takes the same
+    // slots. One stale acknowledgment follows the header, one cycle later in each round.
+    tag = pick_tag(0);
+    tag_reserved[tag] = 1;
+    other = pick_tag(0);
+    tag_reserved[other] = 1;
+    for (int distance = 0; distance < 16; distance++) begin
+      hold_all_acks = 1;
+      other_message = random_transfer(other, 4, 3);
+      message = random_transfer(tag, 2, 3);
+      send(other_message);
+      send(message);
+      wait_settled(200);
+      old = held_acks[held_index(tag, 0)];
+      held_acks.delete();
+      hold_all_acks = 0;
+      apply_reset(16);
+      other_message.cookie = next_cookie();
+      message.cookie = next_cookie();
+      start = header_cycle[tag];
+      send(other_message);
+      send(message);
+      while (header_cycle[tag] == start)
+        @(negedge clk);
+      schedule_ack(old, distance);
+      wait_quiet(500);
+    end
+    tag_reserved[tag] = 0;
+    tag_reserved[other] = 0;
+
+    // stale acknowledgments in every cycle while the tag reopens behind a long message
+    tag = pick_tag(0);
+    tag_reserved[tag] = 1;
+    other = pick_tag(0);
+    tag_reserved[other] = 1;
+    for (int round = 0; round < 6; round++) begin
+      hold_all_acks = 1;
+      long_message = random_transfer(other, 40 + 20 * round, 3);
+      message = random_transfer(tag, 2, 3);
+      send(long_message);
+      send(message);
+      wait_settled(1000);
+      first = held_acks[held_index(tag, 0)];
+      second = held_acks[held_index(tag, 1)];
+      held_acks.delete();
+      apply_reset(16);
+      long_message.cookie = next_cookie();
+      message.cookie = next_cookie();
+      start = header_cycle[tag];
+      if (round % 2 == 1)
+        set_receivers(READY_RANDOM, 20, READY_ALWAYS, 100);
+      send(long_message);
+      while (held_acks.size() < 20)
+        @(negedge clk);
+      send(message);
+      while (header_cycle[tag] == start)
+        @(negedge clk);
+      hold_all_acks = 0;
+      void'(release_acks(-1, -1, -1));
+      for (int distance = 0; distance < 40; distance++)
+        schedule_ack((distance % 2 == 0) ? first : second, distance);
+      wait_cycles(100);
+      set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+      wait_quiet(2000);
+    end
+    tag_reserved[tag] = 0;
+    tag_reserved[other] = 0;
+
+    // minimum length while idle, registers back at their reset values
+    send_config(KIND_CONFIG_WRITE, REG_SCRATCH, $urandom | 32'h1);
+    wait_quiet(300);
+    apply_reset(16);
+    send_config(KIND_CONFIG_READ, REG_SCRATCH, 0);
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    wait_quiet(300);
+
+    // reset during the memory test
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h1);
+    wait_cycles(600);
+    apply_reset(16);
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    traffic(cycle + 400, 6, 20, 0, 2);
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    rte_message message;
+    ack_t old;
+    int tag;
+    int engine;
+    longint stop_cycle;
+    watchdog = 40000;
+    stop_cycle = cycle + 6000;
+    // the last context of each engine is kept for made-up acknowledgments
+    for (int engine = 0; engine < ENGINES; engine++)
+      tag_reserved[252 + engine] = 1;
+    while (cycle < stop_cycle) begin
+      if (cycle % 500 == 0) begin
+        set_receivers(random_range(0, 2), random_range(20, 100), random_range(0, 2), random_range(20, 100));
+        set_transmit(random_range(1, 5), random_range(5, 300), random_range(0, 40), random_range(0, 10), random_range(0, 20));
+        cts_gap_percent = random_range(0, 40);
+        ack_in_order = chance(30);
+      end
+      engine = $urandom % ENGINES;
+      if (chance(12) && model.open_transfers(engine) < 10 && cts_flits.size() < 60) begin
+        tag = pick_tag(engine);
+        if (tag >= 0) begin
+          message = random_transfer(tag, chance(10) ? random_range(20, 140) : random_range(1, 12), chance(3) ? 4 : random_range(0, 3));
+          message.noise = chance(20);
+          if (chance(10))
+            message.total = message.total + (chance(50) ? 1 : -1);
+          if (chance(5))
+            message.codes[$urandom % message.codes.size()] = rte_message::code(0, 0);
+          if (chance(3))
+            message.count = chance(50) ? 0 : random_range(513, 1023);
+          send(message);
+        end
+      end
+      // random writes never start the memory test
+      if (chance(2))
+        send_config(chance(50) ? KIND_CONFIG_WRITE : KIND_CONFIG_READ, 8'(random_range(0, 8)), $urandom & 32'hFFFF_FFFE);
+      if (chance(1)) begin
+        message = new();
+        message.kind = 4'(random_range(4, 15));
+        message.raw = {message.kind, 28'($urandom)};
+        send(message);
+      end
+      if (chance(2) && sent_acks.size() > 0) begin
+        old = sent_acks[$urandom % sent_acks.size()];
+        if (model.tag_current[old.tag] < 0 || model.generation_known(old.tag) && model.generation_of(old.tag) != old.generation)
+          schedule_ack(old, random_range(1, 20));
+      end
+      if (chance(1))
+        send_ack(8'(252 + $urandom % ENGINES), 8'($urandom), 8'($urandom), random_range(0, 511), random_range(0, 4096), 0, 1);
+      @(negedge clk);
+    end
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    finish_run();
+  endtask
+
+  task automatic test_xcheck();
+    int tag;
+    xcheck = 1;
+    watchdog = 2000;
+    hold_all_acks = 1;
+    send_random_transfer(0, 3, 3, tag);
+    send_config(KIND_CONFIG_READ, REG_ID, 0);
+    wait_cycles(200);
+    if (model.descriptors != 3 || model.completions != 1)
+      fail($sformatf("xcheck: %0d descriptors and %0d completions seen, expected 3 and 1", model.descriptors, model.completions));
+    finish_now();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "alternate": test_alternate();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "long": test_long();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "reset": test_reset();
+      "random": test_random();
+      "xcheck": test_xcheck();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_now();
+      end
+    endcase
+  endtask
+
+  initial begin
+    cycle = 0;
+    rst_n = 1'b0;
+    cts_valid = 1'b0;
+    cts_data = '0;
+    ack_valid = 1'b0;
+    ack_data = '0;
+    desc_ready = 1'b0;
+    cpl_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    in_reset = 0;
+    reset_edge = 0;
+    release_edge = 0;
+    awaiting_ready = 0;
+    cts_ready_seen = 0;
+    ack_ready_seen = 0;
+    outputs_checked = 0;
+    cts_offer_first = 0;
+    cts_offer_tag = -1;
+    cts_gap_percent = 0;
+    foreach (tag_queued[tag]) begin
+      tag_queued[tag] = 0;
+      tag_reserved[tag] = 0;
+      header_cycle[tag] = 0;
+      first_desc_cycle[tag] = 0;
+      transfer_cpl_cycle[tag] = 0;
+    end
+    foreach (backlog[engine])
+      backlog[engine] = 0;
+    hold_all_acks = 0;
+    ack_in_order = 0;
+    set_transmit(2, 20, 0, 0, 0);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    desc_hold = 0;
+    cpl_hold = 0;
+    desc_held = '0;
+    cpl_held = '0;
+    last_ack_cycle = 0;
+    desc_count = 0;
+    desc_window_start = 0;
+    desc_window_end = 0;
+    desc_window_count = 0;
+    last_desc_cycle = 0;
+    mbist_edge = 0;
+    mbist_ready_last = 0;
+    mbist_watch = 0;
+    mbist_runs = 0;
+    mbist_cycles_longest = 0;
+    ack_stall = 0;
+    ack_stall_longest = 0;
+    alternate_start = 0;
+    alternate_count = 0;
+    alternate_firsts = 0;
+    alternate_engine = -1;
+    watchdog = 60000;
+    xcheck = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    cookie_next = {$urandom} & 32'hFFFF_0000;
+    response_tag_next = 8'($urandom);
+    model = new();
+
+    // power-up reset
+    apply_reset(20);
+    wait_ready(20);
+    run_test();
+  end
+
+endmodule
