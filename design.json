@@ -68,7 +68,8 @@
   "model": "model/rte_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rte_engine"
   ],
   "platform": "asap7",
   "flow": {
