@@ -45,7 +45,7 @@ that covers the fix. Bench runs are named by their ``+test`` plusarg (see the ve
      - high
      - Pairs are freed as both extents retire; a largest extent count of 512; error completions for a zero
        count, a count over 512 and a zero-length extent.
-     - ``long`` (512 extents), ``errors`` (zero count, 513, 1023, zero-length extent)
+     - message model, ``long`` (512 extents), ``errors`` (zero count, 513, 1023, zero-length extent)
    * - R6
      - With an in-order ring, one late acknowledgment limits the next transfer to 14 free slots and stops the
        input.

@@ -97,5 +97,5 @@ Power
 
 The supply is fed from bumps on M9 over the block. Static IR drop is held to 2% at the top and 1% in each
 partition, so that the two together stay within 3%. The figures assume a bump array on M9 whose pitch and
-position are stated in the implementation section of the specification; a chip that feeds the block differently
+position are stated in the top floorplan section of the specification; a chip that feeds the block differently
 must check the drop again.

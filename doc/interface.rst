@@ -259,6 +259,7 @@ Acknowledgments
      - status: 0 written, other values a failed write
 
 Each acknowledgment answers one descriptor, copies its tag, generation, slot and index, and gives its length.
+The transmit side must send exactly one acknowledgment for each descriptor.
 Acknowledgments may come in any order and at any time after their descriptors. An acknowledgment is applied when
 its context is open, its generation is the context's, its slot holds an extent of that transfer with its index,
 its length is not 0, and its length does not exceed the bytes of the extent not yet acknowledged. Applying it
@@ -273,9 +274,10 @@ The generation stops acknowledgments of an earlier use of a tag. Each time a con
 increases by one modulo 256. Neither reset nor the memory BIST changes it, and its value at power-up is
 arbitrary, so the generation of an open is the one of the previous open of that tag plus one. An acknowledgment
 of a transfer that a reset cut off, or of an earlier use of the tag, is answered ``CONTEXT_FREE`` or
-``STALE_GENERATION`` as long as fewer than 256 opens of that tag lie between. A duplicate acknowledgment is
-answered ``COUNT_UNDERFLOW`` or ``NOT_IN_TRANSFER`` once it exceeds what remains of its extent, or once the
-extent has retired.
+``STALE_GENERATION`` as long as fewer than 256 later opens of the tag precede its arrival. A duplicate
+acknowledgment breaks the rule above. It is answered ``COUNT_UNDERFLOW`` or ``NOT_IN_TRANSFER`` once it exceeds
+what remains of its extent, or once the extent has retired. One that arrives earlier and fits the remaining count
+is applied, and the transfer then completes early or never, until a reset.
 
 Completions
 -----------

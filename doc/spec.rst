@@ -230,3 +230,7 @@ model returns the old word inverted, so that logic which relies on it fails its 
 .. include:: spec/top.rst
 
 .. include:: spec/implementation.rst
+
+.. include:: spec/floorplan_top.rst
+
+.. include:: spec/models.rst

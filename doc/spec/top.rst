@@ -40,7 +40,7 @@ Ingress
 Each input port has a head register and a two-entry skid queue. An accepted flit is loaded straight into the head
 register when the head is free and the skid queue is empty, and into the skid queue otherwise. The head is free
 when it is empty or when its flit leaves in the current cycle. The head register drives the spine directly, so
-the 512-bit path from the south strip to each engine's input register holds wire only. The flit's valid is
+the 512-bit path from the south strip to each engine's input register holds only wire and the repeaters that the layout adds. The flit's valid is
 steered to one engine by the register ``flit_valid[k]``, which is set in the cycle in which the head is loaded
 or, for a head that waits for a credit, in the cycle in which the credit arrives.
 
