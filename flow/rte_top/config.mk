@@ -1,0 +1,51 @@
+export DESIGN_NAME = rte_top
+export DESIGN_NICKNAME = rte_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# the netlist of synth-top stands in for the flow's synthesis; the partition's views of its placed layout
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rte_top.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/rte_top/flow.sdc
+ENGINE_LEF ?= $(PROJECT_DIR)/build/flow/rte_engine/place/rte_engine.lef
+ENGINE_LIB ?= $(PROJECT_DIR)/build/flow/rte_engine/place/rte_engine_ss.lib
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_LIB)
+
+# slow corner, with the flops and clock buffers in RVT
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# floorplan: the die polygon follows from the partition's size
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)outline.tcl die $(ENGINE_LEF))
+ifeq ($(DIE_AREA),)
+$(error no outline: the partition's LEF $(ENGINE_LEF) is missing or has no size)
+endif
+# one row in from the south and north edges, so that the rails there stay inside the die
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)outline.tcl core $(ENGINE_LEF))
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)partitions.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
+
+# routing layers: the partitions leave M7 to the top, M8 and M9 carry the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)fastroute.tcl
+
+# pins and placement
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_post.tcl
+
+# the fences close their rows to every other cell, so the port buffers come before them and the placer adds
+# no buffers of its own
+export DONT_BUFFER_PORTS = 1
+export GPL_KEEP_OVERFLOW = 0
