@@ -47,5 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports bist_fail[*]]
 # reset and test, east edge
 set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 625 [get_ports scan_out[*]]
+# a chain's last flop feeds the top's scan_out pin through the spine with no register between, so the
+# partition keeps 250 ps of the 625 ps that the top's own output budget leaves
+set_output_delay {*}$outside -max 1000 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
