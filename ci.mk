@@ -3,3 +3,4 @@
 # the README's test command
 ci:
 	bash .ci/steps
+include tools/scan.mk

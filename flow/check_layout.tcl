@@ -157,7 +157,7 @@ proc next_in_chain {net out_name depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
     foreach out [$inst getITerms] {
       if {![$out isOutputSignal]} continue
       set found [next_in_chain [$out getNet] $out_name [expr {$depth - 1}]]
