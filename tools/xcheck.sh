@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# four-state run of the top-level bench in poppy, in which no handshake output may be unknown after reset
+set -u
+cd "$(dirname "$0")/.."
+
+# XCHECK_RTL names a copy of rtl/, with its macro/ folder, to check in its place
+rtl=${XCHECK_RTL:-rtl}
+out=${XCHECK_OUT:-build/xcheck}
+threads=${XCHECK_THREADS:-4}
+log=$out/xcheck.log
+
+fail() {
+  echo "xcheck FAIL: $*"
+  exit 1
+}
+
+command -v poppy > /dev/null || fail "poppy not found"
+[ -f "$rtl/rte_pkg.sv" ] && [ -d "$rtl/macro" ] || fail "no package or macro models in $rtl"
+mkdir -p "$out"
+
+# package first, the clock-gate cell model of the unit bench, the RTL and macro models, then the bench
+{
+  echo "$rtl/rte_pkg.sv"
+  echo tests/unit/engine/ICGx1_ASAP7_75t_R.sv
+  ls "$rtl"/*.sv | grep -v '/rte_pkg\.sv$'
+  ls "$rtl"/macro/*.sv
+  echo model/rte_model.sv
+  echo tb/rte_message.sv
+  echo tb/rte_tb.sv
+} > "$out/files.f"
+for file in $(cat "$out/files.f"); do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+timeout 600 poppy sim -f "$out/files.f" --top rte_tb --seed 1 --timescale 1ns/1ps --threads "$threads" \
+  +test=xcheck +period_ns=1.25 > "$log" 2>&1
+status=$?
+
+# a time-out, a crash or a failed assertion exits non-zero; the bench's own verdict must be the last one
+if [ $status -ne 0 ] || grep -q "^ERROR" "$log"; then
+  grep -m 5 "^BENCH FAIL" "$log"
+  grep -m 5 "^ERROR" "$log"
+  fail "poppy exited with $status, see $log"
+fi
+verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
+[ "$verdict" = "BENCH PASS" ] || fail "bench verdict '${verdict:-none}', see $log"
+echo "xcheck PASS: $log"
