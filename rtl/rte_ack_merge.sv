@@ -38,6 +38,7 @@ module rte_ack_merge
   input  logic [15:0] init_odd_length,
   input  logic init_odd_used,
   output logic init_ready,
+  output logic init_late,
 
   // contexts and extent pool
   input  logic [CONTEXTS-1:0] context_valid,
@@ -47,6 +48,9 @@ module rte_ack_merge
   input  logic [EXTENT_PAIRS-1:0][2:0] link_state,
   output logic retire_valid,
   output logic [6:0] retire_pair,
+  output logic applied_valid,
+  output logic [5:0] applied_context,
+  output logic [7:0] applied_generation,
 
   // byte counts (C) and acknowledgment contexts (B)
   output logic c_read,
@@ -195,6 +199,10 @@ module rte_ack_merge
   assign take_open = open_valid;
   assign take_finish = !open_valid && finish_valid && space;
   assign take_ack = !open_valid && !finish_valid && head_valid && space && !(init_held && d_ack);
+
+  // an initialise operation taken now waits a cycle behind this acknowledgment
+  assign init_late = take_ack;
+
   assign open_taken = take_open;
   assign finish_taken = take_finish;
 
@@ -254,7 +262,10 @@ module rte_ack_merge
 
   assign count_half = ack_half ? c_word[63:32] : c_word[31:0];
   assign partner_live = ack_half ? c_word[31] : c_word[63];
-  assign context_open = context_valid[d_context];
+
+  // the valid bit is set a cycle before the open reaches B, and B still holds the previous generation until then,
+  // so the context counts as free while its open waits in decode's slot
+  assign context_open = context_valid[d_context] && !(open_valid && open_context == d_context);
   assign generation_ok = b_word[7:0] == ack_generation;
   assign pair_held = !free[ack_pair] && link_state[ack_pair] != LINK_UNWRITTEN && link_state[ack_pair] != LINK_CANCELLED;
   assign in_transfer = pair_held && count_half[31] && count_half[21:16] == d_context && count_half[30:22] == ack_index;
@@ -359,6 +370,9 @@ module rte_ack_merge
   assign retire_pair = ack_pair;
   assign close_valid = complete;
   assign close_context = d_context;
+  assign applied_valid = d_ack && applied;
+  assign applied_context = d_context;
+  assign applied_generation = ack_generation;
 
   always_comb begin
     if (d_ack && !applied) begin
@@ -438,9 +452,9 @@ module rte_ack_merge
   assign idle = queue_empty && !init_held && d_op == OP_NONE && queue_used == 3'd0 && !cpl_valid;
 
   // an initialise operation loses the port at most once in a row
-  init_waits_once: assert property (@(posedge clk) disable iff (rst) !($past(init_held && d_ack) && d_ack));
-  queue_room: assert property (@(posedge clk) disable iff (rst) !(push && queue_used == 3'(QUEUE_DEPTH)));
-  credits_bounded: assert property (@(posedge clk) disable iff (rst) credits <= 3'(CPL_CREDITS));
-  init_not_lost: assert property (@(posedge clk) disable iff (rst) !(init_valid && init_held && !init_write));
+  init_waits_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) !($past(init_held && d_ack) && d_ack));
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && queue_used == 3'(QUEUE_DEPTH)));
+  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'(CPL_CREDITS));
+  init_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(init_valid && init_held && !init_write));
 
 endmodule

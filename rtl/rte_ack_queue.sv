@@ -72,7 +72,7 @@ module rte_ack_queue
 
   assign head_data = stored[read_index];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(ack_valid && held == 3'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst) !(head_pop && !head_valid));
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ack_valid && held == 3'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_pop && !head_valid));
 
 endmodule

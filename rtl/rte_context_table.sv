@@ -11,7 +11,12 @@ module rte_context_table
 
   input  logic [5:0] lookup_context,
   output logic [7:0] lookup_generation,
-  output logic [CONTEXTS-1:0] valid
+  output logic [CONTEXTS-1:0] valid,
+
+  // acknowledgments applied by the merge, used by the assertion only
+  input  logic applied_valid,
+  input  logic [5:0] applied_context,
+  input  logic [7:0] applied_generation
 );
 
   // generations keep their value through reset and bist, so they have no reset
@@ -41,7 +46,9 @@ module rte_context_table
 
   assign lookup_generation = generation[lookup_context];
 
-  open_only_free: assert property (@(posedge clk) disable iff (rst) !(open_valid && valid[open_context]));
-  close_only_open: assert property (@(posedge clk) disable iff (rst) !(close_valid && !valid[close_context]));
+  open_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(open_valid && valid[open_context]));
+  close_only_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(close_valid && !valid[close_context]));
+  applied_to_current: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    applied_valid |-> valid[applied_context] && applied_generation == generation[applied_context]);
 
 endmodule

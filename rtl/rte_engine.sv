@@ -64,6 +64,9 @@ module rte_engine
   logic context_open;
   logic close_valid;
   logic [5:0] close_context;
+  logic applied_valid;
+  logic [5:0] applied_context;
+  logic [7:0] applied_generation;
 
   // decode to merge and table writer
   logic open_valid;
@@ -125,6 +128,7 @@ module rte_engine
   logic [15:0] init_odd_length;
   logic init_odd_used;
   logic init_ready;
+  logic init_late;
   logic start_valid;
   logic [5:0] start_context;
   logic [7:0] start_generation;
@@ -217,7 +221,10 @@ module rte_engine
     .close_context(close_context),
     .lookup_context(lookup_context),
     .lookup_generation(lookup_generation),
-    .valid(context_valid)
+    .valid(context_valid),
+    .applied_valid(applied_valid),
+    .applied_context(applied_context),
+    .applied_generation(applied_generation)
   );
 
   rte_decode #(
@@ -363,6 +370,10 @@ module rte_engine
     .start_extent(start_extent),
     .start_next_single(start_next_single),
     .start_ready(start_ready),
+    .init_late(init_late),
+    .pair_write(table_write),
+    .pair_write_address(table_address),
+    .pair_write_length(even_extent.length),
     .link(link),
     .link_state(link_state),
     .left_valid(left_valid),
@@ -419,6 +430,7 @@ module rte_engine
     .init_odd_length(init_odd_length),
     .init_odd_used(init_odd_used),
     .init_ready(init_ready),
+    .init_late(init_late),
     .context_valid(context_valid),
     .close_valid(close_valid),
     .close_context(close_context),
@@ -426,6 +438,9 @@ module rte_engine
     .link_state(link_state),
     .retire_valid(retire_valid),
     .retire_pair(retire_pair),
+    .applied_valid(applied_valid),
+    .applied_context(applied_context),
+    .applied_generation(applied_generation),
     .c_read(c_read),
     .c_read_address(c_read_address),
     .c_read_data(c_read_data),

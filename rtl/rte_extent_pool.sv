@@ -121,12 +121,12 @@ module rte_extent_pool
 
   genvar i;
   for (i = 0; i < EXTENT_PAIRS; i++) begin : g_check
-    take_only_free: assert property (@(posedge clk) disable iff (rst) !(take[i] && life[i] != LIFE_FREE));
-    leave_once: assert property (@(posedge clk) disable iff (rst) !(leave[i] && (life[i] == LIFE_FREE || life[i] == LIFE_LEFT)));
-    no_double_free: assert property (@(posedge clk) disable iff (rst) !(retire[i] && (life[i] == LIFE_FREE || life[i] == LIFE_RETIRED)));
+    take_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take[i] && life[i] != LIFE_FREE));
+    leave_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(leave[i] && (life[i] == LIFE_FREE || life[i] == LIFE_LEFT)));
+    no_double_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(retire[i] && (life[i] == LIFE_FREE || life[i] == LIFE_RETIRED)));
   end
 
-  two_takes_apart: assert property (@(posedge clk) disable iff (rst) !(first_valid && reserve_valid && first_pair == reserve_pair));
-  two_leaves_apart: assert property (@(posedge clk) disable iff (rst) !(left_valid && extra_left_valid && left_pair == extra_left_pair));
+  two_takes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_valid && reserve_valid && first_pair == reserve_pair));
+  two_leaves_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(left_valid && extra_left_valid && left_pair == extra_left_pair));
 
 endmodule

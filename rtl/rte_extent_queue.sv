@@ -145,7 +145,7 @@ module rte_extent_queue
     end
   end
 
-  pop_held_only: assert property (@(posedge clk) disable iff (rst) !(pop == 2'd2 && !second_valid) && !(pop == 2'd1 && !first_valid) && pop != 2'd3);
-  rows_not_empty: assert property (@(posedge clk) disable iff (rst) !(write && row_count == '0));
+  pop_held_only: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop == 2'd2 && !second_valid) && !(pop == 2'd1 && !first_valid) && pop != 2'd3);
+  rows_not_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && row_count == '0));
 
 endmodule

@@ -81,7 +81,7 @@ module rte_flit_buffer
     endcase
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(flit_valid && held == 2'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst) !(head_pop && !head_valid));
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(flit_valid && held == 2'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_pop && !head_valid));
 
 endmodule

@@ -252,6 +252,6 @@ module rte_table_writer
 
   assign idle = !current_valid;
 
-  info_room: assert property (@(posedge clk) disable iff (rst) !(info_push && !info_space));
+  info_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(info_push && !info_space));
 
 endmodule

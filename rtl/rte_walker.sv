@@ -15,6 +15,14 @@ module rte_walker
   input  logic start_next_single,
   output logic start_ready,
 
+  // an acknowledgment enters the merge's modify stage in the next cycle
+  input  logic init_late,
+
+  // pair written by the table writer in this cycle
+  input  logic pair_write,
+  input  logic [6:0] pair_write_address,
+  input  logic [15:0] pair_write_length,
+
   // extent pool
   input  logic [EXTENT_PAIRS-1:0][6:0] link,
   input  logic [EXTENT_PAIRS-1:0][2:0] link_state,
@@ -74,13 +82,15 @@ module rte_walker
   logic [15:0] x_piece_remaining;
   logic x_last_piece;
   logic x_load;
-  logic x_opening;
-  logic x_open_next_single;
   logic x_end_even;
   logic x_end_odd;
   logic x_end_normal;
   logic x_next_ready;
   logic x_next_cancelled;
+  logic next_write;
+  logic next_written;
+  logic follow_known;
+  logic follow_single;
 
   // new transfer waiting for a switch
   logic n_valid;
@@ -188,6 +198,10 @@ module rte_walker
   assign candidate_next_state = link_state[candidate.next_pair];
   assign wait_state = link_state[wait_pair];
 
+  // the pair being written now counts as written, so a walker right behind the table writer keeps its rate
+  assign next_write = pair_write && pair_write_address == x_next_pair;
+  assign next_written = written(next_pair_state) || next_write;
+
   // decisions for this cycle, all from registers
   assign odd = x_index[0];
   assign issue = x_valid && !x_load && credits != 3'd0;
@@ -205,13 +219,15 @@ module rte_walker
   assign next_piece = issue && !x_last_piece;
   assign leave_ready = extent_done && !finish && can_continue && target;
   assign leave_wait = extent_done && must_wait;
-  assign direct = !x_valid && !n_valid && !candidate_valid && start_valid;
+  // a first pair with a successor goes through the new transfer register when its initialise operation will wait a
+  // cycle for the acknowledgment in the merge, since the table writer then writes the successor a cycle late
+  assign direct = !x_valid && !n_valid && !candidate_valid && start_valid && !(init_late && start_link_state == LINK_NEXT);
   assign start_ready = !n_valid;
 
   // extent in hand: later pieces and the first extent of a transfer come from registers
   assign current = x_from_registers ? {x_piece_remaining, x_piece_address} : (odd ? extent_t'(e1_read_data) : extent_t'(e0_read_data));
   assign following_length = odd ? e0_read_data[63:48] : e1_read_data[63:48];
-  assign following_single = x_opening ? x_open_next_single : fits_one(following_length);
+  assign following_single = follow_known ? follow_single : fits_one(following_length);
   assign piece_length = fits_one(current.length) ? current.length[12:0] : 13'(MAX_PAYLOAD);
   assign offset_after = x_offset + {12'd0, piece_length};
 
@@ -424,8 +440,6 @@ module rte_walker
       x_piece_remaining <= direct ? start_extent.length : n_extent.length;
       x_last_piece <= fits_one(direct ? start_extent.length : n_extent.length);
       x_load <= 1'b0;
-      x_opening <= 1'b1;
-      x_open_next_single <= direct ? start_next_single : n_next_single;
       x_end_even <= (direct ? start_link_state : n_link_state) == LINK_LAST_EVEN || (direct ? start_link_state : n_link_state) == LINK_TRUNCATED_EVEN;
       x_end_odd <= (direct ? start_link_state : n_link_state) == LINK_LAST_ODD;
       x_end_normal <= (direct ? start_link_state : n_link_state) != LINK_TRUNCATED_EVEN;
@@ -442,7 +456,6 @@ module rte_walker
       x_from_registers <= 1'b0;
       x_last_piece <= candidate.single;
       x_load <= !candidate.piece_known;
-      x_opening <= 1'b0;
       x_end_even <= candidate_state == LINK_LAST_EVEN || candidate_state == LINK_TRUNCATED_EVEN;
       x_end_odd <= candidate_state == LINK_LAST_ODD;
       x_end_normal <= candidate_state != LINK_TRUNCATED_EVEN;
@@ -454,7 +467,6 @@ module rte_walker
       x_offset <= offset_after;
       x_from_registers <= 1'b0;
       x_last_piece <= following_single;
-      x_opening <= 1'b0;
       if (odd) begin
         x_pair <= x_next_pair;
         x_next_pair <= next_pair_link;
@@ -465,7 +477,7 @@ module rte_walker
         x_next_cancelled <= 1'b0;
       end
       else begin
-        x_next_ready <= written(next_pair_state);
+        x_next_ready <= next_written;
         x_next_cancelled <= next_pair_state == LINK_CANCELLED;
       end
     end
@@ -475,8 +487,7 @@ module rte_walker
       x_piece_address <= {current.address[47:12] + 36'd1, current.address[11:0]};
       x_piece_remaining <= current.length - 16'(MAX_PAYLOAD);
       x_last_piece <= current.length <= 16'(2 * MAX_PAYLOAD);
-      x_opening <= 1'b0;
-      x_next_ready <= !odd || written(next_pair_state);
+      x_next_ready <= !odd || next_written;
       x_next_cancelled <= odd && next_pair_state == LINK_CANCELLED;
     end
     else begin
@@ -484,8 +495,21 @@ module rte_walker
         x_last_piece <= fits_one(current.length);
         x_load <= 1'b0;
       end
-      x_next_ready <= !odd || written(next_pair_state);
+      x_next_ready <= !odd || next_written;
       x_next_cancelled <= odd && next_pair_state == LINK_CANCELLED;
+    end
+  end
+
+  // the flag of the following extent comes from registers in the first cycle of a transfer, and when the pair of that
+  // extent was written at the edge of its E0 read, which then returns no valid word
+  always_ff @(posedge clk) begin
+    if (direct || (switch_in && target_new)) begin
+      follow_known <= 1'b1;
+      follow_single <= direct ? start_next_single : n_next_single;
+    end
+    else begin
+      follow_known <= next_write && !x_free && odd != advance;
+      follow_single <= fits_one(pair_write_length);
     end
   end
 
@@ -511,10 +535,13 @@ module rte_walker
   assign idle = !x_valid && !n_valid && !candidate_valid && ready == '0 && !wait_valid && !desc_valid;
 
   // no descriptor repeats one of the two before it
-  no_repeat_last: assert property (@(posedge clk) disable iff (rst) !(issue && desc_valid && desc_data[100:95] == x_context && desc_data[85:61] == x_offset));
-  no_repeat_earlier: assert property (@(posedge clk) disable iff (rst) !(issue && $past(desc_valid) && $past(desc_data[100:95]) == x_context && $past(desc_data[85:61]) == x_offset));
-  one_waiting: assert property (@(posedge clk) disable iff (rst) !(leave_wait && wait_valid && !wake));
-  credits_bounded: assert property (@(posedge clk) disable iff (rst) credits <= 3'(DESC_CREDITS));
-  issue_known_piece: assert property (@(posedge clk) disable iff (rst) !(issue && x_load));
+  no_repeat_last: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && desc_valid && desc_data[100:95] == x_context && desc_data[85:61] == x_offset));
+  no_repeat_earlier: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && $past(desc_valid) && $past(desc_data[100:95]) == x_context && $past(desc_data[85:61]) == x_offset));
+  one_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(leave_wait && wait_valid && !wake));
+  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'(DESC_CREDITS));
+  issue_known_piece: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && x_load));
+  issue_from_written_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(issue && !x_from_registers && (odd ? $past(pair_write && e1_read && pair_write_address == e1_read_address)
+                                         : $past(pair_write && e0_read && pair_write_address == e0_read_address))));
 
 endmodule

@@ -52,6 +52,10 @@ The engine registers ``rst_n`` once more before its reset tree. Only control sta
 context valid bits and the state and links of the extent pool. Flit and acknowledgment entries, stage data,
 generations and memories are not.
 
+Every assertion of the engine is disabled while its reset is not exactly 0 (``disable iff (rst !== 1'b0)``). In a
+four-state simulation the reset register is unknown until the top's reset reaches it, so the assertions stay off
+until reset has acted and are active from the first cycle after it, as in the top.
+
 Credits
 ~~~~~~~
 
@@ -69,7 +73,8 @@ Memories
 ~~~~~~~~
 
 Each port of a macro has one owner in ``func``. Reads return data in the cycle after the address edge. No unit
-relies on a read of a word that is written at the same edge, because each owner bypasses its own writes.
+relies on a read of a word that is written at the same edge. The merge and the walker bypass their own writes to
+C, B and A, and the walker takes the table writer's write data where its E0 read meets the write of a pair.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -198,6 +203,14 @@ BIST changes them and their power-up value is arbitrary. A four-state simulation
 therefore start them from a random two-state value, as the simulator's random start state does. Decode sets a valid
 bit and increments the generation at the header of every message it accepts, and the merge clears the valid bit
 in the cycle it queues the transfer's completion.
+
+The open operation reaches B two cycles after the valid bit is set, one cycle in decode's slot and one in the
+merge's modify stage, and until then B holds the generation of the previous open. The merge therefore counts a
+context as free while its open waits in decode's slot. An acknowledgment of an earlier use of the tag is then
+answered ``CONTEXT_FREE`` in that cycle and ``STALE_GENERATION`` after it, and never passes the generation check.
+This matters most after a reset, because C still holds the live byte counts of the transfers that the reset cut,
+and a pair that another transfer has just taken keeps them until its initialise operation is written. The context
+table's assertion checks that every applied acknowledgment names an open context at its current generation.
 
 The 256 extent slots form 128 pairs (slot 2k in E0, slot 2k+1 in E1). The extents of a transfer fill pairs in
 order, extents 2m and 2m+1 in one pair, and the pairs of a transfer are chained by a 7-bit link. The table writer
@@ -332,9 +345,23 @@ after it. With an even index both are in one pair. With an odd index the next on
 linked pair, which the walker reads only after that pair has been written. The following extent is read along so
 that the flag for its first piece is known a cycle ahead, and the walker can advance by one extent every cycle.
 
+Whether the linked pair has been written is looked up in the pool and registered with the walk state. A pair that
+the table writer writes in the cycle of the look-up counts as written, so a walker right behind the table writer
+keeps one descriptor a cycle. This is the normal case at the start of a transfer, where the walker needs the second
+pair two cycles after the first. The E0 read of that pair falls on its write edge and returns no valid word, so
+the flag of its even extent is taken from the table writer's write data and registered along. A descriptor never
+takes its extent from a read at the edge that wrote the pair, which the walker's assertions check.
+
 A new transfer's first pair arrives from the table writer with its first extent, so the first descriptor needs no
 read of E0. With the walker idle, the first descriptor is registered at the second edge after the table writer
 takes the pair.
+
+The walker starts a cycle later, through the new transfer register, when the first pair has a successor and the
+merge admits an acknowledgment in the same cycle. That acknowledgment takes C's write port in the next cycle, so the
+pair's initialise operation waits a cycle and the table writer writes the successor a cycle late. A walker that
+started at once would need the successor a cycle before it is written. With the later start it finds every pair
+written in time, even while acknowledgments take every second write cycle of C and the table writer writes one
+pair every two cycles.
 
 Transfers with extents left to issue are served round robin. The walker switches only at an extent edge, and at
 every extent edge when another transfer is ready. To switch without a bubble it chooses the next transfer two
@@ -409,12 +436,12 @@ Initialise operations have a slot of one entry and write C in any cycle in which
 acknowledgment. When both wait, the acknowledgment at the queue head is held for one cycle, so the port alternates
 and no initialise operation waits more than one cycle. The merge's assertions check this.
 
-An acknowledgment is checked in the order of the interface: context free, stale generation, not in transfer (the
-pair is not in use or not written, the half is not live, or its owner or index differ), length 0, and a length
-above the bytes remaining. A rejected acknowledgment writes nothing and queues an error completion with
-``ack_data[47:16]``. An applied one writes its half of C with the mask, decrements B's count when its extent
-retires, and sets the remote error flag for a status other than 0. When the extent retires and its partner half
-is not live, the merge retires the pair in the pool.
+An acknowledgment is checked in the order of the interface: context free (valid bit clear, or the open still in
+decode's slot), stale generation, not in transfer (the pair is not in use or not written, the half is not live, or
+its owner or index differ), length 0, and a length above the bytes remaining. A rejected acknowledgment writes
+nothing and queues an error completion with ``ack_data[47:16]``. An applied one writes its half of C with the mask,
+decrements B's count when its extent retires, and sets the remote error flag for a status other than 0. When the
+extent retires and its partner half is not live, the merge retires the pair in the pool.
 
 A transfer completes when its count of extents not retired reaches 0 and B marks it fully decoded. That happens
 in the modify stage of the last acknowledgment or of the finish operation, whichever comes later. The completion
@@ -465,6 +492,9 @@ Latency
      - queue entry, admission, modify, completion queue (port register)
      - 3
      - 7
+
+A transfer of more than one pair whose first pair is written in the cycle in which the merge admits an
+acknowledgment starts a cycle later (see Walker), so its first descriptor takes 6 cycles.
 
 BIST collar and wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~~

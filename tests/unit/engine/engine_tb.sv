@@ -95,6 +95,7 @@ module engine_tb;
     int tag;
     int cause;
     longint data;
+    int other_cause;
   } error_t;
 
   class transfer;
@@ -310,7 +311,8 @@ module engine_tb;
     end
     found = -1;
     for (int i = 0; i < expected_errors.size(); i++) begin
-      if (got.kind == CPL_ERROR && int'(got.tag) == expected_errors[i].tag && int'(got.status) == expected_errors[i].cause && got.data == expected_errors[i].data[31:0]) begin
+      if (got.kind == CPL_ERROR && int'(got.tag) == expected_errors[i].tag && got.data == expected_errors[i].data[31:0]
+          && (int'(got.status) == expected_errors[i].cause || int'(got.status) == expected_errors[i].other_cause)) begin
         found = i;
         break;
       end
@@ -400,7 +402,7 @@ module engine_tb;
       cause = CAUSE_TAG_BUSY;
     end
     if (cause != 0) begin
-      expected_errors.push_back('{tag & 'hfc, cause, cookie});
+      expected_errors.push_back('{tag & 'hfc, cause, cookie, cause});
       return;
     end
     t = new();
@@ -568,11 +570,12 @@ module engine_tb;
     a.context_id = -1;
     a.due = cycle;
     ack_pool.push_back(a);
-    expected_errors.push_back('{tag & 'hfc, 0, longint'(a.ack[47:16])});
+    expected_errors.push_back('{tag & 'hfc, 0, longint'(a.ack[47:16]), 0});
   endtask
 
-  task automatic expect_ack_error(input int cause);
+  task automatic expect_ack_error(input int cause, input int other_cause = -1);
     expected_errors[expected_errors.size() - 1].cause = cause;
+    expected_errors[expected_errors.size() - 1].other_cause = (other_cause < 0) ? cause : other_cause;
   endtask
 
   // test programs
@@ -634,8 +637,31 @@ module engine_tb;
       end
     end
     $display("alternating: %0d descriptors, %0d breaks in the one-a-cycle run", desc_cycles.size(), gaps_in_rate);
-    if (desc_cycles.size() != 32 || gaps_in_rate > 1) begin
+    if (desc_cycles.size() != 32 || gaps_in_rate != 0) begin
       fail("alternating transfers did not issue one descriptor a cycle");
+    end
+  endtask
+
+  // a transfer that starts alone while the acknowledgments of the one before it still arrive, so that its first
+  // initialise operations meet acknowledgments in the merge
+  task automatic test_ack_start();
+    int lost;
+    ack_mode = 0;
+    ack_delay = 12;
+    credit_stall = 0;
+    for (int pause = 6; pause < 22; pause++) begin
+      desc_cycles.delete();
+      random_message(40, 11, 0, 1'b1, -1, pause);
+      random_message(44, 16, 0, 1'b1);
+      wait_quiet(3000);
+      lost = 0;
+      for (int i = 12; i < desc_cycles.size(); i++) begin
+        lost += desc_cycles[i] - desc_cycles[i - 1] - 1;
+      end
+      if (desc_cycles.size() != 27 || lost != 0) begin
+        fail($sformatf("ack_start: pause %0d, %0d descriptors, %0d cycles lost after the second transfer started", pause,
+          desc_cycles.size(), lost));
+      end
     end
   endtask
 
@@ -759,6 +785,51 @@ module engine_tb;
     wait_quiet(5000);
   endtask
 
+  // A stale acknowledgment meets the reopening of its context. Before the reset the first transfer on context 5
+  // leaves its extents live in C. After it, a transfer on context 9 writes the same pairs in the same order, and
+  // context 5 reopens in the cycle in which pair 2 is written, whose byte counts are still those of the first
+  // transfer. The acknowledgment of extent 6 of the first transfer is offered around that cycle.
+  task automatic test_stale_reopen();
+    transfer t;
+    int slot;
+    int generation;
+    for (int offset = -3; offset <= 3; offset++) begin
+      reset_engine(16);
+      ack_mode = 0;
+      ack_delay = 5;
+      hold_context = 5;
+      random_message(20, 16, 0, 1'b1);
+      t = open_transfers[5];
+      while (t.next_piece < 16) begin
+        wait_cycles(1);
+      end
+      slot = -1;
+      generation = t.generation;
+      foreach (ack_pool[i]) begin
+        if (ack_pool[i].context_id == 5 && ack_pool[i].ack[32:24] == 9'd6) begin
+          slot = int'(ack_pool[i].ack[23:16]);
+        end
+      end
+      if (slot < 0) begin
+        fail("stale_reopen: no descriptor of extent 6");
+        return;
+      end
+      reset_engine(16);
+      hold_context = 1000;
+      header_pending = 1'b1;
+      header_drive_cycle = -1;
+      random_message(36, 11, 0, 1'b1, -1, 5);
+      random_message(20, 4, 0, 1'b1);
+      while (header_drive_cycle < 0) begin
+        wait_cycles(1);
+      end
+      push_ack(20, generation, slot, 6, 4096, 0);
+      expect_ack_error(CAUSE_CONTEXT_FREE, CAUSE_STALE_GENERATION);
+      ack_pool[ack_pool.size() - 1].due = header_drive_cycle + 6 + offset;
+      wait_quiet(3000);
+    end
+  endtask
+
   task automatic test_mbist();
     string macro_names[5] = '{"u_e0", "u_e1", "u_c", "u_a", "u_b"};
     string path;
@@ -835,9 +906,11 @@ module engine_tb;
       "ooo": test_out_of_order();
       "b2b": test_back_to_back();
       "alternate": test_alternating();
+      "ack_start": test_ack_start();
       "errors": test_errors();
       "random": test_random();
       "reset": test_reset();
+      "stale_reopen": test_stale_reopen();
       "mbist": test_mbist();
       "quiet": test_quiet();
       default: fail({"unknown test ", test});

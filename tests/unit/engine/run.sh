@@ -2,8 +2,8 @@
 # unit bench of rte_engine; run from the repository root
 set -u
 
-out=build/engine_rtl/unit
-tests="quiet single long ooo b2b alternate errors random reset mbist"
+out=${UNIT_OUT:-build/engine_rtl/unit}
+tests="quiet single long ooo b2b alternate ack_start errors random reset stale_reopen mbist"
 faults="u_e0 u_e1 u_c u_a u_b"
 passed=0
 failed=0
