@@ -531,7 +531,10 @@ package rte_model_pkg;
       causes = '0;
       subject = -1;
       if (t < 0) begin
+        // the ports are not ordered, so a stale one may meet a header that reopens its tag inside the block
         causes = one(CAUSE_CONTEXT_FREE);
+        if (generation_seen[{tag, generation}])
+          causes |= one(CAUSE_STALE_GENERATION);
       end else if (!transfer_generation_known[t]) begin
         if (generation_seen[{tag, generation}])
           causes = one(CAUSE_CONTEXT_FREE) | one(CAUSE_STALE_GENERATION);
