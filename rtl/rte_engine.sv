@@ -1,7 +1,7 @@
 module rte_engine
   import rte_pkg::*;
 #(
-  parameter int DECODE_LANES = 8
+  parameter int DECODE_LANES = 4
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -45,8 +45,11 @@ copies are built alike.
      - ``u_e0``, ``u_e1``, ``u_c``, ``u_a``, ``u_b``
      - macro wrappers with the BIST multiplexer and the ``test_mode`` block
 
-``DECODE_LANES`` (default 8, legal 4 to 8) is the only parameter. A header flit takes ceil(11 / lanes) passes and a
-later flit ceil(16 / lanes), so 8 lanes need two cycles a flit and 4 lanes three or four.
+``DECODE_LANES`` (legal 4 to 8) is the only parameter. A header flit takes ceil(11 / lanes) passes and a later
+flit ceil(16 / lanes), so 8 lanes need two cycles a flit and 4 lanes three or four. It is set to 4, which brings
+the synthesized partition nearest the planned 26,000 cells: the first synthesis gave 30,807 cells at 8 lanes and
+28,206 at 4 (7,342 and 6,944 flops). The sustained decode rate stays above what the table's two write ports
+take, and the latency run gives the same figures at 4 lanes as at 8.
 
 The engine registers ``rst_n`` once more before its reset tree. Only control state is reset, which includes the
 context valid bits and the state and links of the extent pool. Flit and acknowledgment entries, stage data,
@@ -534,7 +537,7 @@ Registers
 
 Every flop becomes a scan flop in one of 20 chains of at most 400, so the engine must stay below about 7,600. The
 count below comes from synthesis with 8 lanes, with registers kept by name as the flow keeps them, and is 7,342 in
-all (6,944 with 4 lanes).
+all; the 4 lanes that the partition uses give 6,944.
 
 .. list-table::
    :header-rows: 1
