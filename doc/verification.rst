@@ -37,7 +37,8 @@ the next inputs are driven after it.
      - host queue manager
      - takes completions with its own ``cpl_ready`` pattern, as for descriptors
 
-Every transfer gets a unique cookie, so a completion names the message that caused it. Tags are chosen only among
+Every transfer gets a unique cookie, so a completion names the message that caused it. Cookies advance by a large
+odd step, so that every bit of the cookie field takes both values early in each run. Tags are chosen only among
 contexts that the model knows to be free, except where a run provokes ``TAG_BUSY`` on purpose.
 
 Checks
@@ -125,10 +126,11 @@ cycle.
        above 13 and 12
      - latency targets, R13
    * - ``alternate``
-     - two transfers of sixteen page-aligned 4 KiB extents on one engine, once on each engine, two of them with
-       ``desc_ready`` held at 0 until both messages are decoded
+     - two transfers of sixteen page-aligned 4 KiB extents on one engine, twice on each engine, once with
+       ``desc_ready`` at 1 and once with it held at 0 until both messages are decoded. Then, 31 times, three
+       transfers of six extents on each engine, on contexts 62 and 63 and then on an even context below them
      - the 32 descriptors leave in 32 consecutive cycles, and one a cycle while both transfers issue
-     - R8, rate of the descriptor port
+     - R8, rate of the descriptor port, round robin past its wrap
    * - ``config``
      - 240 random register reads and writes, with random data in the fields marked zero, interleaved with
        transfers and bad kinds, ``cpl_ready`` random
@@ -136,25 +138,29 @@ cycle.
      - registers
    * - ``backpressure``
      - mixed transfers under random ``desc_ready`` and ``cpl_ready`` (random, after valid, bursts), random gaps on
-       ``cts_valid`` and ``ack_valid``, acknowledgments after 1 to 60 cycles
+       ``cts_valid`` and ``ack_valid``, acknowledgments after 1 to 60 cycles. Then a message of 43 extents on each
+       engine whose flits are offered 24 cycles apart
      - every descriptor and completion exactly once, hold rule of both outputs
-     - R3
+     - R3, flits that arrive apart
    * - ``errors``
      - stale acknowledgments on a free and on a reopened tag, ``TAG_BUSY``, zero-length, too long, unknown index and
        wrong-slot acknowledgments, duplicates back to back, a duplicate that still fits its extent, addresses that
        wrap at 2\ :sup:`48` with the largest extent and gaps, extent counts of 0, 513 and 1023 each followed by a
        message, zero-length codes first, in the first flit and in a later flit, length mismatch, failed writes, bad
        kinds, bad addresses, error counters read and cleared, reuse of a tag whose completion is queued, split
-       acknowledgments
+       acknowledgments. Eight rejected headers on each engine while ``cpl_ready`` is held at 0, and a zero-length
+       first code on each engine while another transfer of that engine waits for ``desc_ready``
      - generation plus one on reuse, error counters exact while idle
      - R5, R9, error causes, requests that meet
    * - ``long``
      - A 512-extent message. A held acknowledgment while 700 extents stream through the same engine. A 512-extent
        message decoded while 120 held acknowledgments are returned to that engine. A 300-extent transfer whose
        acknowledgments are held until the pool stops decode, then the tail pair and an older pair completed back
-       to back, tail first
-     - no stall of ``ack_ready`` longer than 32 cycles during the long decode
-     - R5, R6, R7, S1
+       to back, tail first. After a reset, transfers of 74, 76, 86, 168, 238 and 242 two-page extents cut by a
+       zero-length code, each on an idle engine with every acknowledgment held and followed by two short transfers
+       on that engine while its descriptors still leave, then a memory test
+     - no stall of ``ack_ready`` longer than 32 cycles during the long decode, the memory test answers
+     - R5, R6, R7, S1, truncation while the walker lags, memory test after truncations
    * - ``mbist``
      - A test on an idle block with a register read behind it. A start while transfers are open, and one while
        completions are still queued. A stale acknowledgment across a reset and a test, and traffic afterwards.
@@ -231,7 +237,57 @@ Not checked
   the cycles a flit spends in the lanes are not visible at the ports.
 * Counters are not driven to their saturation at 0xFFFF.
 * Generations are not wrapped through 256 opens of one tag.
+* The interface does not define how many extents an engine holds while none of them is acknowledged, so ``long``
+  prints that count and does not check it.
 * The content of the memories after a memory test, and the write mask element of the test, are seen only through
   the response flags.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked here.
 * A reset during the memory test is checked only for the outputs, the result register and the traffic after it.
+
+Surviving mutants
+-----------------
+
+Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
+same bench judged at ``u_engine0``. The mutants below survive every run because they change nothing that the
+interface document defines at the ports. They stay in the draw and count against its bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Level
+     - Mutant
+     - Reason it is not seen at the ports
+   * - top
+     - ``rte_walker.sv`` line 291, ``later[59]`` stuck at 1 in ``u_engine0``
+     - Context 59 counts as later than every candidate of the round robin, so it can be served one extent ahead of
+       a lower context. Only the order between the transfers of one engine changes, which the interface leaves
+       free.
+   * - top
+     - ``rte_sram_128x64.sv`` line 34, the select of the write mask of E0 stuck at 1 in ``u_engine3``
+     - E0 then takes the collar's mask in operation as well. The controller drives a mask of ``2'b11`` in every state
+       but the two mask elements of the memory test, which run with the select set, and reset returns it to
+       ``2'b11`` long before the engines leave reset. The table writer writes E0 with a full mask, so every write is
+       unchanged.
+   * - top
+     - ``rte_config.sv`` line 193, ``start`` stuck at 1 in the load of ``start_tag``
+     - The tag of the memory test response then loads at every executed packet. No packet executes between a start
+       and its response, so the response still carries the tag of the start.
+   * - engine
+     - ``rte_sram_64x64.sv`` line 34, the select of the write mask of B inverted
+     - In operation the collar's mask is ``2'b11`` like the functional one. In the memory test B is written only in
+       elements with the mask ``2'b11``, because the two mask elements apply to C alone.
+   * - engine
+     - ``rte_clock_gate.sv`` line 8, clock inverted at the gate of flit buffer entry 2
+     - The entry captures at the falling edge instead of the next rising one. Its data and enable come from registers
+       and hold through the cycle, and decode reads the entry only once it holds a flit, so a simulation without
+       delays sees the same values. The change is one of timing alone.
+   * - engine
+     - ``rte_extent_pool.sv`` line 49, the reservation term of the take of pair 96 inverted
+     - Pair 96 leaves the free map in the first cycle after reset and never returns, so the engine works with 127
+       pairs. Extent slots are opaque handles, and the interface defines no number of extents held without
+       acknowledgment, so only the count that ``long`` prints (254 of 300) would fall to 252.
+   * - engine
+     - ``rte_extent_pool.sv`` line 52, the merge's retirement of pair 97 stuck at 0
+     - Pair 97 does not return to the free map after its first use until the next reset, which again costs one pair
+       of room and nothing that the ports define.

@@ -140,8 +140,9 @@ module rte_tb;
     model.fail(text);
   endfunction
 
+  // a large odd step keeps every cookie unique and changes its upper bits from the first transfers on
   function logic [31:0] next_cookie();
-    cookie_next = cookie_next + 32'd1;
+    cookie_next = cookie_next + 32'h9E37_79B9;
     return cookie_next;
   endfunction
 
@@ -459,12 +460,13 @@ module rte_tb;
   endfunction
 
   // stimulus
-  task automatic send(rte_message message);
-    for (int f = 0; f < message.flits(); f++) begin
-      cts_flits.push_back(message.flit(f));
-      cts_first.push_back(f == 0);
-      cts_tag.push_back(f == 0 && message.kind == KIND_CTS ? int'(message.tag) : -1);
-    end
+  function void push_flit(rte_message message, int number);
+    cts_flits.push_back(message.flit(number));
+    cts_first.push_back(number == 0);
+    cts_tag.push_back(number == 0 && message.kind == KIND_CTS ? int'(message.tag) : -1);
+  endfunction
+
+  function void note_message(rte_message message);
     if (message.kind == KIND_CTS) begin
       tag_queued[message.tag]++;
       for (int k = 0; k < message.codes.size() && k < message.extents(); k++) begin
@@ -472,6 +474,23 @@ module rte_tb;
           break;
         backlog[message.tag % ENGINES] += (int'(message.codes[k][15:0]) + MAX_PAYLOAD - 1) / MAX_PAYLOAD;
       end
+    end
+  endfunction
+
+  task automatic send(rte_message message);
+    for (int f = 0; f < message.flits(); f++)
+      push_flit(message, f);
+    note_message(message);
+  endtask
+
+  // each flit is offered only after the one before it was taken and a pause of idle cycles
+  task automatic send_paced(rte_message message, int pause);
+    note_message(message);
+    for (int f = 0; f < message.flits(); f++) begin
+      push_flit(message, f);
+      while (cts_flits.size() != 0 || cts_valid === 1'b1)
+        @(negedge clk);
+      wait_cycles(pause);
     end
   endtask
 
@@ -758,12 +777,27 @@ module rte_tb;
   endtask
 
   task automatic test_alternate();
+    int wrap_contexts[3];
     watchdog = 10000;
     set_transmit(2, 12, 0, 0, 0);
     alternate_pair(0, 0);
     alternate_pair(1, 1);
     alternate_pair(2, 0);
     alternate_pair(3, 1);
+    alternate_pair(0, 1);
+    alternate_pair(1, 0);
+    alternate_pair(2, 1);
+    alternate_pair(3, 0);
+
+    // three transfers on each engine, on contexts 62 and 63 and then on a lower one, which the round robin reaches
+    // only by wrapping around
+    for (int low = 0; low < 62; low += 2) begin
+      wrap_contexts = '{62, 63, low};
+      for (int engine = 0; engine < ENGINES; engine++)
+        foreach (wrap_contexts[i])
+          send(random_transfer(wrap_contexts[i] * ENGINES + engine, 6, 3));
+      wait_quiet(1000);
+    end
     finish_run();
   endtask
 
@@ -829,6 +863,15 @@ module rte_tb;
     traffic(cycle + 1500, 8, 20, 0, 2);
     set_receivers(READY_RANDOM, 20, READY_RANDOM, 90);
     traffic(cycle + 1000, 8, 20, 0, 2);
+
+    // flits of one message far apart, so that decode waits for the partner of an extent at each flit edge
+    wait_quiet(3000);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    ack_in_order = 0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      send_paced(random_transfer(pick_tag(engine), 43, 0), 24);
+      wait_quiet(1000);
+    end
     finish_run();
   endtask
 
@@ -1032,6 +1075,41 @@ module rte_tb;
     // split acknowledgments and failed writes
     set_transmit(1, 30, 10, 10, 30);
     traffic(cycle + 1500, 6, 16, 0, 0);
+    wait_quiet(3000);
+    set_transmit(2, 10, 0, 0, 0);
+
+    // rejected headers while completions are held, so that the last errors of each engine wait in decode
+    set_receivers(READY_ALWAYS, 100, READY_HELD_LOW, 0);
+    for (int i = 0; i < 8; i++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        message = new();
+        message.tag = 8'(pick_tag(engine));
+        message.cookie = next_cookie();
+        message.count = 0;
+        send(message);
+      end
+    wait_cycles(80);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    wait_quiet(1000);
+
+    // a zero-length first code on each engine while another transfer of that engine still has extents to issue
+    set_receivers(READY_HELD_LOW, 0, READY_ALWAYS, 100);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      message = new();
+      message.tag = 8'(pick_tag(engine));
+      message.cookie = next_cookie();
+      message.base = {$urandom, $urandom};
+      for (int k = 0; k < 6; k++)
+        message.add(12288, random_range(-3, 3));
+      message.total = message.sum();
+      send(message);
+      message = random_transfer(pick_tag(engine), 3, 0);
+      message.codes[0] = rte_message::code(0, 1);
+      send(message);
+    end
+    wait_cycles(100);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    wait_quiet(1000);
     finish_run();
   endtask
 
@@ -1063,6 +1141,43 @@ module rte_tb;
       still = (desc_count == count) ? still + 1 : 0;
       count = desc_count;
     end
+  endtask
+
+  // A transfer of two-page extents cut by a zero-length code, on an idle engine and with every acknowledgment held.
+  // Its descriptors are still leaving when two short transfers follow on that engine, the second once the first has
+  // issued two extents.
+  task automatic truncated_behind(int engine, int extents);
+    rte_message message;
+    int tags[3];
+    int waited;
+    hold_all_acks = 1;
+    foreach (tags[i]) begin
+      tags[i] = pick_tag(engine);
+      tag_reserved[tags[i]] = 1;
+    end
+    message = new();
+    message.tag = 8'(tags[0]);
+    message.cookie = next_cookie();
+    message.base = {$urandom, $urandom};
+    for (int k = 0; k < extents; k++)
+      message.add(8192, random_range(-2, 2));
+    message.add(0, 0);
+    message.add(4096, 0);
+    message.total = message.sum();
+    send(message);
+    send(random_transfer(tags[1], 4, 1));
+    waited = 0;
+    while (held_index(tags[1], 1) < 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    send(random_transfer(tags[2], 4, 1));
+    wait_settled(3000);
+    hold_all_acks = 0;
+    void'(release_acks(-1, -1, -1));
+    wait_quiet(3000);
+    foreach (tags[i])
+      tag_reserved[tags[i]] = 0;
   endtask
 
   task automatic test_long();
@@ -1141,6 +1256,19 @@ module rte_tb;
     hold_all_acks = 0;
     void'(release_acks(tag, -1, -1));
     wait_quiet(6000);
+
+    // truncated transfers from the empty state of a reset, then a memory test, which must start
+    apply_reset(16);
+    wait_ready(20);
+    truncated_behind(0, 74);
+    truncated_behind(1, 76);
+    truncated_behind(2, 86);
+    truncated_behind(3, 168);
+    truncated_behind(0, 238);
+    truncated_behind(2, 242);
+    run_mbist(21000);
+    if (model.mbist_count != 1)
+      fail("the memory test after the truncated transfers did not answer");
     finish_run();
   endtask
 
@@ -1566,7 +1694,7 @@ module rte_tb;
       seed = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    cookie_next = {$urandom} & 32'hFFFF_0000;
+    cookie_next = $urandom;
     response_tag_next = 8'($urandom);
     model = new();
 
