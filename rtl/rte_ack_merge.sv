@@ -451,10 +451,25 @@ module rte_ack_merge
 
   assign idle = queue_empty && !init_held && d_op == OP_NONE && queue_used == 3'd0 && !cpl_valid;
 
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an initialise operation loses the port at most once in a row
-  init_waits_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) !($past(init_held && d_ack) && d_ack));
-  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && queue_used == 3'(QUEUE_DEPTH)));
-  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'(CPL_CREDITS));
-  init_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(init_valid && init_held && !init_write));
+  init_waits_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !($past(init_held && d_ack) && d_ack));
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && queue_used == 3'(QUEUE_DEPTH)));
+  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) credits <= 3'(CPL_CREDITS));
+  init_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(init_valid && init_held && !init_write));
+`endif
 
 endmodule

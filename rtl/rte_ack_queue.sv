@@ -72,7 +72,22 @@ module rte_ack_queue
 
   assign head_data = stored[read_index];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ack_valid && held == 3'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_pop && !head_valid));
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(ack_valid && held == 3'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(head_pop && !head_valid));
+`endif
 
 endmodule

@@ -274,18 +274,31 @@ module rte_config
   end
 
 `ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one response for every packet, the start's when the test ends
-  response_source: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  response_source: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (execute && !start) || finish |=> response_valid);
-  response_cause: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  response_cause: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     response_valid |-> $past((execute && !start) || finish));
-  start_answered: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  start_answered: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     execute && start |-> !mbist_pending);
-  done_expected: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  done_expected: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     mbist_done |-> mbist_pending && !mbist_finished);
-  response_credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  response_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     response_credits <= RESPONSE_CREDIT_BITS'(RESPONSE_CREDITS));
-  response_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  response_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     response_valid |-> response_credits != '0);
 `endif
 

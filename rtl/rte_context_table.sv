@@ -46,9 +46,24 @@ module rte_context_table
 
   assign lookup_generation = generation[lookup_context];
 
-  open_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(open_valid && valid[open_context]));
-  close_only_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(close_valid && !valid[close_context]));
-  applied_to_current: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  open_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(open_valid && valid[open_context]));
+  close_only_open: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(close_valid && !valid[close_context]));
+  applied_to_current: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     applied_valid |-> valid[applied_context] && applied_generation == generation[applied_context]);
+`endif
 
 endmodule

@@ -473,7 +473,22 @@ module rte_decode
 
   assign idle = !in_message && !draining && !d1_valid && !d2_valid && !open_valid && !finish_valid && !error_valid;
 
-  normal_end_last_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pass_fire && message_end && !truncate && current_flits != 7'd1));
-  slot_taken_when_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(open_taken && !open_valid) && !(finish_taken && !finish_valid) && !(error_taken && !error_valid));
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  normal_end_last_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pass_fire && message_end && !truncate && current_flits != 7'd1));
+  slot_taken_when_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(open_taken && !open_valid) && !(finish_taken && !finish_valid) && !(error_taken && !error_valid));
+`endif
 
 endmodule

@@ -119,14 +119,29 @@ module rte_extent_pool
     end
   end
 
-  genvar i;
-  for (i = 0; i < EXTENT_PAIRS; i++) begin : g_check
-    take_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take[i] && life[i] != LIFE_FREE));
-    leave_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(leave[i] && (life[i] == LIFE_FREE || life[i] == LIFE_LEFT)));
-    no_double_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(retire[i] && (life[i] == LIFE_FREE || life[i] == LIFE_RETIRED)));
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
   end
 
-  two_takes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_valid && reserve_valid && first_pair == reserve_pair));
-  two_leaves_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(left_valid && extra_left_valid && left_pair == extra_left_pair));
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  genvar i;
+  for (i = 0; i < EXTENT_PAIRS; i++) begin : g_check
+    take_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(take[i] && life[i] != LIFE_FREE));
+    leave_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(leave[i] && (life[i] == LIFE_FREE || life[i] == LIFE_LEFT)));
+    no_double_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(retire[i] && (life[i] == LIFE_FREE || life[i] == LIFE_RETIRED)));
+  end
+
+  two_takes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(first_valid && reserve_valid && first_pair == reserve_pair));
+  two_leaves_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(left_valid && extra_left_valid && left_pair == extra_left_pair));
+`endif
 
 endmodule

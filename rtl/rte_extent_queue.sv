@@ -145,7 +145,22 @@ module rte_extent_queue
     end
   end
 
-  pop_held_only: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop == 2'd2 && !second_valid) && !(pop == 2'd1 && !first_valid) && pop != 2'd3);
-  rows_not_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && row_count == '0));
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_held_only: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop == 2'd2 && !second_valid) && !(pop == 2'd1 && !first_valid) && pop != 2'd3);
+  rows_not_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(write && row_count == '0));
+`endif
 
 endmodule

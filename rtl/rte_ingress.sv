@@ -387,21 +387,34 @@ module rte_ingress
   end
 
 `ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < ENGINES; k++) begin : g_check
-    flit_credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    flit_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       flit_credits[k] <= FLIT_CREDIT_BITS'(FLIT_CREDITS));
-    ack_credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ack_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       ack_credits[k] <= ACK_CREDIT_BITS'(ACK_CREDITS));
-    flit_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    flit_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       flit_valid[k] |-> flit_credits[k] != '0);
-    ack_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ack_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       engine_ack_valid[k] |-> ack_credits[k] != '0);
   end
-  request_credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  request_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     request_credits <= REQUEST_CREDIT_BITS'(REQUEST_CREDITS));
-  request_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  request_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     request_valid |-> request_credits != '0);
-  one_target: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_target: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot0({flit_valid, request_valid}));
 `endif
 

@@ -257,20 +257,33 @@ module rte_mbist
   end
 
 `ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every macro enable rests for two cycles on each side of a select change
   logic enable;
 
   assign enable = bist_write | bist_read;
 
-  select_guard_before: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  select_guard_before: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     bist_select != $past(bist_select) |-> !enable && !$past(enable) && !$past(enable, 2));
-  select_guard_after: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  select_guard_after: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     bist_select != $past(bist_select) |=> !enable);
-  enable_selected: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  enable_selected: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     enable |-> bist_select);
   // flags reach the result at least MBIST_FLAG_DELAY cycles after the last read
   for (genvar back = 1; back <= MBIST_FLAG_DELAY; back++) begin : g_flags_late
-    flags_late: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    flags_late: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       done && !refused |-> !$past(bist_read, back));
   end
 `endif

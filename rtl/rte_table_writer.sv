@@ -252,6 +252,21 @@ module rte_table_writer
 
   assign idle = !current_valid;
 
-  info_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(info_push && !info_space));
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  info_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(info_push && !info_space));
+`endif
 
 endmodule

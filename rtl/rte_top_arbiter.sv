@@ -51,8 +51,21 @@ module rte_top_arbiter #(
   end
 
 `ifndef SYNTHESIS
-  one_grant: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
-  served: assert property (@(posedge clk) disable iff (reset !== 1'b0) enable && request != '0 |-> grant != '0);
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_grant: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(grant));
+  served: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) enable && request != '0 |-> grant != '0);
 `endif
 
 endmodule

@@ -48,9 +48,22 @@ module rte_top_fifo #(
   assign head_data = entries[read_pointer];
 
 `ifndef SYNTHESIS
-  overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) write |-> count != COUNT_BITS'(DEPTH));
-  push_written: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> write);
-  underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> count != '0);
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) write |-> count != COUNT_BITS'(DEPTH));
+  push_written: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) push |-> write);
+  underflow: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) pop |-> count != '0);
 `endif
 
 endmodule

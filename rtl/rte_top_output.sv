@@ -63,8 +63,21 @@ module rte_top_output #(
   end
 
 `ifndef SYNTHESIS
-  push_space: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> in_space);
-  hold_until_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !rst_n)
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  push_space: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) in_valid |-> in_space);
+  hold_until_taken: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || !rst_n)
     out_valid && !out_ready |=> out_valid && $stable(out_data));
 `endif
 

@@ -56,9 +56,22 @@ module rte_top_queue #(
   end
 
 `ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the sender holds a credit for every entry in flight, so a full queue never receives
-  no_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> count != COUNT_BITS'(DEPTH));
-  take_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0) out_take |-> out_valid);
+  no_overrun: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) in_valid |-> count != COUNT_BITS'(DEPTH));
+  take_valid: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) out_take |-> out_valid);
 `endif
 
 endmodule

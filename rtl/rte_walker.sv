@@ -534,14 +534,29 @@ module rte_walker
 
   assign idle = !x_valid && !n_valid && !candidate_valid && ready == '0 && !wait_valid && !desc_valid;
 
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no descriptor repeats one of the two before it
-  no_repeat_last: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && desc_valid && desc_data[100:95] == x_context && desc_data[85:61] == x_offset));
-  no_repeat_earlier: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && $past(desc_valid) && $past(desc_data[100:95]) == x_context && $past(desc_data[85:61]) == x_offset));
-  one_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(leave_wait && wait_valid && !wake));
-  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'(DESC_CREDITS));
-  issue_known_piece: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && x_load));
-  issue_from_written_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_repeat_last: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issue && desc_valid && desc_data[100:95] == x_context && desc_data[85:61] == x_offset));
+  no_repeat_earlier: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issue && $past(desc_valid) && $past(desc_data[100:95]) == x_context && $past(desc_data[85:61]) == x_offset));
+  one_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(leave_wait && wait_valid && !wake));
+  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) credits <= 3'(DESC_CREDITS));
+  issue_known_piece: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issue && x_load));
+  issue_from_written_word: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(issue && !x_from_registers && (odd ? $past(pair_write && e1_read && pair_write_address == e1_read_address)
                                          : $past(pair_write && e0_read && pair_write_address == e0_read_address))));
+`endif
 
 endmodule

@@ -14,11 +14,23 @@ module fakeregfile_128x64 (
   logic [63:0] stuck;
   string fault_path;
 
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
   // fault hook for the bist fail test: +sram_fault=<hierarchical path of this instance>
+  // a flattened netlist names the instance with an escaped identifier, so backslashes and spaces are dropped
   initial begin
     stuck = '0;
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      if (fault_path == $sformatf("%m")) begin
+      if (fault_path == plain_path($sformatf("%m"))) begin
         stuck = 64'd1;
       end
     end
