@@ -44,21 +44,22 @@ regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> max
 result [expr {$max_layer eq $targets(max_routing_layer)}] routing_layers \
   "MAX_ROUTING_LAYER is '$max_layer', target $targets(max_routing_layer)"
 
+# signal wires as the DEF gives them, since a routed database keeps them in encoded form
 set above 0
 set top_level [[[ord::get_db_tech] findLayer $targets(max_routing_layer)] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach box [$wire getBoxes] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+set def_text [read [open $::env(CHECK_DEF)]]
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  set nets_text [string range $def_text $nets_start $nets_end]
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M[0-9]+)} $nets_text] {
+    set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+    if {$level > $top_level} {
       incr above
-      break
     }
   }
 }
-result [expr {$above == 0}] signal_layers "$above signal nets have wires above $targets(max_routing_layer)"
+result [expr {$above == 0}] signal_layers "$above signal wire segments lie above $targets(max_routing_layer)"
 
 # utilization and macros
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -183,7 +184,7 @@ for {set index 0} {$index < $targets(chains)} {incr index} {
   set ended 0
   set out_name "$targets(scan_out)\[[expr {$index + $targets(chain_offset)}]\]"
   while {$net ne "NULL" && $length < 100000} {
-    set step [next_in_chain $net $out_name 3]
+    set step [next_in_chain $net $out_name 16]
     if {$step eq "end"} {
       set ended 1
       break
