@@ -25,12 +25,36 @@ module fakeregfile_64x64 (
     return result;
   endfunction
 
+  // a flattened netlist may add a prefix to the wrapper's name, so the path matches by its engine and its wrapper
+  function automatic bit same_instance(string wanted, string own);
+    int cut;
+    int dots;
+    cut = -1;
+    dots = 0;
+    for (int i = wanted.len() - 1; i >= 0; i--) begin
+      if (wanted[i] == ".") begin
+        dots++;
+        if (dots == 2) begin
+          cut = i;
+          break;
+        end
+      end
+    end
+    if (wanted == own) begin
+      return 1'b1;
+    end
+    if (cut < 0 || own.len() < wanted.len()) begin
+      return 1'b0;
+    end
+    return own.substr(0, cut) == wanted.substr(0, cut)
+        && own.substr(own.len() - (wanted.len() - cut - 1), own.len() - 1) == wanted.substr(cut + 1, wanted.len() - 1);
+  endfunction
+
   // fault hook for the bist fail test: +sram_fault=<hierarchical path of this instance>
-  // a flattened netlist names the instance with an escaped identifier, so backslashes and spaces are dropped
   initial begin
     stuck = '0;
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      if (fault_path == plain_path($sformatf("%m"))) begin
+      if (same_instance(fault_path, plain_path($sformatf("%m")))) begin
         stuck = 64'd1;
       end
     end
