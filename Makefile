@@ -3,7 +3,7 @@ include tools/tools.mk
 -include flow/rte_top/top.mk
 include ci.mk
 
-.PHONY: FORCE synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence
+.PHONY: FORCE synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
 .DELETE_ON_ERROR:
 
 RTL := rtl/rte_pkg.sv $(filter-out rtl/rte_pkg.sv,$(wildcard rtl/*.sv))
@@ -63,6 +63,122 @@ $(ENGINE)/place/rte_engine.lef $(ENGINE)/place/rte_engine_ss.lib: $(ENGINE)/plac
 picture-engine: $(ENGINE)/place/place.odb
 	klayout -zz -r flow/rte_engine/picture.py -rd def_file=$(ENGINE)/place/place.def -rd out=$(ENGINE)/place/place.png
 
+# clock tree, global route, detailed route, ECO and final stages; each stage starts from the database that
+# the stage before it saved, so a change restarts the flow there
+ENGINE_CTS := $(addprefix flow/rte_engine/,cts_pre.tcl cts_post.tcl macro_margin.tcl)
+
+cts-engine: $(ENGINE)/cts/cts.odb
+
+# $(call engine_reports,STAGE_DIR,DB,PARASITICS): cells and utilization, then setup and hold in each mode
+define engine_reports
+	DB=$2 $(call router,flow/rte_engine/report_place.tcl,$1/summary.log)
+	for mode in $(ENGINE_MODES); do \
+	  DB=$2 SDC=constraints/rte_engine/$$mode.sdc PARASITICS=$3 \
+	    $(call router,flow/rte_engine/report_stage.tcl,$1/timing_$$mode.log) || exit 1; \
+	done
+	DB=$2 SDC=constraints/rte_engine/func.sdc PARASITICS=$3 CORNERS_READ='slow typical fast' \
+	  $(call router,flow/rte_engine/report_clock.tcl,$1/clock.log)
+endef
+
+$(ENGINE)/cts/cts.odb: $(ENGINE)/place/place.odb $(ENGINE_CTS) $(ENGINE_CONFIG) constraints/rte_engine/flow.sdc
+	rm -rf $(ENGINE)/cts && mkdir -p $(ENGINE)/cts
+	rm -f $(ENGINE_RESULTS)/[456]_*
+	cp $(ENGINE)/place/place.odb $(ENGINE_RESULTS)/3_place.odb
+	cp $(ENGINE)/place/place.sdc $(ENGINE_RESULTS)/3_place.sdc
+	$(call layout,$(ENGINE_CONFIG),$(ENGINE)/orfs,do-cts) > $(ENGINE)/cts/flow.log 2>&1 || { tail -30 $(ENGINE)/cts/flow.log; exit 1; }
+	cp $(ENGINE_RESULTS)/4_cts.sdc $(ENGINE)/cts/cts.sdc
+	cp $(ENGINE_RESULTS)/4_cts.odb $(ENGINE)/cts/cts.odb.new
+	$(call engine_reports,$(ENGINE)/cts,$(ENGINE)/cts/cts.odb.new,placement)
+	mv $(ENGINE)/cts/cts.odb.new $@
+
+grt-engine: $(ENGINE)/grt/grt.odb
+
+$(ENGINE)/grt/grt.odb: $(ENGINE)/cts/cts.odb $(ENGINE_CONFIG)
+	rm -rf $(ENGINE)/grt && mkdir -p $(ENGINE)/grt
+	rm -f $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
+	cp $(ENGINE)/cts/cts.odb $(ENGINE_RESULTS)/4_cts.odb
+	cp $(ENGINE)/cts/cts.sdc $(ENGINE_RESULTS)/4_cts.sdc
+	$(call layout,$(ENGINE_CONFIG),$(ENGINE)/orfs,do-5_1_grt) > $(ENGINE)/grt/flow.log 2>&1 || { tail -30 $(ENGINE)/grt/flow.log; exit 1; }
+	cp $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE)/grt/grt.sdc
+	cp $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE)/grt/grt.odb.new
+	cp $(ENGINE)/orfs/reports/asap7/rte_engine/base/congestion.rpt $(ENGINE)/grt/
+	$(call engine_reports,$(ENGINE)/grt,$(ENGINE)/grt/grt.odb.new,global_routing)
+	mv $(ENGINE)/grt/grt.odb.new $@
+
+route-engine: $(ENGINE)/route/route.odb
+
+$(ENGINE)/route/route.odb: $(ENGINE)/grt/grt.odb
+	rm -rf $(ENGINE)/route && mkdir -p $(ENGINE)/route
+	rm -f $(ENGINE_RESULTS)/5_2_* $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route* $(ENGINE_RESULTS)/6_*
+	cp $(ENGINE)/grt/grt.odb $(ENGINE_RESULTS)/5_1_grt.odb
+	cp $(ENGINE)/grt/grt.sdc $(ENGINE_RESULTS)/5_1_grt.sdc
+	$(call layout,$(ENGINE_CONFIG),$(ENGINE)/orfs,do-5_2_route) > $(ENGINE)/route/flow.log 2>&1 || { tail -30 $(ENGINE)/route/flow.log; exit 1; }
+	cp $(ENGINE)/orfs/reports/asap7/rte_engine/base/5_route_drc.rpt $(ENGINE)/route/drc.rpt
+	cp $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE)/route/route.odb.new
+	DB=$(ENGINE)/route/route.odb.new OUT=$(ENGINE)/route/route.spef \
+	  $(call router,flow/rte_engine/write_spef.tcl,$(ENGINE)/route/write_spef.log)
+	$(call engine_reports,$(ENGINE)/route,$(ENGINE)/route/route.odb.new,$(ENGINE)/route/route.spef)
+	mv $(ENGINE)/route/route.odb.new $@
+
+# the last violations are mended on the routed database, with margins that cover the difference between the
+# flow's extraction and sign-off's
+ENGINE_ECO_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=6
+
+eco-engine: $(ENGINE)/eco/eco.odb
+
+$(ENGINE)/eco/eco.odb: $(ENGINE)/route/route.odb tools/eco_routed.tcl flow/rte_engine/macro_margin.tcl constraints/rte_engine/flow.sdc
+	rm -rf $(ENGINE)/eco && mkdir -p $(ENGINE)/eco
+	DB=$< SPEF=$(ENGINE)/route/route.spef OUT=$(ENGINE)/eco/eco.new ENGINE_FLOW_SDC=constraints/rte_engine/flow.sdc \
+	  $(ENGINE_ECO_MARGINS) $(call router,tools/eco_routed.tcl,$(ENGINE)/eco/eco.log)
+	mv $(ENGINE)/eco/eco.new.sdc $(ENGINE)/eco/eco.sdc
+	DB=$(ENGINE)/eco/eco.new.odb OUT=$(ENGINE)/eco/eco.spef \
+	  $(call router,flow/rte_engine/write_spef.tcl,$(ENGINE)/eco/write_spef.log)
+	$(call engine_reports,$(ENGINE)/eco,$(ENGINE)/eco/eco.new.odb,$(ENGINE)/eco/eco.spef)
+	mv $(ENGINE)/eco/eco.new.odb $@
+
+# fill, final report and GDS of the mended database
+final-engine: $(ENGINE)/final/final.gds
+
+$(ENGINE)/final/final.gds: $(ENGINE)/eco/eco.odb
+	rm -rf $(ENGINE)/final && mkdir -p $(ENGINE)/final
+	rm -f $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route* $(ENGINE_RESULTS)/6_*
+	cp $(ENGINE)/eco/eco.odb $(ENGINE_RESULTS)/5_2_route.odb
+	cp $(ENGINE)/eco/eco.sdc $(ENGINE_RESULTS)/5_1_grt.sdc
+	$(call layout,$(ENGINE_CONFIG),$(ENGINE)/orfs,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds) \
+	  > $(ENGINE)/final/flow.log 2>&1 || { tail -30 $(ENGINE)/final/flow.log; exit 1; }
+	cd $(ENGINE_RESULTS) && cp 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(abspath $(ENGINE))/final/
+	cd $(ENGINE)/final && mv 6_final.odb final.odb && mv 6_final.def final.def && mv 6_final.v final.v \
+	  && mv 6_final.sdc final.sdc && mv 6_final.spef final.spef
+	$(call engine_reports,$(ENGINE)/final,$(ENGINE)/final/final.odb,$(ENGINE)/final/final.spef)
+	DB=$(ENGINE)/final/final.odb $(call router,flow/rte_engine/report_scan.tcl,$(ENGINE)/final/scan.log)
+	DB=$(ENGINE)/final/final.odb $(call router,flow/rte_engine/check_macros.tcl,$(ENGINE)/final/macros.log)
+	cp $(ENGINE_RESULTS)/6_final.gds $@
+
+# hand-off views of the routed partition for the top: abstract, netlist, GDS, parasitics and constraints, and
+# a timing view at each corner, each written in a session of its own
+ENGINE_VIEWS := $(ENGINE)/views
+
+views-engine: $(ENGINE_VIEWS)/rte_engine.lef
+
+$(ENGINE_VIEWS)/rte_engine.lef: $(ENGINE)/final/final.gds $(addprefix flow/rte_engine/,write_corner_view.tcl write_final_views.tcl)
+	rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS)
+	grep -v set_driving_cell constraints/rte_engine/flow.sdc > $(ENGINE_VIEWS)/rte_engine.sdc
+	for view in slow:ss typical:tt fast:ff; do \
+	  corner=$${view%:*} suffix=$${view#*:}; \
+	  DB=$(ENGINE)/final/final.odb SPEF=$(ENGINE)/final/final.spef SDC=$(ENGINE_VIEWS)/rte_engine.sdc \
+	    CORNERS_READ=$$corner LIBRARY=rte_engine_$$suffix OUT=$(ENGINE_VIEWS)/rte_engine_$$suffix.lib \
+	    $(call router,flow/rte_engine/write_corner_view.tcl,$(ENGINE_VIEWS)/view_$$suffix.log) || exit 1; \
+	done
+	cp $(ENGINE)/final/final.gds $(ENGINE_VIEWS)/rte_engine.gds
+	cp $(ENGINE)/final/final.spef $(ENGINE_VIEWS)/rte_engine.spef
+	DB=$(ENGINE)/final/final.odb OUT=$(ENGINE_VIEWS)/rte_engine.new \
+	  $(call router,flow/rte_engine/write_final_views.tcl,$(ENGINE_VIEWS)/write_final_views.log)
+	mv $(ENGINE_VIEWS)/rte_engine.new.v $(ENGINE_VIEWS)/rte_engine.v
+	mv $(ENGINE_VIEWS)/rte_engine.new.lef $@
+
+picture-engine-final: $(ENGINE)/final/final.gds
+	klayout -zz -r flow/rte_engine/picture.py -rd def_file=$(ENGINE)/final/final.def -rd out=$(ENGINE)/final/layout.png
+
 # checks of the placed partition, each on its own
 ENGINE_SDCS := flow $(ENGINE_MODES)
 ENGINE_CHECKS := $(ENGINE)/checks
@@ -111,6 +227,20 @@ check-layout-engine: $(ENGINE)/place/place.odb
 	$(call check_layout,rte_engine,$(ENGINE)/place/place.def,$(ENGINE_CONFIG),$(ENGINE_LEFS),$(ENGINE_CHECKS)/layout.log) \
 	  || { grep "^FAIL" $(ENGINE_CHECKS)/layout.log; tail -3 $(ENGINE_CHECKS)/layout.log; exit 1; }
 	tail -1 $(ENGINE_CHECKS)/layout.log
+
+# the same targets on the routed partition
+check-layout-engine-final: $(ENGINE)/final/final.gds
+	$(call check_layout,rte_engine,$(ENGINE)/final/final.def,$(ENGINE_CONFIG),$(ENGINE_LEFS),$(ENGINE)/final/layout.log) \
+	  || { grep "^FAIL" $(ENGINE)/final/layout.log; tail -3 $(ENGINE)/final/layout.log; exit 1; }
+	tail -1 $(ENGINE)/final/layout.log
+
+# every path into or out of a macro pin keeps 60 ps of setup slack at SS, in the functional modes
+check-macro-slack-engine: $(ENGINE)/final/final.gds
+	for mode in func mbist; do \
+	  DB=$(ENGINE)/final/final.odb SPEF=$(ENGINE)/final/final.spef SDC=constraints/rte_engine/$$mode.sdc \
+	    $(call router,flow/rte_engine/check_macro_slack.tcl,$(ENGINE)/final/macro_slack_$$mode.log) || exit 1; \
+	done
+	grep -h "^PASS\|^FAIL" $(ENGINE)/final/macro_slack_*.log
 
 # the same check on a copy with macro E0 turned to face west, which it must reject
 check-layout-fault: $(ENGINE)/place/place.odb

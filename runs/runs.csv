@@ -11,3 +11,21 @@ top_crossing_one_net,2026-12-22,rte_top,placement and global route,-96.7,-267.4,
 top_crossing_drivers,2026-12-22,rte_top,placement and global route,-3.1,-5.6,27.1,0,,4324.2,26010
 top_feedthrough_budgets,2026-12-22,rte_top,placement and global route,-97.2,-378.2,28.8,3,,4332.2,26103
 top_place_views_109458,2026-12-22,rte_top,placement and global route,-21.4,-42.1,32.0,2,,4350.2,26344
+engine_clock_tree_first,2026-12-22,rte_engine,clock tree,39.2,0,14.2,,,5840.3,36723
+engine_grt_density_062,2026-12-22,rte_engine,global route,30.9,0,15.0,11,,,
+engine_grt_density_056,2026-12-22,rte_engine,global route,22.4,0,13.9,7,,,
+engine_route_pins_on_track,2026-12-22,rte_engine,detailed route,,,,7,873,,
+engine_route_columns_8nm,2026-12-22,rte_engine,detailed route,,,,4,12,,
+engine_route_columns_56nm,2026-12-22,rte_engine,detailed route,66.1,0,9.3,10,0,,
+engine_eco_hold,2026-12-22,rte_engine,ECO,65.6,0,14.7,10,0,5941.0,38246
+engine_signoff_first,2026-12-22,rte_engine,sign-off timing,-20.2,-38.1,14.1,10,0,5941.0,38246
+engine_macro_clock_buffers,2026-12-23,rte_engine,sign-off timing,75.9,0,12.9,33,0,5894.1,37346
+engine_four_lanes_first,2026-12-23,rte_engine,final,24.4,0,14.9,8,0,5465.9,34282
+engine_macro_clock_hold15,2026-12-23,rte_engine,final,45.0,0,13.6,8,0,5476.9,34654
+engine_routed,2026-12-23,rte_engine,sign-off,52.1,0,8.4,8,0,5384.4,33818
+top_grt_crosstalk_buffering,2026-12-23,rte_top,global route (stopped),,,,3835,,,
+top_grt_no_crosstalk_buffering,2026-12-23,rte_top,detailed route,69.6,0,8.9,7,0,,
+top_cts_partitions_on_tree,2026-12-23,rte_top,clock tree (no repair),-25.3,,-27.1,,,,
+top_cts_own_trunk,2026-12-23,rte_top,clock tree,4.7,0,15.0,,,4303.1,26593
+top_signoff_trunk_net_names,2026-12-23,rte_top,sign-off timing,64.1,0,12.6,,,4520.4,28546
+top_routed_views_105030,2026-12-23,rte_top,GDS,62.0,0,16.9,1,0,4487.4,28782

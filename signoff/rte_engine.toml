@@ -1,6 +1,11 @@
 include = ["signoff/rte_engine.limits.toml", "signoff/rte_engine.budgets.toml"]
 design = "designs/rte_engine.json"
 
+[files]
+synth = "build/flow/rte_engine/synth/netlist.v"
+def = "build/flow/rte_engine/final/final.def"
+gds = "build/flow/rte_engine/final/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rte_engine/func.sdc"]

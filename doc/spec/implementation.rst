@@ -3,7 +3,7 @@ Implementation
 
 The partition ``rte_engine`` is laid out once and placed four times at the top, twice in R0 and twice mirrored
 about the Y axis. Its floorplan is drawn in R0, with the data crossing from south to north and the spine to the
-east. The sizes below are those of the netlist synthesized on 2026-12-22. The outline follows the netlist until
+east. The sizes below are those of the netlist synthesized on 2026-12-23. The outline follows the netlist until
 the RTL is frozen, and is then fixed.
 
 Partition floorplan
@@ -19,20 +19,19 @@ from the synthesized area alone.
    * - Quantity
      - Value
    * - synthesized cell area, by the cells' outlines
-     - 4,780 um²
+     - 4,287 um²
    * - macro area, three 8.36 x 33.6 um and two 8.36 x 28.0 um
      - 1,311 um²
-   * - core area, (1.3 x 4,780 + 1,311) / 0.54
-     - 13,936 um²
+   * - core area, (1.3 x 4,287 + 1,311) / 0.54
+     - 12,749 um²
    * - core, 1.2 times as tall as wide, in whole sites (0.054 um) and rows (0.27 um)
-     - 107.784 x 129.330 um
+     - 102.870 x 123.930 um
    * - die, with a margin of 1.08 um (4 rows, 20 sites) on each side for the pins and the grid's edge
-     - 109.944 x 131.490 um
+     - 105.030 x 126.090 um
 
-The netlist has 30,400 cells of 0.157 um² on average, where the plan assumed 26,000 of 0.13 um², so the core is
-31% larger than the planned 94 x 113 um. After the scan swap the cells take 1.11 times the synthesized area, and
-after placement 1.16 times, which leaves 0.14 of the factor for the clock tree and hold repair. The placed
-partition is at 49.0% with its macros.
+The netlist, with four decode lanes, has 26,945 cells of 0.159 um² on average, where the plan assumed 26,000 of
+0.13 um², so the core is 20% larger than the planned 94 x 113 um. The factor that the routed partition shows is
+given under Routed partition below.
 
 The macros stand in two back-to-back columns, the western one starting a third of the core width in from the
 west edge of the core. The eastern column holds E0, E1 and A, mirrored (MY) so that their pins face the decode lanes and the
@@ -52,34 +51,42 @@ stay horizontal.
    * - E0
      - ``fakeregfile_128x64``
      - MY
-     - 45.350
-     - 18.144
+     - 43.816
+     - 15.408
    * - E1
      - ``fakeregfile_128x64``
      - MY
-     - 45.350
-     - 51.744
+     - 43.816
+     - 49.008
    * - A
      - ``fakeregfile_64x64``
      - MY
-     - 45.350
-     - 85.344
+     - 43.816
+     - 82.608
    * - C
      - ``fakeregfile_128x64``
      - R0
-     - 36.990
-     - 34.944
+     - 35.400
+     - 32.208
    * - B
      - ``fakeregfile_64x64``
      - R0
-     - 36.990
-     - 68.544
+     - 35.400
+     - 65.808
 
 The macros are found by master and by the level of their instance path (``u_e0``, ``u_e1``, ``u_a``, ``u_c``,
 ``u_b``). Their lower edges lie on multiples of 0.048 um, so that every M4 pin sits on an M4 track. Placement rows
 are removed for 3.0 um east and west of each macro and 1.1 um north and south. The pin edge of a 128-word macro
 carries 210 signal pins in 33.6 um, one on every third M4 track, and each of them must turn down to the cells
-beside it. The 3.0 um keep-out leaves 83 M3 tracks for that. The columns abut, so no cell stands between them.
+beside it. The 3.0 um keep-out leaves 83 M3 tracks for that.
+
+Each column is placed so that its pin edge lies midway between two M5 tracks (the tracks run at 0.012 um plus
+multiples of 0.048 um). Where an M5 track runs right over a pin column, the router reaches the pins with vias
+from M5, and the M4 enclosure of each via breaks the end-of-line and corner spacing rules against the end of the
+macro's own M4 supply rail, which stops 0.024 um short of the pins. The western column starts on the site grid a
+third of the core width in, and is moved east to the next such place. The eastern column then stands 0.056 um
+east of the western one, the smallest gap that puts its pins between M5 tracks and clears the 0.018 um spacing
+between the two columns' M1 to M3 obstructions. No cell fits in that gap.
 
 Pins
 ~~~~
@@ -99,25 +106,25 @@ the chain covers.
    * - south
      - M5
      - ``ack_valid``, ``ack_data``
-     - x 2.1 to 34.0, under the merge
-     - 0.65
+     - x 2.1 to 32.4, under the merge
+     - 0.62
    * - south
      - M5
      - ``flit_valid``, ``flit_data``
-     - x 37.0 to 107.9, under the decode lanes
-     - 0.14
+     - x 35.4 to 103.0, under the decode lanes
+     - 0.13
    * - north
      - M5
      - ``cpl_valid``, ``cpl_data``, ``desc_valid``, ``desc_data``
-     - x 69.9 to 107.9, the last 40 um before the corner at the spine
+     - x 65.0 to 103.0, the last 40 um before the corner at the spine
      - 0.20
    * - east
      - M4
      - ``desc_credit``, ``cpl_credit``, ``busy``, ``idle``, ``bist_*``, ``clk``, ``rst_n``, ``test_mode``,
        ``scan_en``, ``flit_credit``, ``ack_credit``, with the pairs ``scan_in[i]``, ``scan_out[i]`` spread among
        them
-     - y 2.1 to 129.4
-     - 1.7
+     - y 2.1 to 124.0
+     - 1.6
 
 Power grid
 ~~~~~~~~~~
@@ -163,21 +170,21 @@ global placement the flops are cut into 20 bands of equal count from north to so
 chain. A chain runs from ``scan_in[i]`` west along the upper half of its band and back east along the lower half
 to ``scan_out[i]``, replacing the tie that holds ``scan_out[i]`` low in the RTL.
 
-.. list-table:: Chains of the placed partition
+.. list-table:: Chains of the routed partition
    :header-rows: 1
 
    * - Quantity
      - Value
    * - flops
-     - 7,342
+     - 6,944
    * - chains
      - 20
    * - flops in a chain
-     - 367 to 368 (at most 400, within 10% of each other)
+     - 347 to 348 (at most 400, within 10% of each other)
    * - inversion from ``scan_in`` to ``scan_out``
      - one per flop, since the scan flop has only QN, so a chain of odd length inverts
    * - ``scan_en``
-     - a tree of 337 buffers in 10 levels, at most 42 loads a net
+     - a tree of 312 buffers and inverters in 10 levels, at most 64 loads a net
 
 The flow constraints leave ``scan_en`` and ``test_mode`` free, so the repair steps build the scan enable tree and
 time the shift paths at the functional clock.
@@ -249,15 +256,53 @@ the south strip over a south partition and the channel, about 160 um, and a cred
 output of the launching register and the skew between the two clock trees fits in 625 ps. Every port of the
 partition therefore gets 625 ps of input and output delay in ``func`` and ``mbist``, and 2,500 ps in ``shift``.
 
+The scan outputs are the exception. The last flop of a chain drives the top's ``scan_out`` pin through the spine
+with no register between, so the partition keeps 250 ps of the 625 ps that the top's own output budget leaves,
+and ``scan_out`` gets 1,000 ps of output delay in ``func`` and ``mbist``.
+
 Flow
 ~~~~
 
 Synthesis reads the RTL, the slow-corner libraries of the three thresholds and the macros' typical view, and
 keeps every register under its RTL name and polarity. It builds for a free period that gains nothing below
 1,250 ps, since a build at the given clock judged the clock out of reach and relaxed every path. The layout flow
-then takes the netlist through floorplan, macro placement, taps, power grid, scan swap, a first global placement
-with scan stitching, timing-driven global placement, repair and detailed placement, and keeps a database after
-each stage. The flow runs on 8 threads with its seeds fixed, so two runs of one netlist give the same layout.
+then takes the netlist through these stages, and keeps a database after each of them. A stage starts from the
+database that the stage before it saved, so a change restarts the flow at the stage that it touches.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Steps
+   * - floorplan
+     - ``floorplan-engine``
+     - outline, pins, macros, taps, power grid, scan swap
+   * - placement
+     - ``place-engine``
+     - first global placement with scan stitching, timing-driven global placement, repair, detailed placement
+   * - clock tree
+     - ``cts-engine``
+     - tree, macro clock buffers, setup and hold repair at both corners, detailed placement
+   * - global route
+     - ``grt-engine``
+     - global route, repair on global-route parasitics
+   * - detailed route
+     - ``route-engine``
+     - detailed route, extraction
+   * - ECO
+     - ``eco-engine``
+     - setup and hold repair on extracted wires, routed and extracted again
+   * - final
+     - ``final-engine``
+     - fill cells, final extraction and drop analysis, GDS
+   * - views
+     - ``views-engine``
+     - abstract, netlist, parasitics and a timing view at each corner
+
+Setup is repaired at SS and hold at SS and FF. Every stage reads both corners, with the macros' one view in
+each. The flow runs on 8 threads with its seeds fixed, so two runs of one netlist give the same layout. From the
+RTL to the views it takes about two and a half minutes.
 
 .. list-table:: Placed partition, slow corner, estimated wires, ideal clock
    :header-rows: 1
@@ -267,21 +312,235 @@ each stage. The flow runs on 8 threads with its seeds fixed, so two runs of one 
      - Total negative slack (ps)
      - Worst slack at a macro pin (ps)
    * - ``func``
-     - 21.6
+     - 48.7
      - 0
-     - 89.7, ``u_a`` read data into the walker
+     - 114.4, ``u_a`` read data into the walker
    * - ``mbist``
-     - 21.6
+     - 48.7
      - 0
-     - 89.7, ``u_a`` read data into the walker
+     - 114.4, ``u_a`` read data into the walker
    * - ``shift``
      - 7,064
      - 0
-     - 8,840
+     - 8,864
 
-These figures rest on the macros' typical-only view and are estimates. Every path into or out of a macro pin
-keeps the 60 ps that it must. The worst path of the partition runs from the flit buffer's read index through the
-decode lanes' code selection and the first two levels of the gap prefix sum.
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the ``clk`` pin on the east edge with ``BUFx12_ASAP7_75t_L`` alone. Its wires are
+estimated on M5, which has about a third of the resistance that the platform assumes for clock wires, and are
+routed on M4 to M6. The eleven clock gates (``ICGx1``) of the flit buffer and the merge queue are balanced with
+the rest of the tree.
+
+The ten clock pins of the macros are taken off the clock net before the tree is built, because the tree builder
+would otherwise give the macros a tree of their own, clocked apart from the registers. After the tree each macro
+gets a ``BUFx12_ASAP7_75t_L`` of its own beside its pins, fed from the net that feeds the nearest leaf buffer, so
+that the macro is clocked like a leaf of the register tree. Each macro clock pin is 25 fF. Hung on a leaf
+directly, the two pins of a macro took that leaf's slew at the registers to 85 ps at TT, over the 60 ps that
+sign-off allows.
+
+.. list-table:: Clock tree
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - buffers
+     - 263 from the tree builder and 5 for the macros, 237 of them leaves
+   * - levels from the pin to a register
+     - 4 to 5
+   * - latency and skew at SS, as built on estimated wires
+     - 206.5 to 225.3 ps, skew 18.8 ps
+   * - slew at the register clock pins, as built
+     - 37.4 ps at SS
+
+Timing repair and hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once the tree stands, the flow's constraints are read again, so that the port budgets count from the tree's mean
+arrival. Setup and hold are then repaired at both corners with a hold margin of 8 ps, and again on the
+parasitics of the global route. Most hold repair falls on the scan hops, where one flop's QN drives the next
+flop's SI directly and the path is shorter than the 10 ps of hold uncertainty and the FF hold time. The flow
+reads hold within 1 ps of sign-off, so the margin covers the loss from global to detailed routing, about 2 ps,
+with room to spare. A margin of 15 ps took 836 more hold buffers and 0.7 points of utilization.
+
+Every path into or out of a macro pin must keep 60 ps of setup slack. For the repairs alone, the macros' clock
+buffers carry a generated clock of their own (``clk_macros``), and setup between it and ``clk`` is charged
+95 ps of uncertainty, the 35 ps of the specification and 60 ps more. The mode constraints, and so the reports
+and sign-off, time the macros on ``clk``.
+
+.. list-table:: Repair by stage, flow's own timing of ``func``
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Hold, FF (ps)
+     - Hold buffers added
+     - Cells
+   * - clock tree
+     - estimated
+     - 36.9
+     - 23.5
+     - 8.2
+     - 3,234
+     - 32,918
+   * - global route
+     - global routes
+     - 28.7
+     - 28.3
+     - 9.1
+     - 900
+     - 33,818
+   * - detailed route
+     - extracted
+     - 45.1
+     - 27.3
+     - 7.6
+     - 0
+     - 33,818
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M6 and clocks on M4 to M6. The global router holds back a quarter of the tracks on
+every layer for the detailed router. Global routing ends with no gcell edge short of tracks, and 8 edges, on M3
+to M6, use part of that reserve. Placement targets a density of 0.56. At 0.62 the extent pool's link-state
+multiplexers in the western strip packed to 65% and asked for 113% of what the detailed router fills with ease.
+Detailed routing closes with no violation.
+
+ECO
+~~~
+
+The last violations are mended by an ECO stage on the routed database. It reads the flow's constraints with the
+tree built, the macros' clock of the repairs and the parasitics of the detailed route. It repairs setup to a
+margin of 20 ps and hold to 6 ps on extracted wires, and then routes and extracts again, undoing any round that
+loses. The flow reads hold within 1 ps of sign-off and setup about 20 ps worse than sign-off, and the margins
+keep that much in hand. On the netlist of 2026-12-22 the stage added 481 hold buffers and took hold at FF from
+9.3 ps to 14.7 ps, at a margin of 12 ps. On the present netlist the detailed route keeps 7.6 ps of hold and
+45.1 ps of setup, so the stage changes nothing.
+
+Routed partition
+~~~~~~~~~~~~~~~~
+
+The figures of the routed partition are sign-off's, on the final DEF and GDS, unless a row says otherwise. They
+rest on the macros' typical-only view and are estimates where a path touches a macro.
+
+.. list-table:: Routed partition
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells, without taps and fill
+     - 33,818
+   * - cell area, without taps and fill
+     - 5,384 um², 1.26 times the synthesized 4,287 um²
+   * - utilization with the macros, without taps (flow)
+     - 52.5%
+   * - utilization with the macros and taps
+     - 53.0%
+   * - SLVT share
+     - 3.7% of the cells
+   * - wire, signal nets
+     - 239 mm, 357,000 vias
+   * - detailed routing violations
+     - 0
+   * - power on the workload, TT
+     - 35.7 mW, 28.2 mW of it in the macros
+   * - static drop, VDD and VSS
+     - 0.76% and 0.70%, against the partition's 1%
+
+The core was sized for the cells to grow to 1.3 times their synthesized area, which would give 54% without the
+taps. They grew to 1.26 times, and with the taps the routed partition stands at 53.0%, under its 54%.
+
+.. list-table:: Worst slack of the routed partition (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Setup, TT
+     - Setup, FF
+     - Hold, SS
+     - Hold, TT
+     - Hold, FF
+   * - ``func``
+     - 52.1
+     - 115.7
+     - 140.8
+     - 27.2
+     - 16.3
+     - 8.4
+   * - ``mbist``
+     - 52.1
+     - 115.7
+     - 140.8
+     - 27.2
+     - 16.3
+     - 8.4
+   * - ``shift``
+     - 7,048
+     - 7,190
+     - 7,264
+     - 27.2
+     - 16.3
+     - 8.4
+
+The worst setup path runs from the decode lanes' pending total to their remaining length
+(``u_decode.length_left``). The worst hold path at FF runs from the port ``bist_addr[1]`` to the collar's address
+register, and between registers it is a scan hop. Every path into or out of a macro pin keeps at least 128.0 ps
+at SS on the flow's extraction, against the 60 ps that it must.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views-engine`` writes the views of the routed partition to ``build/flow/rte_engine/views/``, from which the
+top flow takes them.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rte_engine.lef``
+     - abstract, every layer that the partition uses blocked over the die, supply pins on M6
+   * - ``rte_engine_ss.lib``, ``rte_engine_tt.lib``, ``rte_engine_ff.lib``
+     - timing view at SS, TT and FF, libraries ``rte_engine_ss``, ``rte_engine_tt`` and ``rte_engine_ff``
+   * - ``rte_engine.gds``
+     - layout, the macros' cells empty
+   * - ``rte_engine.v``
+     - routed netlist without taps and fill
+   * - ``rte_engine.spef``
+     - extracted parasitics of the routed partition
+   * - ``rte_engine.sdc``
+     - the flow's constraints without the port drivers, from which the timing views are written
+
+Each timing view is written in a session that loads its own corner alone, since with several corners loaded every
+view takes the slow corner's clock to output. The constraints leave out the port drivers, which the top's own
+cells stand for, since a driver on ``clk`` would add its delay to every arc of the view.
+
+The top balances its clock trunk to the partition's insertion delay. The table gives the mean arrival at the
+registers, which the port budgets count from, and the earliest and latest arrival at a register or macro clock
+pin, all from the ``clk`` pin of the partition with derates. The latest arrival is at the clock pin of macro A.
+
+.. list-table:: Insertion delay from the ``clk`` pin (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - SS
+     - 175.3
+     - 153.3
+     - 212.9
+   * - TT
+     - 130.4
+     - 111.3
+     - 159.2
+   * - FF
+     - 105.5
+     - 87.4
+     - 129.3
 
 Checks
 ~~~~~~
@@ -294,6 +553,13 @@ CI synthesizes the partition, runs the flow through placement, and fails on any 
   the M4 track grid,
 * a supply pin that is not on VDD or VSS, or a part of either grid that is cut off from the supply pins,
 * a scan chain that does not run from ``scan_in[i]`` to ``scan_out[i]``, a chain over 400 flops or more than 10%
-  from the others, a flop outside the chains, or an SE pin that ``scan_en`` does not reach through buffers.
+  from the others, a flop outside the chains, or an SE pin that ``scan_en`` does not reach through buffers and
+  inverters.
 
 The placed netlist, with ``scan_en`` held low and the scan outputs taken off, is then proved equal to the RTL.
+
+The final stage runs the chain and macro checks again on the routed database.
+``make check-macro-slack-engine`` fails where a path into or out of a macro pin keeps less than 60 ps of setup
+slack at SS on the final parasitics in ``func`` or ``mbist``, and ``make check-layout-engine-final`` holds the final
+DEF to the floorplan and scan targets that CI checks on the placed one. Sign-off judges the rest of the routed
+partition.

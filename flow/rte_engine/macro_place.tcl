@@ -29,7 +29,7 @@ proc height {inst} {
   return [[$inst getMaster] getHeight]
 }
 
-# x on the site grid; y on a multiple of the M4 pitch, so that the macros' M4 pins sit on tracks
+# y on a multiple of the M4 pitch, so that the macros' M4 pins sit on tracks
 set site [expr {round(0.054 * $dbu)}]
 set m4_pitch [expr {round(0.048 * $dbu)}]
 set core_west [$core xMin]
@@ -38,7 +38,25 @@ set core_width [$core dx]
 set core_height [$core dy]
 
 set west_column [expr {$core_west + round(($core_width / 3.0) / $site) * $site}]
+
+# each pin column lies midway between two M5 tracks: with a track right over the pins the router drops vias
+# onto them, and their M4 enclosures break the end-of-line rules against the macros' own M4 supply rails
+set m5_pitch [expr {round(0.048 * $dbu)}]
+set m5_offset [expr {round(0.012 * $dbu)}]
+set pin_centre [expr {round(0.012 * $dbu)}]
+proc between_tracks {pin_x pitch offset} {
+  return [expr {($offset + $pitch / 2 - $pin_x) % $pitch}]
+}
+incr west_column [between_tracks [expr {$west_column + $pin_centre}] $m5_pitch $m5_offset]
 set east_column [expr {$west_column + [[$c getMaster] getWidth]}]
+set east_pins [expr {$east_column + [[$e0 getMaster] getWidth] - $pin_centre}]
+set gap [between_tracks $east_pins $m5_pitch $m5_offset]
+
+# the gap between the columns must also clear the 0.018 um spacing of the macros' M1 to M3 obstructions
+if {$gap < round(0.018 * $dbu)} {
+  incr gap $m5_pitch
+}
+incr east_column $gap
 
 # both columns centred on the core, E0 and C at the south where the flits and acknowledgments enter
 proc stack {insts x orient core_south core_height m4_pitch} {

@@ -1,4 +1,4 @@
-# cells, flops, threshold mix and utilization of a saved stage
+# cells, flops, threshold mix and utilization of a saved stage; taps and fill do not count
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $size}]
     continue
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} continue
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST ENDCAP}} continue
   incr cells
   set area [expr {$area + $size}]
   if {[string match SDF* [$master getName]]} {

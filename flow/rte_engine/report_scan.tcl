@@ -21,10 +21,10 @@ proc next_hop {net port} {
     }
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master]} continue
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} $master]} continue
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [list [$out getNet] [expr {$inversions + [string match INV* $master]}]]
+          lappend queue [list [$out getNet] [expr {$inversions + [regexp {^(CK)?INV} $master]}]]
         }
       }
     }
@@ -84,7 +84,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the scan enable reaches every SE pin through a tree of buffers
+# the scan enable reaches every SE pin through a tree of buffers; repair after the tree may take clock
+# inverters (CKINVDC) for it too
 set level [list [[$block findBTerm scan_en] getNet]]
 set depth 0
 set buffers 0
@@ -100,7 +101,7 @@ while {[llength $level]} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SE"} {
         incr enables
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         incr buffers
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
