@@ -5,7 +5,7 @@ The die of ``rte_top`` is a rectangle with its north-east corner cut away for th
 two partitions fill it between a south strip, which takes the south pins and the ingress, and a north region,
 which takes the egress, the configuration unit, the memory BIST controller and the north pins. A 12 um spine
 runs north to south between the two columns of partitions, and a channel runs east to west between the two
-rows. The sizes below follow from the partition's placed outline of 109.458 x 131.22 um, and the flow derives
+rows. The sizes below follow from the routed partition's outline of 105.03 x 126.09 um, and the flow derives
 them again from the partition's LEF on every run.
 
 Die and regions
@@ -23,26 +23,26 @@ die height is 1.5 times the height of the two rows with the strip and the channe
      - Value (um)
    * - die width
      - two partitions and the 12 um spine, in whole sites of 0.054 um
-     - 230.958
+     - 222.102
    * - south strip
      - 25 um (see below), on the 0.192 um grid common to M4 and M6, so that the partitions' east pins sit on
        tracks
      - 24.960
    * - channel
      - at most 12 um, with the north row on the same 0.192 um grid
-     - 11.820
+     - 11.958
    * - notch floor
-     - top of the north row, 299.220 um, rounded up to a whole row of 0.27 um
-     - 299.430
+     - top of the north row, 289.098 um, rounded up to a whole row of 0.27 um
+     - 289.170
    * - die height
      - 1.5 times the notch floor, rounded up to a whole row
-     - 449.280
+     - 433.890
    * - notch
      - a quarter of the width in whole sites by the rest of the height
-     - 57.726 x 149.850
+     - 55.512 x 144.720
 
-The notch takes 0.250 of the width and 0.334 of the height. The die covers 95,115 um², of which the four
-partitions take 57,452 um². The core is the die less one row at the south and north edges, so that the rails
+The notch takes 0.250 of the width and 0.334 of the height. The die covers 88,334 um², of which the four
+partitions take 52,973 um². The core is the die less one row at the south and north edges, so that the rails
 there stay inside the die.
 
 The south strip carries every bit of the flit and acknowledgment broadcast from the west column to the east
@@ -58,19 +58,19 @@ figure, the global route of the placed top overflowed by 19,143 tracks in the st
      - Corners (um)
      - Holds
    * - south strip
-     - (0, 0) to (230.958, 24.960)
+     - (0, 0) to (222.102, 24.960)
      - ``u_ingress``, the south pins, the column drivers
    * - spine
-     - (109.458, 24.960) to (121.494, 299.220)
+     - (105.030, 24.960) to (117.072, 289.098)
      - credits, BIST bus, scan, reset, the clock trunk, and repeaters only
    * - channel
-     - (0, 156.180) to (230.958, 168.000)
+     - (0, 151.050) to (222.102, 163.008)
      - the repeaters of the south row's outputs
    * - north region
-     - (0, 299.220) to (173.232, 449.280)
+     - (0, 289.098) to (166.590, 433.890)
      - ``u_egress``, ``u_config``, ``u_mbist``, the receivers, the north pins
 
-The north region is as large as the notch makes it, 25,995 um², and its logic takes about 2,850 um² of it.
+The north region is as large as the notch makes it, 24,121 um², and its logic takes about 2,770 um² of it.
 
 Partitions
 ~~~~~~~~~~
@@ -94,15 +94,15 @@ east edge of the die, less the shift that puts its mirrored M5 pins on the top's
    * - ``u_engine1``
      - south-east
      - MY
-     - (121.494, 24.960)
+     - (117.042, 24.960)
    * - ``u_engine2``
      - north-west
      - R0
-     - (0, 168.000)
+     - (0, 163.008)
    * - ``u_engine3``
      - north-east
      - MY
-     - (121.494, 168.000)
+     - (117.042, 163.008)
 
 The partitions sit on the top's pin tracks, 0.048 um across and 0.192 um up, rather than on the row grid, since
 no row of the top runs under them. Rows are cut 1 um around each partition, and the top's own cells stand only
@@ -122,7 +122,8 @@ the channel by 1,503 tracks beside the spine. Each such bit therefore gets one d
 each column, and each driver's branch climbs straight over its own south partition. Each output of the south
 row gets a repeater in the channel under its climb and a receiver at the foot of the north region over it. These
 cells are placed at the feet of their climbs after global placement, and they and the climbing nets are kept
-from repair, since any repeater on a climb could stand only in the spine.
+from repair, since any repeater on a climb could stand only in the spine. A south-row output that the top does
+not read (the two low tag bits of each descriptor and completion, which the top replaces) gets neither.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +137,11 @@ from repair, since any repeater on a climb could stand only in the spine.
      - ``BUFx6f``, or ``BUFx12f`` for partition pins over 6 fF
      - top rows of the south strip, under the pins they drive
    * - repeaters of the south row's ``desc_*`` and ``cpl_*``
-     - 388
+     - 380
      - ``BUFx6f``
      - channel, over the pin that drives them
    * - receivers of the same
-     - 388
+     - 380
      - ``BUFx6f``
      - foot of the north region, over their repeater
 
@@ -175,7 +176,7 @@ Every pin lies on the die edge on a track of its layer.
      - M5
      - ``clk``, ``rst_n``, at the foot of the spine
      - 2
-     - x 115.50 and 116.46
+     - x 111.04 and 112.04
    * - south
      - M5
      - ``cts_*``, ``ack_*``
@@ -185,7 +186,7 @@ Every pin lies on the die edge on a track of its layer.
      - M5
      - ``desc_*``, ``cpl_*``
      - 196
-     - x 0 to 173.2, west of the notch
+     - x 0 to 166.6, west of the notch
    * - west
      - M4, M6
      - ``scan_in[39:0]``, ``scan_out[39:0]`` of the south row, and the top's chains that run in the south strip
@@ -195,12 +196,12 @@ Every pin lies on the die edge on a track of its layer.
      - M4, M6
      - ``scan_in[79:40]``, ``scan_out[79:40]`` of the north row, ``scan_en``, ``test_mode``
      - 82
-     - y 156.7 to 167.5
+     - y 151.6 to 162.5
    * - west
      - M4, M6
      - the top's chains that run in the north region
      - 28
-     - y 299.7 to 448.8
+     - y 289.6 to 433.4
 
 The top's scan pins follow the region of their chains, which the stitch decides after a first global placement.
 
@@ -263,19 +264,96 @@ vias are cut at a pitch of 0.078 um and the M8 to M9 vias at 0.114 um, to keep w
 rules. The technology LEF gives M8 and M9 no resistance, so the grid step sets 0.01 kOhm per um for both, as
 the sign-off analysis does.
 
-The assumed bumps form an array of 40 um pitch for each net, each bump on an M9 strap of its own net:
-VDD at x = 27 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point inside the die
-outline. That gives 58 VDD and 51 VSS bumps, and the nearest bumps of the two nets lie 25 um apart. A chip that
-feeds the block otherwise must check the drop again.
+The assumed bumps form an array of 40 um pitch for each net, each bump a 16 um pad on an M9 strap of its own
+net: VDD at x = 27 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point inside the
+die outline. That gives 51 VDD and 47 VSS bumps, and the nearest bumps of the two nets lie 25 um apart. The
+sign-off drop analysis feeds each strap at five points under its pad, 4 um apart, and the list of points is
+written by ``flow/rte_top/bumps.tcl`` from the partition's LEF. A chip that feeds the block otherwise must check
+the drop again.
 
-Clock entry
-~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-``clk`` enters on M5 at the foot of the spine, at x = 115.50 um. The trunk is to run up the spine, with taps to
-the partitions' clock pins, which face the spine 21.8 um above each partition's south edge (y = 46.8 and
-189.8 um), to the south strip at its foot and to the north region at its head, 300 um up. The trunk is to be
-balanced to the partitions' insertion delay from their timing views. ``rst_n`` enters beside ``clk`` and feeds
-the reset pipeline of the ingress.
+``clk`` enters on M5 at the foot of the spine, at x = 111.04 um. The top's 6,264 registers get the tree
+builder's tree from the pin, of ``BUFx12`` in LVT, with the clock wires estimated on M5, which has a third of the
+resistance that the platform assumes for clock wires. The tree has 207 buffers in up to seven levels, since
+the north region's registers lie 290 to 430 um from the pin, and the builder gave it 10.5 ps of skew.
+
+The four partition clock pins are held off the clock net while that tree is built, and then get a trunk of the
+top's own up the middle of the spine. It starts with a ``BUFx12`` at the foot of the spine, fed from the pin
+beside the tree's root, and has one ``BUFx12`` at the height of each row's clock pins, which face each other
+across the spine 21.8 um above the row's south edge (y = 46.8 and 184.8 um). That buffer drives both pins of its
+row and the next stretch of the trunk. The partitions' clock therefore depends on no branch of the register
+tree, and repairs of that tree leave it alone.
+
+The trunk is balanced so that each partition's registers see the clock when the top's registers do, at the slow
+corner with placement estimates. Each row's pins are aimed at the mean arrival at the top's registers less the
+partition's insertion delay, which is read from the partition's timing view as the midpoint of its shortest and
+longest clock tree path at a clock slew of 10 ps. A row that comes later than its aim adds a ``BUFx4`` in front
+of the register tree's root, and a row that comes early gets ``BUFx4`` delay buffers at its tap. With the
+current views the south row took four delay buffers, the north row two and the root one.
+
+.. list-table:: Clock arrival after routing (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay of the partition's view
+     - Mean at the top's registers
+     - South row's pins, their registers
+     - North row's pins, their registers
+   * - SS
+     - 184.9
+     - 348.3
+     - 183.8, 368.7
+     - 190.3, 375.3
+   * - FF
+     - 109.9
+     - 209.2
+     - 103.6, 213.5
+     - 119.7, 229.6
+
+The balance is made on placement estimates, where the partitions' registers came 6 to 8 ps after the top's
+mean at SS. Once routed, the register tree is 14 ps faster and the trunk is not, so the partitions' registers
+see the clock 20 to 27 ps after the top's mean at SS and 4 to 20 ps after it at FF. Flat timing across both levels (see Flat
+timing) checks the result. The tree builder left on its own was seen to balance the partition pins to their
+insertion delay too, 9 ps ahead of the top's registers at SS. The own trunk is kept for the reasons above.
+
+Timing and hold repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival, so the flow reads its constraints again once the tree stands
+and before any repair. Setup and hold are repaired against the slow and the fast corner together, each with the
+cell libraries and the partition's view of that corner, with a hold margin of 15 ps. The flow's constraints leave
+``scan_en`` and ``test_mode`` free, so that shift paths and the scan enable tree get repaired at the functional
+clock too.
+
+Repair follows the tree, then global routing, then the routed and extracted database, where a scripted stage
+mends the last misses with margins of 15 ps on setup and 12 ps on hold, which cover the difference between the
+flow's extraction and sign-off's. It reroutes and extracts again after each round and undoes a round that loses.
+The column drivers, repeaters and receivers of the crossing buses and the trunk's buffers are kept from every
+repair.
+
+Repair also buffers nets that run over the partitions against crosstalk, which no limit of the block asks for.
+At global routing it put 8,110 buffers into 7,043 nets, and the south strip overflowed beside the spine, so that buffering is turned off from global routing on.
+
+Most hold buffers serve the south inputs, whose shortest input delay of 0 counts from the mean arrival, and the
+scan inputs of registers that stand next to the flop before them in their chain.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and the clock on M4 to M7, with a quarter of every layer's capacity kept back at
+global routing. The partitions take no top wire below M7, so the top crosses them on M7 alone. Detailed routing
+runs with 6 threads and a fixed seed, and its database is extracted with the platform's rules for the reports
+and the repair stage.
+
+Fill and GDS
+~~~~~~~~~~~~
+
+Filler cells fill every row after the repair stage. The final report gives M8 and M9 the resistance of the
+extraction rules (0.0084 and 0.0089 kOhm per um), without which its drop analysis stops. The GDS is written
+from the final DEF with the cells' layouts and the routed partition's GDS merged into each of its four
+placements. The fakeregfile macros inside the partition have no layout and are allowed to stay empty.
 
 Scan
 ~~~~
@@ -306,7 +384,7 @@ Placed top
 ~~~~~~~~~~
 
 These figures are those of the placed top at the slow corner, with estimated wires and an ideal clock, and the
-partitions timed by the Liberty of their placed abstract. They are estimates.
+partitions timed by the Liberty of their routed views.
 
 .. list-table::
    :header-rows: 1
@@ -314,29 +392,66 @@ partitions timed by the Liberty of their placed abstract. They are estimates.
    * - Quantity
      - Value
    * - cells of the top, taps left out
-     - 26,344 (4,350 um²)
+     - 25,261 (4,179 um²)
    * - worst setup slack of the functional paths
-     - 96.7 ps, ``u_ingress.reset_second_n`` to ``u_config.scratch[2]``
+     - 78.8 ps
    * - worst setup slack of all paths of the flow's constraints
-     - -21.4 ps, ``scan_en`` to the partitions
-   * - total negative slack
-     - -42.1 ps
+     - 37.0 ps
    * - worst hold slack
-     - 32.0 ps
+     - 27.8 ps
    * - slew, capacitance and fanout misses
      - 0
+
+The paths that pass straight through the top between a port and a partition pin, with no register of the top
+(``scan_en``, ``test_mode`` and the partitions' scan chains), have the least time. The top's constraints give
+such a port 625 ps. The partition's constraints give its ``scan_en`` and ``test_mode`` pins 625 ps too, and its
+``scan_out`` pins 1,000 ps, so the top's wire between a port and a pin has only what the partition's view
+leaves of the period. ``scan_en`` and
+``test_mode`` are constant in ``func`` and ``mbist``, and ``shift`` runs at 10 ns, so these paths bind only
+under the flow's constraints. With an earlier view of the partition they missed there by up to 27 ps after
+routing (``test_mode`` to ``u_engine1``).
+
+Routed top
+~~~~~~~~~~
+
+The flow saves a database after the clock tree, global routing, detailed routing, the repair stage and the final
+report, and a change restarts it at the stage that it touches. New views of the partition, told apart by their
+content, restart it from the floorplan. These are the figures of the final database, with the routed partition's
+views (105.03 x 126.09 um) and the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells of the top, taps and fill left out
+     - 28,782 (4,487 um²), 6.3% SLVT and 4.8% LVT
+   * - worst setup slack at SS, ``func`` and ``mbist``
+     - 62.0 ps
+   * - worst setup slack at SS, the flow's constraints
+     - 57.1 ps
+   * - worst hold slack, SS and FF
+     - 41.4 and 16.9 ps
    * - global route overflow
-     - 2 tracks, the tightest gcell at 104%
-   * - nets across the spine, at the middle of each row
-     - 269 and 220
+     - 1 track
+   * - detailed route violations
+     - 0
 
-The functional worst path carries the top's reset from its second register in the south strip to the
-configuration unit, 300 um up the spine, in one cycle. The next ones run from the south row's ``cpl_valid``
-through the bypass of the empty receive queue into the completion merge.
+The worst setup path runs from ``cts_valid`` into the load enable of the ingress's flit skid buffer, which
+fans out to every entry. It also carries two hold buffers, since the input's shortest delay of 0 counts from
+the mean clock arrival and some skid registers are clocked later than that. The hold figures keep the repair
+stage's margin of 12 ps at FF.
 
-The negative paths pass straight through the top between a port and a partition pin, with no register of the
-top: ``scan_en``, ``test_mode`` and the partitions' scan chains. The top's constraints give such a port 625 ps,
-the partition's give its pin 625 ps too, and the partition's view charges up to 450 ps from ``scan_en`` and
-``test_mode`` and up to 580 ps to ``scan_out``, so the 120 to 300 um of the top's wire between them has no time of
-its own. ``scan_en`` and ``test_mode`` are constant in ``func`` and ``mbist``, and ``shift`` runs at 10 ns, but
-the scan outputs are timed in ``func`` too.
+Flat timing
+~~~~~~~~~~~
+
+The top is signed off with the partition timed by its Liberty views, which leaves out the paths inside the
+partitions and the way the top's clock meets theirs. ``flow/flat_timing.tcl`` times both levels as one design
+instead, in each mode at SS and FF. It reads the final netlist of each level and links the top, then reads the
+top's parasitics and the partition's parasitics once for each placement (``read_spef -path``), each at its own
+corner, from the extraction of each level's sign-off run. The top's constraints of the mode apply, and each
+partition's own BIST select register is held as the partition's constraints hold it, since a constant does not
+pass through the register that copies the top's select. The script stops with an error when a file can't be
+read, the netlist does not link, a cell has no library or a loaded net has no parasitics. It reports the worst
+setup and hold slack of each mode and corner, the failing endpoints and where they lie, and the worst slack of
+the paths that cross a partition's edge. ``make flat-timing`` runs it with OpenSTA.

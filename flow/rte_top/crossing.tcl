@@ -46,7 +46,8 @@ proc south_pins {net engine edge column} {
 proc pin_load {iterms} {
   set load 0.0
   foreach iterm $iterms {
-    set pin [get_lib_pins */rte_engine/[[$iterm getMTerm] getName]]
+    # the slow corner's view is read first
+    set pin [lindex [get_lib_pins */rte_engine/[[$iterm getMTerm] getName]] 0]
     set load [expr {$load + [get_property $pin capacitance]}]
   }
   return $load
@@ -89,7 +90,8 @@ foreach net [$block getNets] {
       set source $iterm
     }
   }
-  if {$source eq ""} continue
+  # a partition output that the top does not read, such as the low tag bits that it replaces, needs neither
+  if {$source eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   set repeater [odb::dbInst_create $block $driver_cell "${name}_repeater"]
   set receiver [odb::dbInst_create $block $driver_cell "${name}_receiver"]
   set stub [odb::dbNet_create $block "${name}_stub"]

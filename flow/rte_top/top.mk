@@ -1,5 +1,5 @@
-# rte_top: floorplan, power grid, scan and global placement, from the netlist of synth-top and the views of
-# the placed partition
+# rte_top: floorplan, power grid, scan and placement from the netlist of synth-top, then clock tree, routing,
+# repair, fill and GDS, with the views of the routed partition
 
 TOP_FLOW_DIR := flow/rte_top
 TOP_FLOW_FILES := $(TOP_FLOW_DIR)/config.mk flow/rte_engine/scan_swap.tcl \
@@ -8,15 +8,23 @@ TOP_FLOW_FILES := $(TOP_FLOW_DIR)/config.mk flow/rte_engine/scan_swap.tcl \
 TOP_BUILD := build/topflow
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rte_top/base
+TOP_ORFS_REPORTS := $(TOP_WORK)/reports/asap7/rte_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
-TOP_CORES := 4
+TOP_CORES := 6
 
 TOP_NETLIST ?= build/flow/rte_top/synth/netlist.v
 TOP_FLOW_SDC ?= constraints/rte_top/flow.sdc
-ENGINE_LEF ?= build/flow/rte_engine/place/rte_engine.lef
-ENGINE_LIB ?= build/flow/rte_engine/place/rte_engine_ss.lib
+ENGINE_VIEWS ?= build/flow/rte_engine/views
+ENGINE_LEF ?= $(ENGINE_VIEWS)/rte_engine.lef
+ENGINE_LIB ?= $(ENGINE_VIEWS)/rte_engine_ss.lib
+ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/rte_engine_ff.lib
+ENGINE_GDS ?= $(ENGINE_VIEWS)/rte_engine.gds
+ENGINE_NETLIST ?= $(ENGINE_VIEWS)/rte_engine.v
+ENGINE_SPEF ?= $(ENGINE_VIEWS)/rte_engine.spef
+TOP_MODES := func mbist shift
 
-.PHONY: floorplan-top place-top route-check-top picture-top
+.PHONY: floorplan-top place-top route-check-top picture-top cts-top grt-top route-top eco-top final-top gds-top \
+  picture-routed-top flat-timing
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/rte_top.def
@@ -27,11 +35,27 @@ picture-top: $(TOP_BUILD)/place/rte_top.png
 $(TOP_BUILD)/%: NUM_CORES := $(TOP_CORES)
 $(TOP_BUILD)/%: export ENGINE_LEF := $(abspath $(ENGINE_LEF))
 $(TOP_BUILD)/%: export ENGINE_LIB := $(abspath $(ENGINE_LIB))
+$(TOP_BUILD)/%: export ENGINE_LIB_FAST := $(abspath $(ENGINE_LIB_FAST))
+$(TOP_BUILD)/%: export ENGINE_GDS := $(abspath $(ENGINE_GDS))
 $(TOP_BUILD)/%: export TOP_RESULTS := $(abspath $(TOP_RESULTS))
 $(TOP_BUILD)/%: export TOP_REPORTS := $(abspath $(TOP_REPORTS))
 
+# the partition's views by their content, so that views written again unchanged restart nothing, and new
+# ones restart the top from its floorplan
+TOP_VIEW_FILES = $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_FAST)
+
+$(TOP_BUILD)/views.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_VIEW_FILES) > $@.new || { rm -f $@.new; echo "partition views missing"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_BUILD)/gds_view.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ENGINE_GDS) > $@.new || { rm -f $@.new; echo "partition GDS missing"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # the netlist stands in for the flow's own synthesis result
-$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(ENGINE_LEF) $(ENGINE_LIB) $(TOP_FLOW_FILES)
+$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_BUILD)/views.sha256 $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/floorplan && mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/floorplan
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -61,3 +85,135 @@ $(TOP_REPORTS)/route_check.log: $(TOP_BUILD)/place/rte_top.def $(TOP_FLOW_DIR)/r
 $(TOP_BUILD)/place/rte_top.png: $(TOP_BUILD)/place/rte_top.def $(TOP_FLOW_DIR)/picture.tcl
 	DEF=$< OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/picture.tcl \
 	  > $(TOP_BUILD)/place/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/place/picture.log; exit 1; }
+
+# clock tree, global route, detailed route, ECO, fill and GDS; each stage starts from the database that the
+# stage before it saved, so a change restarts the flow there
+TOP_SDCS := $(TOP_FLOW_SDC) $(addprefix constraints/rte_top/,$(addsuffix .sdc,$(TOP_MODES)))
+TOP_REPORT_FILES := $(addprefix $(TOP_FLOW_DIR)/,report_stage.tcl corners.tcl clock_balance.tcl)
+
+# $(call top_reports,STAGE_DIR,DB,PARASITICS): cells, setup and hold of every mode at both corners, and the tree
+define top_reports
+	for sdc in $(TOP_SDCS); do \
+	  DB=$2 SDC=$$sdc PARASITICS=$3 \
+	    $(call router,$(TOP_FLOW_DIR)/report_stage.tcl,$1/timing_$$(basename $$sdc .sdc).log) || exit 1; \
+	done
+	grep -h "^cells\|^slvt\|^clock slow: top" $1/timing_func.log
+	for sdc in $(TOP_SDCS); do \
+	  grep -A12 "^mode" $1/timing_$$(basename $$sdc .sdc).log | grep "^mode\|^worst\|^tns\|^clk\|^corner"; \
+	done
+endef
+
+cts-top: $(TOP_BUILD)/cts/rte_top.odb
+
+$(TOP_BUILD)/cts/rte_top.odb: $(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES) \
+  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+	rm -rf $(TOP_BUILD)/cts && mkdir -p $(TOP_BUILD)/cts
+	rm -f $(TOP_RESULTS)/[456]_*
+	cp $(TOP_BUILD)/place/rte_top.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/place/rte_top.sdc $(TOP_RESULTS)/3_place.sdc
+	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-cts) > $(TOP_BUILD)/cts/flow.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/cts/flow.log; exit 1; }
+	grep -h "^clock tree" $(TOP_WORK)/logs/asap7/rte_top/base/4_1_cts.log
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts/rte_top.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts/stage.odb
+	$(call top_reports,$(TOP_BUILD)/cts,$(TOP_BUILD)/cts/stage.odb,placement)
+	mv $(TOP_BUILD)/cts/stage.odb $@
+
+grt-top: $(TOP_BUILD)/grt/rte_top.odb
+
+$(TOP_BUILD)/grt/rte_top.odb: $(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl tools/noise_cures_off.tcl
+	rm -rf $(TOP_BUILD)/grt && mkdir -p $(TOP_BUILD)/grt
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	cp $< $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts/rte_top.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-5_1_grt) > $(TOP_BUILD)/grt/flow.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/grt/flow.log; exit 1; }
+	grep -h "overflow\|Tightest" $(TOP_WORK)/logs/asap7/rte_top/base/5_1_grt.log | tail -4
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt/rte_top.sdc
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt/stage.odb
+	$(call top_reports,$(TOP_BUILD)/grt,$(TOP_BUILD)/grt/stage.odb,global_routing)
+	mv $(TOP_BUILD)/grt/stage.odb $@
+
+# detailed route, then the parasitics that the later stages and reports read
+route-top: $(TOP_BUILD)/route/rte_top.odb
+
+$(TOP_BUILD)/route/rte_top.odb: $(TOP_BUILD)/grt/rte_top.odb $(TOP_FLOW_DIR)/write_spef.tcl
+	rm -rf $(TOP_BUILD)/route && mkdir -p $(TOP_BUILD)/route
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	cp $< $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_BUILD)/grt/rte_top.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-5_2_route) > $(TOP_BUILD)/route/flow.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/route/flow.log; exit 1; }
+	cp $(TOP_ORFS_REPORTS)/5_route_drc.rpt $(TOP_BUILD)/route/drc.rpt
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/route/stage.odb
+	DB=$(TOP_BUILD)/route/stage.odb OUT=$(TOP_BUILD)/route/rte_top.spef \
+	  $(call router,$(TOP_FLOW_DIR)/write_spef.tcl,$(TOP_BUILD)/route/write_spef.log)
+	$(call top_reports,$(TOP_BUILD)/route,$(TOP_BUILD)/route/stage.odb,$(TOP_BUILD)/route/rte_top.spef)
+	mv $(TOP_BUILD)/route/stage.odb $@
+
+# the last violations are mended on the routed database, with margins that cover the difference between the
+# flow's extraction and sign-off's
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12
+
+eco-top: $(TOP_BUILD)/eco/rte_top.odb
+
+$(TOP_BUILD)/eco/rte_top.odb: $(TOP_BUILD)/route/rte_top.odb tools/eco_top.tcl $(TOP_FLOW_SDC)
+	rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco
+	DB=$< SPEF=$(TOP_BUILD)/route/rte_top.spef OUT=$(TOP_BUILD)/eco/stage TOP_FLOW_SDC_FILE=$(TOP_FLOW_SDC) \
+	  $(TOP_ECO_MARGINS) $(call router,tools/eco_top.tcl,$(TOP_BUILD)/eco/eco.log)
+	mv $(TOP_BUILD)/eco/stage.sdc $(TOP_BUILD)/eco/rte_top.sdc
+	DB=$(TOP_BUILD)/eco/stage.odb OUT=$(TOP_BUILD)/eco/rte_top.spef \
+	  $(call router,$(TOP_FLOW_DIR)/write_spef.tcl,$(TOP_BUILD)/eco/write_spef.log)
+	$(call top_reports,$(TOP_BUILD)/eco,$(TOP_BUILD)/eco/stage.odb,$(TOP_BUILD)/eco/rte_top.spef)
+	mv $(TOP_BUILD)/eco/stage.odb $@
+
+# fill, the final database, netlist, DEF and parasitics
+final-top: $(TOP_BUILD)/final/rte_top.def
+
+$(TOP_BUILD)/final/rte_top.def: $(TOP_BUILD)/eco/rte_top.odb $(TOP_FLOW_DIR)/final_pre.tcl
+	rm -rf $(TOP_BUILD)/final && mkdir -p $(TOP_BUILD)/final
+	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	cp $< $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_BUILD)/eco/rte_top.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-5_3_fillcell do-5_route do-5_route.sdc do-finish) \
+	  > $(TOP_BUILD)/final/flow.log 2>&1 || { tail -30 $(TOP_BUILD)/final/flow.log; exit 1; }
+	for suffix in odb v sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_BUILD)/final/rte_top.$$suffix; done
+	$(call top_reports,$(TOP_BUILD)/final,$(TOP_BUILD)/final/rte_top.odb,$(TOP_BUILD)/final/rte_top.spef)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# the GDS, with the partition's layout merged into each placement
+gds-top: $(TOP_BUILD)/final/rte_top.gds
+
+$(TOP_BUILD)/final/rte_top.gds: $(TOP_BUILD)/final/rte_top.def $(TOP_BUILD)/gds_view.sha256
+	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-gds) > $(TOP_BUILD)/final/gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+picture-routed-top: doc/rte_top_layout.png
+
+doc/rte_top_layout.png: $(TOP_BUILD)/final/rte_top.def $(TOP_FLOW_DIR)/picture_routed.tcl
+	DEF=$< OUT=$@ ENGINE_LEF=$(ENGINE_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/picture_routed.tcl \
+	  > $(TOP_BUILD)/final/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
+
+# setup and hold across both levels in every mode at SS and FF, from the final netlist and the parasitics of
+# each level's sign-off run, whose extraction the partition's own views do not share
+FLAT_TOP_RUN ?= build/signoff/rte_top
+FLAT_ENGINE_RUN ?= build/signoff/rte_engine
+FLAT_INPUTS := $(foreach run,$(FLAT_TOP_RUN) $(FLAT_ENGINE_RUN),$(run)/layout/final.v $(run)/parasitics/SS.spef \
+  $(run)/parasitics/FF.spef)
+
+flat-timing: $(TOP_BUILD)/flat/flat_timing.log
+
+$(TOP_BUILD)/flat/flat_timing.log: flow/flat_timing.tcl $(FLAT_INPUTS) $(TOP_SDCS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	for mode in $(TOP_MODES); do \
+	  MODE=$$mode TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	    TOP_SPEF_SLOW=$(FLAT_TOP_RUN)/parasitics/SS.spef TOP_SPEF_FAST=$(FLAT_TOP_RUN)/parasitics/FF.spef \
+	    ENGINE_SPEF_SLOW=$(FLAT_ENGINE_RUN)/parasitics/SS.spef ENGINE_SPEF_FAST=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
+	    sta -no_init -no_splash -threads $(TOP_CORES) -exit flow/flat_timing.tcl > $(@D)/$$mode.log 2>&1 \
+	    || { tail -30 $(@D)/$$mode.log; exit 1; }; \
+	done
+	grep -h "^flat" $(addprefix $(@D)/,$(addsuffix .log,$(TOP_MODES))) > $@
+	cat $@
