@@ -25,29 +25,34 @@ module fakeregfile_64x64 (
     return result;
   endfunction
 
-  // a flattened netlist may add a prefix to the wrapper's name, so the path matches by its engine and its wrapper
+  // a flattened netlist may put a prefix before each instance name, so the path matches name by name
   function automatic bit same_instance(string wanted, string own);
-    int cut;
-    int dots;
-    cut = -1;
-    dots = 0;
-    for (int i = wanted.len() - 1; i >= 0; i--) begin
-      if (wanted[i] == ".") begin
-        dots++;
-        if (dots == 2) begin
-          cut = i;
-          break;
-        end
+    string wanted_names[$];
+    string own_names[$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= wanted.len(); i++) begin
+      if (i == wanted.len() || wanted[i] == ".") begin
+        wanted_names.push_back(wanted.substr(start, i - 1));
+        start = i + 1;
       end
     end
-    if (wanted == own) begin
-      return 1'b1;
+    start = 0;
+    for (int i = 0; i <= own.len(); i++) begin
+      if (i == own.len() || own[i] == ".") begin
+        own_names.push_back(own.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    if (cut < 0 || own.len() < wanted.len()) begin
+    if (wanted_names.size() != own_names.size()) begin
       return 1'b0;
     end
-    return own.substr(0, cut) == wanted.substr(0, cut)
-        && own.substr(own.len() - (wanted.len() - cut - 1), own.len() - 1) == wanted.substr(cut + 1, wanted.len() - 1);
+    foreach (wanted_names[i]) begin
+      if (own_names[i] != wanted_names[i] && own_names[i] != {"u_", wanted_names[i]}) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // fault hook for the bist fail test: +sram_fault=<hierarchical path of this instance>
