@@ -111,8 +111,8 @@ proc level_checks {} {
   lassign [dict get $boxes u_engine2] x2 y2 x2e y2n
   lassign [dict get $boxes u_engine3] x3 y3 x3e y3n
   set spine [expr {$x1 - $x0e}]
-  result [expr {abs($spine - $targets(spine_um)) < 0.5 && abs(($x3 - $x2e) - $spine) < 0.01}] spine \
-    [format "spine %.3f um wide, target %.1f um" $spine $targets(spine_um)]
+  result [expr {$spine <= $targets(spine_um) && $spine > $targets(spine_um) - 0.5 && abs(($x3 - $x2e) - $spine) < 0.01}] spine \
+    [format "spine %.3f um wide, at most %.1f um" $spine $targets(spine_um)]
   set channel [expr {$y2 - $y0n}]
   result [expr {$channel <= $targets(max_channel_um) && abs(($y3 - $y1n) - $channel) < 0.01}] channel \
     [format "channel %.3f um wide, at most %.1f um" $channel $targets(max_channel_um)]
