@@ -51,7 +51,7 @@ that partition, is the next step.
 
 The MBIST fault run injected no fault because the top's flattened netlist names the engines
 ``u_u_engine<k>``, which the SRAM models' fault hook did not match. The models now compare the path name by
-name and accept that prefix; the top's gate simulation on that change had not finished at the end of the run
-record. Flat timing across both levels (``make flat-timing``) met setup by 90.5 ps and missed hold at FF by
+name and accept that prefix; a gate simulation of the top alone on that change (``--only gatesim``) then passed
+24 of 24 items. Flat timing across both levels (``make flat-timing``) met setup by 90.5 ps and missed hold at FF by
 8.9 ps in func and 3.8 ps in mbist and shift, at partition macro write pins, where the partition alone keeps
 8.4 ps.
