@@ -29,3 +29,6 @@ top_cts_partitions_on_tree,2026-12-23,rte_top,clock tree (no repair),-25.3,,-27.
 top_cts_own_trunk,2026-12-23,rte_top,clock tree,4.7,0,15.0,,,4303.1,26593
 top_signoff_trunk_net_names,2026-12-23,rte_top,sign-off timing,64.1,0,12.6,,,4520.4,28546
 top_routed_views_105030,2026-12-23,rte_top,GDS,62.0,0,16.9,1,0,4487.4,28782
+top_mesh_2um,2026-12-23,rte_top,sign-off drop check,,,,,,,
+top_mesh_2um_spine_11964,2026-12-23,rte_top,sign-off,67.9,0,16.8,3,0,4507.8,28547
+top_signoff_pass,2026-12-23,rte_top,sign-off,67.9,0,16.8,3,0,4507.8,28547

@@ -22,8 +22,8 @@ die height is 1.5 times the height of the two rows with the strip and the channe
      - Derivation
      - Value (um)
    * - die width
-     - two partitions and the 12 um spine, in whole sites of 0.054 um
-     - 222.102
+     - two partitions and the 12 um spine, rounded down to whole sites of 0.054 um
+     - 222.048
    * - south strip
      - 25 um (see below), on the 0.192 um grid common to M4 and M6, so that the partitions' east pins sit on
        tracks
@@ -41,7 +41,7 @@ die height is 1.5 times the height of the two rows with the strip and the channe
      - a quarter of the width in whole sites by the rest of the height
      - 55.512 x 144.720
 
-The notch takes 0.250 of the width and 0.334 of the height. The die covers 88,334 um², of which the four
+The notch takes 0.250 of the width and 0.334 of the height. The die covers 88,310 um², of which the four
 partitions take 52,973 um². The core is the die less one row at the south and north edges, so that the rails
 there stay inside the die.
 
@@ -58,19 +58,19 @@ figure, the global route of the placed top overflowed by 19,143 tracks in the st
      - Corners (um)
      - Holds
    * - south strip
-     - (0, 0) to (222.102, 24.960)
+     - (0, 0) to (222.048, 24.960)
      - ``u_ingress``, the south pins, the column drivers
    * - spine
-     - (105.030, 24.960) to (117.072, 289.098)
+     - (105.030, 24.960) to (117.018, 289.098)
      - credits, BIST bus, scan, reset, the clock trunk, and repeaters only
    * - channel
-     - (0, 151.050) to (222.102, 163.008)
+     - (0, 151.050) to (222.048, 163.008)
      - the repeaters of the south row's outputs
    * - north region
-     - (0, 289.098) to (166.590, 433.890)
+     - (0, 289.098) to (166.536, 433.890)
      - ``u_egress``, ``u_config``, ``u_mbist``, the receivers, the north pins
 
-The north region is as large as the notch makes it, 24,121 um², and its logic takes about 2,770 um² of it.
+The north region is as large as the notch makes it, 24,113 um², and its logic takes about 2,800 um² of it.
 
 Partitions
 ~~~~~~~~~~
@@ -78,7 +78,8 @@ Partitions
 The four instances of ``rte_engine`` are found by their master and placed by name. Each partition faces the
 spine with the edge that is east in R0, so that its credits, BIST bus, scan, reset and clock pins open onto
 the spine and its north-edge outputs lie on the stretch nearest the spine. The east column stands flush with the
-east edge of the die, less the shift that puts its mirrored M5 pins on the top's M5 tracks.
+east edge of the die, less the shift that puts its mirrored M5 pins on the top's M5 tracks. The die width is
+rounded down to whole sites, so that this shift leaves the spine within its 12 um (11.964 um).
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,7 @@ east edge of the die, less the shift that puts its mirrored M5 pins on the top's
    * - ``u_engine1``
      - south-east
      - MY
-     - (117.042, 24.960)
+     - (116.994, 24.960)
    * - ``u_engine2``
      - north-west
      - R0
@@ -102,7 +103,7 @@ east edge of the die, less the shift that puts its mirrored M5 pins on the top's
    * - ``u_engine3``
      - north-east
      - MY
-     - (117.042, 163.008)
+     - (116.994, 163.008)
 
 The partitions sit on the top's pin tracks, 0.048 um across and 0.192 um up, rather than on the row grid, since
 no row of the top runs under them. Rows are cut 1 um around each partition, and the top's own cells stand only
@@ -186,7 +187,7 @@ Every pin lies on the die edge on a track of its layer.
      - M5
      - ``desc_*``, ``cpl_*``
      - 196
-     - x 0 to 166.6, west of the notch
+     - x 0 to 166.5, west of the notch
    * - west
      - M4, M6
      - ``scan_in[39:0]``, ``scan_out[39:0]`` of the south row, and the top's chains that run in the south strip
@@ -248,21 +249,26 @@ west, so the M7 straps also carry the top's own M6 straps up to the mesh. M8 and
    * - M8
      - horizontal
      - whole die
-     - 1.6
+     - 2.0
      - 10.0
      - VSS 2.27, VDD 7.27, then every 10
    * - M9
      - vertical
      - whole die
-     - 1.6
+     - 2.0
      - 10.0
      - VSS 2.0, VDD 7.0, then every 10
 
 A pair of M7 straps takes 1.6 um of every 10.8 um, which leaves 85% of the M7 tracks. The buses that climb
-over the south row take 1,094 of its 3,600 M7 tracks and those over the north row 433 of 2,700. The M6 to M7
+over the south row take 1,071 of its 3,470 M7 tracks and those over the north row 434 of 2,602. The M6 to M7
 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at 0.114 um, to keep within the kit's spacing
 rules. The technology LEF gives M8 and M9 no resistance, so the grid step sets 0.01 kOhm per um for both, as
 the sign-off analysis does.
+
+The M8 and M9 straps are 2.0 um wide, the most that the technology allows. Most of the drop lies in the
+partitions, each of which draws about 36 mW, and the worst point is the middle of ``u_engine3``, which the
+notch leaves without bumps to its north and east. With 1.6 um straps the drop there was 2.08% of the supply,
+and with 2.0 um straps it is 1.96%, against the top's 2%.
 
 The assumed bumps form an array of 40 um pitch for each net, each bump a 16 um pad on an M9 strap of its own
 net: VDD at x = 27 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point inside the
@@ -276,8 +282,8 @@ Clock tree
 
 ``clk`` enters on M5 at the foot of the spine, at x = 111.04 um. The top's 6,264 registers get the tree
 builder's tree from the pin, of ``BUFx12`` in LVT, with the clock wires estimated on M5, which has a third of the
-resistance that the platform assumes for clock wires. The tree has 207 buffers in up to seven levels, since
-the north region's registers lie 290 to 430 um from the pin, and the builder gave it 10.5 ps of skew.
+resistance that the platform assumes for clock wires. The tree has 205 buffers in up to seven levels, since
+the north region's registers lie 290 to 430 um from the pin, and the builder gave it 6.3 ps of skew.
 
 The four partition clock pins are held off the clock net while that tree is built, and then get a trunk of the
 top's own up the middle of the spine. It starts with a ``BUFx12`` at the foot of the spine, fed from the pin
@@ -303,20 +309,21 @@ current views the south row took four delay buffers, the north row two and the r
      - North row's pins, their registers
    * - SS
      - 184.9
-     - 348.3
-     - 183.8, 368.7
-     - 190.3, 375.3
+     - 353.3
+     - 185.6, 370.6
+     - 181.5, 366.5
    * - FF
      - 109.9
-     - 209.2
-     - 103.6, 213.5
-     - 119.7, 229.6
+     - 213.4
+     - 104.8, 214.7
+     - 111.6, 221.5
 
-The balance is made on placement estimates, where the partitions' registers came 6 to 8 ps after the top's
-mean at SS. Once routed, the register tree is 14 ps faster and the trunk is not, so the partitions' registers
-see the clock 20 to 27 ps after the top's mean at SS and 4 to 20 ps after it at FF. Flat timing across both levels (see Flat
-timing) checks the result. The tree builder left on its own was seen to balance the partition pins to their
-insertion delay too, 9 ps ahead of the top's registers at SS. The own trunk is kept for the reasons above.
+The balance is made on placement estimates, where the partitions' registers came 7 to 9 ps after the top's
+mean at SS. Once routed, the register tree is 8 ps faster and the trunk is not, so the partitions' registers
+see the clock 13 to 17 ps after the top's mean at SS and 1 to 8 ps after it at FF. Flat timing across both
+levels (see Flat timing) checks the result. The tree builder left on its own was seen to balance the partition
+pins to their insertion delay too, 9 ps ahead of the top's registers at SS. The own trunk is kept for the reasons
+above.
 
 Timing and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +341,8 @@ The column drivers, repeaters and receivers of the crossing buses and the trunk'
 repair.
 
 Repair also buffers nets that run over the partitions against crosstalk, which no limit of the block asks for.
-At global routing it put 8,110 buffers into 7,043 nets, and the south strip overflowed beside the spine, so that buffering is turned off from global routing on.
+At global routing it put 8,110 buffers into 7,043 nets, and the south strip overflowed beside the spine, so
+that buffering is turned off from global routing on.
 
 Most hold buffers serve the south inputs, whose shortest input delay of 0 counts from the mean arrival, and the
 scan inputs of registers that stand next to the flop before them in their chain.
@@ -392,13 +400,13 @@ partitions timed by the Liberty of their routed views.
    * - Quantity
      - Value
    * - cells of the top, taps left out
-     - 25,261 (4,179 um²)
+     - 25,465 (4,220 um²)
    * - worst setup slack of the functional paths
-     - 78.8 ps
+     - 134.8 ps
    * - worst setup slack of all paths of the flow's constraints
-     - 37.0 ps
+     - 35.0 ps
    * - worst hold slack
-     - 27.8 ps
+     - 27.0 ps
    * - slew, capacitance and fanout misses
      - 0
 
@@ -408,8 +416,8 @@ such a port 625 ps. The partition's constraints give its ``scan_en`` and ``test_
 ``scan_out`` pins 1,000 ps, so the top's wire between a port and a pin has only what the partition's view
 leaves of the period. ``scan_en`` and
 ``test_mode`` are constant in ``func`` and ``mbist``, and ``shift`` runs at 10 ns, so these paths bind only
-under the flow's constraints. With an earlier view of the partition they missed there by up to 27 ps after
-routing (``test_mode`` to ``u_engine1``).
+under the flow's constraints. There they missed by 17.6 ps at global routing (``scan_en`` to ``u_engine0``)
+and by up to 27 ps after routing with an earlier view of the partition (``test_mode`` to ``u_engine1``).
 
 Routed top
 ~~~~~~~~~~
@@ -425,15 +433,15 @@ views (105.03 x 126.09 um) and the flow's own extraction.
    * - Quantity
      - Value
    * - cells of the top, taps and fill left out
-     - 28,782 (4,487 um²), 6.3% SLVT and 4.8% LVT
+     - 28,547 (4,508 um²), 8.2% SLVT and 7.9% LVT
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - 62.0 ps
+     - 77.6 ps
    * - worst setup slack at SS, the flow's constraints
-     - 57.1 ps
+     - 55.7 ps
    * - worst hold slack, SS and FF
-     - 41.4 and 16.9 ps
+     - 50.4 and 17.0 ps
    * - global route overflow
-     - 1 track
+     - 3 tracks
    * - detailed route violations
      - 0
 
@@ -441,6 +449,24 @@ The worst setup path runs from ``cts_valid`` into the load enable of the ingress
 fans out to every entry. It also carries two hold buffers, since the input's shortest delay of 0 counts from
 the mean clock arrival and some skid registers are clocked later than that. The hold figures keep the repair
 stage's margin of 12 ps at FF.
+
+Sign-off times the same layout with its own extraction, each mode and corner in a session of its own.
+
+.. list-table:: Sign-off figures of the routed top
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - worst setup slack, SS, and hold slack, FF
+     - 67.9 and 16.8 ps
+   * - clock latency, SS, and skew
+     - 366.5 and 11.7 ps
+   * - skew of the port registers, clock slew at the registers (TT)
+     - 7.4 and 27.1 ps
+   * - power at the workload, of which the four partitions
+     - 153.5 and 143.0 mW
+   * - static drop, VDD and VSS
+     - 1.95% and 1.69%
 
 Flat timing
 ~~~~~~~~~~~
@@ -455,3 +481,27 @@ pass through the register that copies the top's select. The script stops with an
 read, the netlist does not link, a cell has no library or a loaded net has no parasitics. It reports the worst
 setup and hold slack of each mode and corner, the failing endpoints and where they lie, and the worst slack of
 the paths that cross a partition's edge. ``make flat-timing`` runs it with OpenSTA.
+
+.. list-table:: Flat timing of the routed levels, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, FF
+     - Hold, FF, across partition edges
+   * - ``func``
+     - 90.5
+     - -8.9
+     - 5.1
+   * - ``mbist``
+     - 90.5
+     - -3.8
+     - 5.1
+   * - ``shift``
+     - 6,927.5
+     - -3.8
+     - 6.2
+
+Every path that crosses a partition's edge meets setup and hold at both corners. The hold misses at FF all lie
+inside the partitions, at macro data and address pins, and the partition timed alone by the same timer misses
+them by the same amounts.

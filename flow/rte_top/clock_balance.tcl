@@ -62,8 +62,8 @@ proc clock_balance::view_insertion {library {slew 10.0}} {
   set paths {}
   foreach kind {min max} {
     set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
-    if {$at < 0 || ![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} [string range $text $at [expr {$at + 400}]] \
-        -> template values]} {
+    set group [string range $text $at [expr {$at + 400}]]
+    if {$at < 0 || ![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $group -> template values]} {
       error "no ${kind}_clock_tree_path on clk in $library"
     }
     set values [split $values ,]

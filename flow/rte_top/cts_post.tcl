@@ -67,8 +67,8 @@ foreach {y pins} $rows {
   }
 }
 
-foreach corner {slow fast} {
-  set insertion [clock_balance::view_insertion [expr {$corner eq "slow" ? $::env(ENGINE_LIB_SLOW) : $::env(ENGINE_LIB_FAST)}]]
+foreach corner {slow fast} library [list $::env(ENGINE_LIB_SLOW) $::env(ENGINE_LIB_FAST)] {
+  set insertion [clock_balance::view_insertion $library]
   set registers [mean_clock_arrival clk $corner]
   foreach {y pins} $rows {
     foreach iterm $pins {

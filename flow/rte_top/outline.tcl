@@ -43,7 +43,8 @@ proc outline::compute {width height} {
   variable channel_target
   variable halo
 
-  set die_width [snap [expr {2 * $width + $spine_target}] $site up]
+  # rounded down, so that the spine stays within its 12 um once the east column moves onto the pin tracks
+  set die_width [snap [expr {2 * $width + $spine_target}] $site down]
   set east_x [format %.3f [expr {$die_width - $width}]]
   set south_row_y [snap $south_target $pin_pitch_y nearest]
   set north_row_y [snap [expr {$south_row_y + $height + $channel_target}] $pin_pitch_y down]

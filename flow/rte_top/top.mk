@@ -121,7 +121,8 @@ $(TOP_BUILD)/cts/rte_top.odb: $(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES)
 
 grt-top: $(TOP_BUILD)/grt/rte_top.odb
 
-$(TOP_BUILD)/grt/rte_top.odb: $(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl tools/noise_cures_off.tcl
+$(TOP_BUILD)/grt/rte_top.odb: $(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl \
+  tools/noise_cures_off.tcl
 	rm -rf $(TOP_BUILD)/grt && mkdir -p $(TOP_BUILD)/grt
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	cp $< $(TOP_RESULTS)/4_cts.odb

@@ -9,7 +9,7 @@ with memory BIST and scan, as a top level `rte_top` that holds four placements o
 
 ![Routed top level](doc/rte_top_layout.png)
 
-The design is not signed off: the partition passes its whole sign-off, the top does not yet (see Open items).
+The design is not signed off: both levels pass their whole sign-off, but flat timing across the two levels misses hold (see Open items).
 The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets and results
@@ -35,16 +35,14 @@ another commit is named. "Sign-off" is a whole `signoff run` of that level; runs
 | SRAM paths | 60 ps setup slack | at least 128 ps | | `make check-macro-slack-engine` |
 | Cells | plan 26,000 and 15,000 | 26,945 synthesized (4 decode lanes; 30,807 with 8), 33,818 routed | 19,426 synthesized, 28,782 routed | synthesis, sign-off |
 | Function | bench, coverage, mutants | lines 99.5%, branches 99.5%, mutants 26/30 and 20/20 | mutants 27/30 and 20/20 | sign-off, CI |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | FAIL: ir, and gatesim since passed alone (see Open items) | `signoff run` of each level |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (setup +67.9 ps, hold +16.8 ps, IR 1.95% VDD, spine 11.964 um) | `signoff run` of each level |
 
 The partition's whole sign-off ran on commit e817d01 and the top's on the layout of commit 2fdd92a (see `runs/engine_signoff.rst` and `runs/top_signoff.rst`); the README's figures were collected on 3e57a07. Figures that rest on the SRAM macros' typical-only timing view are estimates.
 
 ## Open items
 
-- The top is not signed off. Static IR drop of VDD at the top is 2.08% against 2%, near the north-east partition beside the notch.
-- The MBIST fault run failed in the top's gate simulation of that whole run, because the flattened netlist names the engines `u_u_engine<k>`; with the corrected SRAM models a gate simulation of the top alone (`--only gatesim`) passes 24 of 24, and the whole top run has not been repeated.
-- Flat timing across both levels misses hold at FF by 8.9 ps at partition macro pins; the partition needs more hold margin there.
-- The spine is 12.012 um, 12 nm over the 12 um channel target; the outline script rounds the die width up.
+- Flat timing across both levels misses hold at FF by 8.9 ps at partition macro pins, where the partition's own sign-off reads +17.8 ps on the same path; the partition needs more hold margin there (`runs/top_flat_timing.rst`).
+- The top's last whole sign-off (PASS, `runs/top_drop_and_spine.rst`) followed the wider M8/M9 straps and the die width rounded down, which made the IR drop 1.95% and the spine 11.964 um. Rows of the target table above that give 2.08% or 12.012 um come from the run before it.
 - Seven mutants survive that change nothing the interface defines at the ports (`doc/verification.rst`, Surviving mutants).
 
 Each open item has a row in `signoff/pending`.
