@@ -251,11 +251,11 @@ review finding or a failing test. The outline is fixed with it.
      - die 105.03 x 126.09, core 102.87 x 123.93
      - routed utilization 53.0% against 54%, with a routed cell area of 1.26 times the synthesized one
    * - ``rte_top``
-     - die polygon (0, 0), (0, 433.89), (166.59, 433.89), (166.59, 289.17), (222.102, 289.17), (222.102, 0)
-     - bounding box 222.102 x 433.89 (96,368 um2), notch 55.512 x 144.72, die 88,334 um2
+     - die polygon (0, 0), (0, 433.89), (166.536, 433.89), (166.536, 289.17), (222.048, 289.17), (222.048, 0)
+     - bounding box 222.048 x 433.89 (96,344 um2), notch 55.512 x 144.72, die 88,311 um2
    * - channels
-     - spine 12.012 between the columns, channel 11.958 between the rows
-     - the spine is 12 nm over the 12 um target and is listed as open
+     - spine 11.964 between the columns, channel 11.958 between the rows
+     - both within the 12 um target
 
 The partition is larger than the plan's 94 x 113 um because the netlist has about 27,000 cells of 0.16 um2 on
 average, against 26,000 of 0.13. The top's south strip is 25 um rather than 15, because the broadcast of every

@@ -19,14 +19,14 @@ another commit is named. "Sign-off" is a whole `signoff run` of that level; runs
 
 | Target | Specification | Partition `rte_engine` | Top `rte_top` | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns | slack >= 0 in func, mbist; 10 ns in shift | +52.1 ps (func, mbist), +7,048 ps (shift) | +74.9 ps (func, mbist), +6,825 ps (shift) | sign-off of each level |
+| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns | slack >= 0 in func, mbist; 10 ns in shift | +52.1 ps (func, mbist), +7,048 ps (shift) | +67.9 ps | sign-off of each level |
 | Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +8.4 ps (FF) | +16.9 ps (FF) | sign-off of each level |
 | Flat timing across both levels, extracted | slack >= 0 | setup +90.5 ps; hold at FF -8.9 ps (func), -3.8 ps (mbist, shift) | | `make flat-timing`, open |
 | I/O budgets (cts 500, ack 550, desc 650, cpl 600 ps) | as locked | partition budgets 625 ps, scan_out 1,000 ps | sdc check passes | sign-off |
 | Utilization of each partition | 54% | 53.0% routed (1.26 x synthesized area) | | sign-off |
-| Channels between partitions | at most 12 um | | spine 12.012 um, channel 11.958 um | top floorplan, open |
+| Channels between partitions | at most 12 um | | spine 11.964 um, channel 11.958 um | top floorplan |
 | SLVT share | at most 25% of cells | 3.7% | 0.4% at synthesis | flow reports |
-| Static IR drop, 1.4 / 0.9 mW per macro | 3% per rail, 1% partition, 2% top | 0.76% | 2.08% (VDD) | sign-off, top open |
+| Static IR drop, 1.4 / 0.9 mW per macro | 3% per rail, 1% partition, 2% top | 0.76% | 1.95% (VDD), 1.70% (VSS) | sign-off |
 | Latency, clear-to-send to first descriptor | at most 13 cycles | | 7 cycles | bench `latency` |
 | Latency, acknowledgment to completion | at most 12 cycles | | 5 cycles | bench `latency` |
 | Descriptor rate | one a cycle (980 per 1,000) | | 1,000 per 1,000 cycles | bench `workload` |
@@ -42,7 +42,7 @@ The partition's whole sign-off ran on commit e817d01 and the top's on the layout
 ## Open items
 
 - Flat timing across both levels misses hold at FF by 8.9 ps at partition macro pins, where the partition's own sign-off reads +17.8 ps on the same path; the partition needs more hold margin there (`runs/top_flat_timing.rst`).
-- The top's last whole sign-off (PASS, `runs/top_drop_and_spine.rst`) followed the wider M8/M9 straps and the die width rounded down, which made the IR drop 1.95% and the spine 11.964 um. Rows of the target table above that give 2.08% or 12.012 um come from the run before it.
+- The top's last whole sign-off (PASS, `runs/top_drop_and_spine.rst`) followed the wider M8/M9 straps and the die width rounded down, which made the IR drop 1.95% and the spine 11.964 um.
 - Seven mutants survive that change nothing the interface defines at the ports (`doc/verification.rst`, Surviving mutants).
 
 Each open item has a row in `signoff/pending`.
