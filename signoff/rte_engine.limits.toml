@@ -28,3 +28,8 @@ name = "clk"
 modes = ["func", "mbist"]
 period_ns = 1.25
 uncertainty_ns = [0.010, 0.035]
+
+# frozen outline: 105.03 x 126.09 um die from 54% utilization of the routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 13244

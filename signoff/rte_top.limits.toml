@@ -73,6 +73,11 @@ load_ff = 4.0
 figure = "bench_descriptors_per_kcycle"
 min = 980
 
+# one engine alone issues one descriptor a cycle
+[[goal]]
+figure = "bench_engine_descriptors_per_kcycle"
+min = 980
+
 [[goal]]
 figure = "bench_cts_to_descriptor_cycles"
 max = 13
@@ -84,3 +89,8 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# frozen outline: bounding box of the notched die, 222.048 x 433.89 um, partitions at 54% and channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 96345
