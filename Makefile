@@ -1,3 +1,12 @@
+# $(call content,STAMP,FILES): a stamp that changes only when the content of FILES or their list does, so that
+# a stage is redone when its inputs change and not when a checkout renews their dates
+define content
+$1: $2 FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $2 > $$@.new || { rm -f $$@.new; echo "inputs of $$@ missing"; exit 1; }
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
 include tools/tools.mk
 -include formal/model.mk
 -include flow/rte_top/top.mk
@@ -5,6 +14,7 @@ include ci.mk
 
 .PHONY: FORCE synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
 .DELETE_ON_ERROR:
+
 
 RTL := rtl/rte_pkg.sv $(filter-out rtl/rte_pkg.sv,$(wildcard rtl/*.sv))
 ENGINE_SOURCES ?= $(RTL)
@@ -22,16 +32,18 @@ synth-engine: $(ENGINE)/synth/netlist.v
 floorplan-engine: $(ENGINE)/floorplan/floorplan.odb
 place-engine: $(ENGINE)/place/place.odb
 
-# the list of sources is a prerequisite too, so that a change of the list synthesizes again
-$(ENGINE)/sources.txt: FORCE
-	@mkdir -p $(@D) && echo "$(ENGINE_SOURCES)" | cmp -s - $@ || echo "$(ENGINE_SOURCES)" > $@
+ENGINE_STAMPS := $(ENGINE)/stamps
+$(eval $(call content,$(ENGINE_STAMPS)/synth.sha256,$(ENGINE_SOURCES) constraints/rte_engine/flow.sdc tools/synth.tcl))
 
-$(ENGINE)/synth/netlist.v: $(ENGINE_SOURCES) $(ENGINE)/sources.txt constraints/rte_engine/flow.sdc tools/synth.tcl
+$(ENGINE)/synth/netlist.v: $(ENGINE_STAMPS)/synth.sha256
 	$(call synthesize,rte_engine,$(ENGINE)/synth,constraints/rte_engine/flow.sdc,$(ENGINE_SOURCES),)
 	tools/count_cells.sh $(ENGINE)/synth/cells.txt | tee $(ENGINE)/synth/summary.txt
 
 # the netlist stands in for the flow's own synthesis result
-$(ENGINE)/floorplan/floorplan.odb: $(ENGINE)/synth/netlist.v constraints/rte_engine/flow.sdc $(ENGINE_FLOORPLAN)
+$(eval $(call content,$(ENGINE_STAMPS)/floorplan.sha256,$(ENGINE)/synth/netlist.v constraints/rte_engine/flow.sdc \
+  $(ENGINE_FLOORPLAN)))
+
+$(ENGINE)/floorplan/floorplan.odb: $(ENGINE_STAMPS)/floorplan.sha256
 	rm -rf $(ENGINE)/orfs $(ENGINE)/floorplan && mkdir -p $(ENGINE_RESULTS) $(ENGINE)/floorplan
 	cp $(ENGINE)/synth/netlist.v $(ENGINE_RESULTS)/1_2_yosys.v
 	cp constraints/rte_engine/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
@@ -39,7 +51,10 @@ $(ENGINE)/floorplan/floorplan.odb: $(ENGINE)/synth/netlist.v constraints/rte_eng
 	cp $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE)/floorplan/floorplan.sdc
 	cp $(ENGINE_RESULTS)/2_floorplan.odb $@
 
-$(ENGINE)/place/place.odb: $(ENGINE)/floorplan/floorplan.odb $(ENGINE_PLACE) $(wildcard constraints/rte_engine/*.sdc)
+$(eval $(call content,$(ENGINE_STAMPS)/place.sha256,$(ENGINE)/floorplan/floorplan.odb $(ENGINE_PLACE) \
+  $(wildcard constraints/rte_engine/*.sdc)))
+
+$(ENGINE)/place/place.odb: $(ENGINE_STAMPS)/place.sha256
 	rm -rf $(ENGINE)/place && mkdir -p $(ENGINE)/place
 	rm -f $(ENGINE_RESULTS)/3_*
 	$(call layout,$(ENGINE_CONFIG),$(ENGINE)/orfs,do-place)
@@ -80,7 +95,10 @@ define engine_reports
 	  $(call router,flow/rte_engine/report_clock.tcl,$1/clock.log)
 endef
 
-$(ENGINE)/cts/cts.odb: $(ENGINE)/place/place.odb $(ENGINE_CTS) $(ENGINE_CONFIG) constraints/rte_engine/flow.sdc
+$(eval $(call content,$(ENGINE_STAMPS)/cts.sha256,$(ENGINE)/place/place.odb $(ENGINE_CTS) $(ENGINE_CONFIG) \
+  constraints/rte_engine/flow.sdc))
+
+$(ENGINE)/cts/cts.odb: $(ENGINE_STAMPS)/cts.sha256
 	rm -rf $(ENGINE)/cts && mkdir -p $(ENGINE)/cts
 	rm -f $(ENGINE_RESULTS)/[456]_*
 	cp $(ENGINE)/place/place.odb $(ENGINE_RESULTS)/3_place.odb
@@ -93,7 +111,9 @@ $(ENGINE)/cts/cts.odb: $(ENGINE)/place/place.odb $(ENGINE_CTS) $(ENGINE_CONFIG) 
 
 grt-engine: $(ENGINE)/grt/grt.odb
 
-$(ENGINE)/grt/grt.odb: $(ENGINE)/cts/cts.odb $(ENGINE_CONFIG)
+$(eval $(call content,$(ENGINE_STAMPS)/grt.sha256,$(ENGINE)/cts/cts.odb $(ENGINE_CONFIG)))
+
+$(ENGINE)/grt/grt.odb: $(ENGINE_STAMPS)/grt.sha256
 	rm -rf $(ENGINE)/grt && mkdir -p $(ENGINE)/grt
 	rm -f $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
 	cp $(ENGINE)/cts/cts.odb $(ENGINE_RESULTS)/4_cts.odb
@@ -107,7 +127,9 @@ $(ENGINE)/grt/grt.odb: $(ENGINE)/cts/cts.odb $(ENGINE_CONFIG)
 
 route-engine: $(ENGINE)/route/route.odb
 
-$(ENGINE)/route/route.odb: $(ENGINE)/grt/grt.odb
+$(eval $(call content,$(ENGINE_STAMPS)/route.sha256,$(ENGINE)/grt/grt.odb))
+
+$(ENGINE)/route/route.odb: $(ENGINE_STAMPS)/route.sha256
 	rm -rf $(ENGINE)/route && mkdir -p $(ENGINE)/route
 	rm -f $(ENGINE_RESULTS)/5_2_* $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route* $(ENGINE_RESULTS)/6_*
 	cp $(ENGINE)/grt/grt.odb $(ENGINE_RESULTS)/5_1_grt.odb
@@ -126,7 +148,10 @@ ENGINE_ECO_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=6
 
 eco-engine: $(ENGINE)/eco/eco.odb
 
-$(ENGINE)/eco/eco.odb: $(ENGINE)/route/route.odb tools/eco_routed.tcl flow/rte_engine/macro_margin.tcl constraints/rte_engine/flow.sdc
+$(eval $(call content,$(ENGINE_STAMPS)/eco.sha256,$(ENGINE)/route/route.odb tools/eco_routed.tcl \
+  flow/rte_engine/macro_margin.tcl constraints/rte_engine/flow.sdc))
+
+$(ENGINE)/eco/eco.odb: $(ENGINE_STAMPS)/eco.sha256
 	rm -rf $(ENGINE)/eco && mkdir -p $(ENGINE)/eco
 	DB=$< SPEF=$(ENGINE)/route/route.spef OUT=$(ENGINE)/eco/eco.new ENGINE_FLOW_SDC=constraints/rte_engine/flow.sdc \
 	  $(ENGINE_ECO_MARGINS) $(call router,tools/eco_routed.tcl,$(ENGINE)/eco/eco.log)
@@ -139,7 +164,9 @@ $(ENGINE)/eco/eco.odb: $(ENGINE)/route/route.odb tools/eco_routed.tcl flow/rte_e
 # fill, final report and GDS of the mended database
 final-engine: $(ENGINE)/final/final.gds
 
-$(ENGINE)/final/final.gds: $(ENGINE)/eco/eco.odb
+$(eval $(call content,$(ENGINE_STAMPS)/final.sha256,$(ENGINE)/eco/eco.odb))
+
+$(ENGINE)/final/final.gds: $(ENGINE_STAMPS)/final.sha256
 	rm -rf $(ENGINE)/final && mkdir -p $(ENGINE)/final
 	rm -f $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route* $(ENGINE_RESULTS)/6_*
 	cp $(ENGINE)/eco/eco.odb $(ENGINE_RESULTS)/5_2_route.odb
@@ -160,7 +187,10 @@ ENGINE_VIEWS := $(ENGINE)/views
 
 views-engine: $(ENGINE_VIEWS)/rte_engine.lef
 
-$(ENGINE_VIEWS)/rte_engine.lef: $(ENGINE)/final/final.gds $(addprefix flow/rte_engine/,write_corner_view.tcl write_final_views.tcl)
+$(eval $(call content,$(ENGINE_STAMPS)/views.sha256,$(ENGINE)/final/final.gds \
+  $(addprefix flow/rte_engine/,write_corner_view.tcl write_final_views.tcl)))
+
+$(ENGINE_VIEWS)/rte_engine.lef: $(ENGINE_STAMPS)/views.sha256
 	rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS)
 	grep -v set_driving_cell constraints/rte_engine/flow.sdc > $(ENGINE_VIEWS)/rte_engine.sdc
 	for view in slow:ss typical:tt fast:ff; do \
@@ -208,10 +238,9 @@ TOP := build/flow/rte_top
 
 synth-top: $(TOP)/synth/netlist.v
 
-$(TOP)/sources.txt: FORCE
-	@mkdir -p $(@D) && echo "$(TOP_SOURCES)" | cmp -s - $@ || echo "$(TOP_SOURCES)" > $@
+$(eval $(call content,$(TOP)/stamps/synth.sha256,$(TOP_SOURCES) constraints/rte_top/flow.sdc tools/synth.tcl))
 
-$(TOP)/synth/netlist.v: $(TOP_SOURCES) $(TOP)/sources.txt constraints/rte_top/flow.sdc tools/synth.tcl
+$(TOP)/synth/netlist.v: $(TOP)/stamps/synth.sha256
 	$(call synthesize,rte_top,$(TOP)/synth,constraints/rte_top/flow.sdc,$(TOP_SOURCES),rte_engine)
 	tools/count_cells.sh $(TOP)/synth/cells.txt | tee $(TOP)/synth/summary.txt
 

@@ -24,7 +24,7 @@ ENGINE_SPEF ?= $(ENGINE_VIEWS)/rte_engine.spef
 TOP_MODES := func mbist shift
 
 .PHONY: floorplan-top place-top route-check-top picture-top cts-top grt-top route-top eco-top final-top gds-top \
-  picture-routed-top flat-timing
+  picture-routed-top flat-timing check-flat-fault
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/rte_top.def
@@ -40,22 +40,14 @@ $(TOP_BUILD)/%: export ENGINE_GDS := $(abspath $(ENGINE_GDS))
 $(TOP_BUILD)/%: export TOP_RESULTS := $(abspath $(TOP_RESULTS))
 $(TOP_BUILD)/%: export TOP_REPORTS := $(abspath $(TOP_REPORTS))
 
-# the partition's views by their content, so that views written again unchanged restart nothing, and new
-# ones restart the top from its floorplan
+# each stage is redone when the content of its inputs changes, the partition's views included
 TOP_VIEW_FILES = $(ENGINE_LEF) $(ENGINE_LIB) $(ENGINE_LIB_FAST)
-
-$(TOP_BUILD)/views.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(TOP_VIEW_FILES) > $@.new || { rm -f $@.new; echo "partition views missing"; exit 1; }
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(TOP_BUILD)/gds_view.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ENGINE_GDS) > $@.new || { rm -f $@.new; echo "partition GDS missing"; exit 1; }
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+TOP_STAMPS := $(TOP_BUILD)/stamps
 
 # the netlist stands in for the flow's own synthesis result
-$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_BUILD)/views.sha256 $(TOP_FLOW_FILES)
+$(eval $(call content,$(TOP_STAMPS)/floorplan.sha256,$(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) $(TOP_FLOW_FILES)))
+
+$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/floorplan && mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/floorplan
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -64,8 +56,10 @@ $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_BUILD
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 # placement, then timing repair of the placed design, then its timing, regions and DEF
-$(TOP_BUILD)/place/rte_top.def: $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_FLOW_DIR)/place_report.tcl \
-  $(TOP_FLOW_DIR)/libraries.tcl
+$(eval $(call content,$(TOP_STAMPS)/place.sha256,$(TOP_BUILD)/floorplan/floorplan.odb $(TOP_FLOW_DIR)/place_report.tcl \
+  $(TOP_FLOW_DIR)/libraries.tcl))
+
+$(TOP_BUILD)/place/rte_top.def: $(TOP_STAMPS)/place.sha256
 	rm -rf $(TOP_BUILD)/place $(TOP_REPORTS) && mkdir -p $(TOP_BUILD)/place $(TOP_REPORTS)
 	rm -f $(TOP_RESULTS)/3_*
 	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-place do-3_6_place_repair_timing)
@@ -77,7 +71,9 @@ $(TOP_BUILD)/place/rte_top.def: $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_FLOW_
 	grep -h "^worst\|^tns\|^region\|^cells" $(TOP_REPORTS)/place.log
 
 # global route of the placed top, and the nets that cross the spine, the channel and the south strip
-$(TOP_REPORTS)/route_check.log: $(TOP_BUILD)/place/rte_top.def $(TOP_FLOW_DIR)/route_check.tcl
+$(eval $(call content,$(TOP_STAMPS)/route_check.sha256,$(TOP_BUILD)/place/rte_top.def $(TOP_FLOW_DIR)/route_check.tcl))
+
+$(TOP_REPORTS)/route_check.log: $(TOP_STAMPS)/route_check.sha256
 	$(call router,$(TOP_FLOW_DIR)/route_check.tcl,$@.new)
 	mv $@.new $@
 	grep -h "^Total\|^cut\|^overflow" $@
@@ -105,8 +101,10 @@ endef
 
 cts-top: $(TOP_BUILD)/cts/rte_top.odb
 
-$(TOP_BUILD)/cts/rte_top.odb: $(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES) \
-  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+$(eval $(call content,$(TOP_STAMPS)/cts.sha256,$(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES) \
+  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)))
+
+$(TOP_BUILD)/cts/rte_top.odb: $(TOP_STAMPS)/cts.sha256
 	rm -rf $(TOP_BUILD)/cts && mkdir -p $(TOP_BUILD)/cts
 	rm -f $(TOP_RESULTS)/[456]_*
 	cp $(TOP_BUILD)/place/rte_top.odb $(TOP_RESULTS)/3_place.odb
@@ -121,8 +119,10 @@ $(TOP_BUILD)/cts/rte_top.odb: $(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES)
 
 grt-top: $(TOP_BUILD)/grt/rte_top.odb
 
-$(TOP_BUILD)/grt/rte_top.odb: $(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl \
-  tools/noise_cures_off.tcl
+$(eval $(call content,$(TOP_STAMPS)/grt.sha256,$(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl \
+  tools/noise_cures_off.tcl))
+
+$(TOP_BUILD)/grt/rte_top.odb: $(TOP_STAMPS)/grt.sha256
 	rm -rf $(TOP_BUILD)/grt && mkdir -p $(TOP_BUILD)/grt
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	cp $< $(TOP_RESULTS)/4_cts.odb
@@ -138,7 +138,9 @@ $(TOP_BUILD)/grt/rte_top.odb: $(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/globa
 # detailed route, then the parasitics that the later stages and reports read
 route-top: $(TOP_BUILD)/route/rte_top.odb
 
-$(TOP_BUILD)/route/rte_top.odb: $(TOP_BUILD)/grt/rte_top.odb $(TOP_FLOW_DIR)/write_spef.tcl
+$(eval $(call content,$(TOP_STAMPS)/route.sha256,$(TOP_BUILD)/grt/rte_top.odb $(TOP_FLOW_DIR)/write_spef.tcl))
+
+$(TOP_BUILD)/route/rte_top.odb: $(TOP_STAMPS)/route.sha256
 	rm -rf $(TOP_BUILD)/route && mkdir -p $(TOP_BUILD)/route
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	cp $< $(TOP_RESULTS)/5_1_grt.odb
@@ -158,7 +160,9 @@ TOP_ECO_MARGINS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12
 
 eco-top: $(TOP_BUILD)/eco/rte_top.odb
 
-$(TOP_BUILD)/eco/rte_top.odb: $(TOP_BUILD)/route/rte_top.odb tools/eco_top.tcl $(TOP_FLOW_SDC)
+$(eval $(call content,$(TOP_STAMPS)/eco.sha256,$(TOP_BUILD)/route/rte_top.odb tools/eco_top.tcl $(TOP_FLOW_SDC)))
+
+$(TOP_BUILD)/eco/rte_top.odb: $(TOP_STAMPS)/eco.sha256
 	rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco
 	DB=$< SPEF=$(TOP_BUILD)/route/rte_top.spef OUT=$(TOP_BUILD)/eco/stage TOP_FLOW_SDC_FILE=$(TOP_FLOW_SDC) \
 	  $(TOP_ECO_MARGINS) $(call router,tools/eco_top.tcl,$(TOP_BUILD)/eco/eco.log)
@@ -171,7 +175,9 @@ $(TOP_BUILD)/eco/rte_top.odb: $(TOP_BUILD)/route/rte_top.odb tools/eco_top.tcl $
 # fill, the final database, netlist, DEF and parasitics
 final-top: $(TOP_BUILD)/final/rte_top.def
 
-$(TOP_BUILD)/final/rte_top.def: $(TOP_BUILD)/eco/rte_top.odb $(TOP_FLOW_DIR)/final_pre.tcl
+$(eval $(call content,$(TOP_STAMPS)/final.sha256,$(TOP_BUILD)/eco/rte_top.odb $(TOP_FLOW_DIR)/final_pre.tcl))
+
+$(TOP_BUILD)/final/rte_top.def: $(TOP_STAMPS)/final.sha256
 	rm -rf $(TOP_BUILD)/final && mkdir -p $(TOP_BUILD)/final
 	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	cp $< $(TOP_RESULTS)/5_2_route.odb
@@ -185,7 +191,9 @@ $(TOP_BUILD)/final/rte_top.def: $(TOP_BUILD)/eco/rte_top.odb $(TOP_FLOW_DIR)/fin
 # the GDS, with the partition's layout merged into each placement
 gds-top: $(TOP_BUILD)/final/rte_top.gds
 
-$(TOP_BUILD)/final/rte_top.gds: $(TOP_BUILD)/final/rte_top.def $(TOP_BUILD)/gds_view.sha256
+$(eval $(call content,$(TOP_STAMPS)/gds.sha256,$(TOP_BUILD)/final/rte_top.def $(ENGINE_GDS)))
+
+$(TOP_BUILD)/final/rte_top.gds: $(TOP_STAMPS)/gds.sha256
 	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-gds) > $(TOP_BUILD)/final/gds.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
@@ -207,14 +215,33 @@ FLAT_INPUTS := $(foreach run,$(FLAT_TOP_RUN) $(FLAT_ENGINE_RUN),$(run)/layout/fi
 
 flat-timing: $(TOP_BUILD)/flat/flat_timing.log
 
-$(TOP_BUILD)/flat/flat_timing.log: flow/flat_timing.tcl $(FLAT_INPUTS) $(TOP_SDCS)
-	rm -rf $(@D) && mkdir -p $(@D)
-	for mode in $(TOP_MODES); do \
-	  MODE=$$mode TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
-	    TOP_SPEF_SLOW=$(FLAT_TOP_RUN)/parasitics/SS.spef TOP_SPEF_FAST=$(FLAT_TOP_RUN)/parasitics/FF.spef \
-	    ENGINE_SPEF_SLOW=$(FLAT_ENGINE_RUN)/parasitics/SS.spef ENGINE_SPEF_FAST=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
-	    sta -no_init -no_splash -threads $(TOP_CORES) -exit flow/flat_timing.tcl > $(@D)/$$mode.log 2>&1 \
-	    || { tail -30 $(@D)/$$mode.log; exit 1; }; \
-	done
-	grep -h "^flat" $(addprefix $(@D)/,$(addsuffix .log,$(TOP_MODES))) > $@
+FLAT_RUNS := $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(mode)_$(corner)))
+
+$(TOP_BUILD)/flat/flat_timing.log: $(addprefix $(TOP_BUILD)/flat/,$(addsuffix .log,$(FLAT_RUNS)))
+	grep -h "^flat" $^ > $@
 	cat $@
+
+# one session a mode and corner
+$(eval $(call content,$(TOP_STAMPS)/flat.sha256,flow/flat_timing.tcl $(FLAT_INPUTS) $(TOP_SDCS)))
+
+$(TOP_BUILD)/flat/%.log: $(TOP_STAMPS)/flat.sha256
+	@mkdir -p $(@D)/$*
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SCRATCH_DIR=$(@D)/$* \
+	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $@.new 2>&1 \
+	  || { tail -30 $@.new; exit 1; }
+	mv $@.new $@
+
+# the flat script on parasitics whose capacitances are all zero, which it must reject
+check-flat-fault: $(TOP_STAMPS)/flat.sha256
+	rm -rf $(TOP_BUILD)/flat_fault && mkdir -p $(TOP_BUILD)/flat_fault/func_FF
+	awk '/^\*(CAP|RES|D_NET|CONN|END)/ { section = $$1 } \
+	  /^\*D_NET/ { $$3 = 0 } section == "*CAP" && /^[0-9]/ { $$NF = 0 } { print }' \
+	  $(FLAT_TOP_RUN)/parasitics/FF.spef > $(TOP_BUILD)/flat_fault/zero.spef
+	! MODE=func CORNER=FF SCRATCH_DIR=$(TOP_BUILD)/flat_fault/func_FF \
+	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	  TOP_SPEF=$(TOP_BUILD)/flat_fault/zero.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $(TOP_BUILD)/flat_fault/func_FF.log 2>&1
+	grep "^flat: FAIL net clk has no wire capacitance" $(TOP_BUILD)/flat_fault/func_FF.log
