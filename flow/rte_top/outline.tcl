@@ -12,6 +12,10 @@ namespace eval outline {
   variable south_target 25.0
   variable channel_target 12.0
   variable halo 1.0
+
+  # the outline frozen with the RTL, which the derivation below must reproduce
+  variable frozen [dict create engine_width 105.030 engine_height 126.090 die_width 222.048 die_height 433.890 \
+    notch_x 166.536 notch_y 289.170]
 }
 
 proc outline::engine_size {lef} {
@@ -42,6 +46,14 @@ proc outline::compute {width height} {
   variable south_target
   variable channel_target
   variable halo
+  variable frozen
+
+  foreach key {engine_width engine_height} value [list $width $height] {
+    if {abs($value - [dict get $frozen $key]) > 1e-6} {
+      error "outline: the partition is $width x $height um, the frozen outline holds\
+        [dict get $frozen engine_width] x [dict get $frozen engine_height] um"
+    }
+  }
 
   # rounded down, so that the spine stays within its 12 um once the east column moves onto the pin tracks
   set die_width [snap [expr {2 * $width + $spine_target}] $site down]
@@ -54,6 +66,11 @@ proc outline::compute {width height} {
   set notch_y [snap $north_top $row up]
   set die_height [snap [expr {1.5 * $notch_y}] $row up]
   set notch_x [format %.3f [expr {$die_width - [snap [expr {$die_width / 4.0}] $site nearest]}]]
+  foreach key {die_width die_height notch_x notch_y} {
+    if {abs([set $key] - [dict get $frozen $key]) > 1e-6} {
+      error "outline: $key comes to [set $key] um, the frozen outline has [dict get $frozen $key] um"
+    }
+  }
 
   dict create \
     engine_width $width engine_height $height \
