@@ -11,8 +11,9 @@ include tools/tools.mk
 -include formal/model.mk
 -include flow/rte_top/top.mk
 include ci.mk
+include flow/handoff.mk
 
-.PHONY: FORCE synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
+.PHONY: FORCE signoff check-vt-engine synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
 .DELETE_ON_ERROR:
 
 
@@ -153,7 +154,7 @@ $(eval $(call content,$(ENGINE_STAMPS)/eco.sha256,$(ENGINE)/route/route.odb tool
 
 $(ENGINE)/eco/eco.odb: $(ENGINE_STAMPS)/eco.sha256
 	rm -rf $(ENGINE)/eco && mkdir -p $(ENGINE)/eco
-	DB=$< SPEF=$(ENGINE)/route/route.spef OUT=$(ENGINE)/eco/eco.new ENGINE_FLOW_SDC=constraints/rte_engine/flow.sdc \
+	DB=$(ENGINE)/route/route.odb SPEF=$(ENGINE)/route/route.spef OUT=$(ENGINE)/eco/eco.new ENGINE_FLOW_SDC=constraints/rte_engine/flow.sdc \
 	  $(ENGINE_ECO_MARGINS) $(call router,tools/eco_routed.tcl,$(ENGINE)/eco/eco.log)
 	mv $(ENGINE)/eco/eco.new.sdc $(ENGINE)/eco/eco.sdc
 	DB=$(ENGINE)/eco/eco.new.odb OUT=$(ENGINE)/eco/eco.spef \
@@ -189,6 +190,9 @@ views-engine: $(ENGINE_VIEWS)/rte_engine.lef
 
 $(eval $(call content,$(ENGINE_STAMPS)/views.sha256,$(ENGINE)/final/final.gds \
   $(addprefix flow/rte_engine/,write_corner_view.tcl write_final_views.tcl)))
+
+$(addprefix $(ENGINE_VIEWS)/,rte_engine_ss.lib rte_engine_tt.lib rte_engine_ff.lib rte_engine.gds rte_engine.v \
+  rte_engine.spef): $(ENGINE_VIEWS)/rte_engine.lef ;
 
 $(ENGINE_VIEWS)/rte_engine.lef: $(ENGINE_STAMPS)/views.sha256
 	rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS)
@@ -277,3 +281,11 @@ check-layout-fault: $(ENGINE)/place/place.odb
 	sed 's/^\( *- u_e0\.u_macro .*)\) FN ;/\1 N ;/' $(ENGINE)/place/place.def > $(ENGINE_CHECKS)/turned.def
 	! $(call check_layout,rte_engine,$(ENGINE_CHECKS)/turned.def,$(ENGINE_CONFIG),$(ENGINE_LEFS),$(ENGINE_CHECKS)/turned.log)
 	grep "^FAIL macro_orientation: u_e0" $(ENGINE_CHECKS)/turned.log
+
+# SLVT share of the routed partition
+check-vt-engine: $(ENGINE)/final/final.gds
+	python3 flow/vt_share.py rte_engine $(ENGINE)/final/final.def 25
+
+# the assembled design from a clean checkout: both levels to GDS, their whole sign-off, and the project's own checks
+signoff:
+	bash flow/signoff_steps.sh

@@ -110,6 +110,7 @@ foreach net [concat clk [lmap inst $placements { expr {"$inst/clk"} }]] {
 }
 
 # worst setup and hold, and the worst paths
+set misses {}
 foreach side {max min} check {setup hold} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
@@ -124,6 +125,11 @@ foreach side {max min} check {setup hold} {
   }
   puts [format "flat %s %s %s worst %s tns %.1f failing %d inside partitions %d" $mode $corner $check \
     [expr {$worst eq "none" ? $worst : [format %.1f $worst]}] $total [llength $ends] $inside]
+  if {$worst eq "none"} {
+    lappend misses "no $check path"
+  } elseif {$worst < 0} {
+    lappend misses [format "%s %.1f ps" $check $worst]
+  }
 }
 
 # paths that cross a partition's edge, which judge the balance of the top's clock against the partitions'
@@ -140,3 +146,9 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay [expr {$corner eq "SS" ? "max" : "min"}] -format full_clock_expanded \
   -fields {slew cap input_pins nets} -digits 1
+
+if {[llength $misses]} {
+  puts "flat: FAIL $mode $corner [join $misses {, }]"
+  exit 1
+}
+puts "flat: PASS $mode $corner"

@@ -24,7 +24,7 @@ ENGINE_SPEF ?= $(ENGINE_VIEWS)/rte_engine.spef
 TOP_MODES := func mbist shift
 
 .PHONY: floorplan-top place-top route-check-top picture-top cts-top grt-top route-top eco-top final-top gds-top \
-  picture-routed-top flat-timing check-flat-fault
+  picture-routed-top flat-timing check-flat-fault check-layout-top check-layout-top-final check-vt-top
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/rte_top.def
@@ -125,7 +125,7 @@ $(eval $(call content,$(TOP_STAMPS)/grt.sha256,$(TOP_BUILD)/cts/rte_top.odb $(TO
 $(TOP_BUILD)/grt/rte_top.odb: $(TOP_STAMPS)/grt.sha256
 	rm -rf $(TOP_BUILD)/grt && mkdir -p $(TOP_BUILD)/grt
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	cp $< $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts/rte_top.odb $(TOP_RESULTS)/4_cts.odb
 	cp $(TOP_BUILD)/cts/rte_top.sdc $(TOP_RESULTS)/4_cts.sdc
 	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-5_1_grt) > $(TOP_BUILD)/grt/flow.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/grt/flow.log; exit 1; }
@@ -143,7 +143,7 @@ $(eval $(call content,$(TOP_STAMPS)/route.sha256,$(TOP_BUILD)/grt/rte_top.odb $(
 $(TOP_BUILD)/route/rte_top.odb: $(TOP_STAMPS)/route.sha256
 	rm -rf $(TOP_BUILD)/route && mkdir -p $(TOP_BUILD)/route
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
-	cp $< $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_BUILD)/grt/rte_top.odb $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_BUILD)/grt/rte_top.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-5_2_route) > $(TOP_BUILD)/route/flow.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/route/flow.log; exit 1; }
@@ -164,7 +164,7 @@ $(eval $(call content,$(TOP_STAMPS)/eco.sha256,$(TOP_BUILD)/route/rte_top.odb to
 
 $(TOP_BUILD)/eco/rte_top.odb: $(TOP_STAMPS)/eco.sha256
 	rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco
-	DB=$< SPEF=$(TOP_BUILD)/route/rte_top.spef OUT=$(TOP_BUILD)/eco/stage TOP_FLOW_SDC_FILE=$(TOP_FLOW_SDC) \
+	DB=$(TOP_BUILD)/route/rte_top.odb SPEF=$(TOP_BUILD)/route/rte_top.spef OUT=$(TOP_BUILD)/eco/stage TOP_FLOW_SDC_FILE=$(TOP_FLOW_SDC) \
 	  $(TOP_ECO_MARGINS) $(call router,tools/eco_top.tcl,$(TOP_BUILD)/eco/eco.log)
 	mv $(TOP_BUILD)/eco/stage.sdc $(TOP_BUILD)/eco/rte_top.sdc
 	DB=$(TOP_BUILD)/eco/stage.odb OUT=$(TOP_BUILD)/eco/rte_top.spef \
@@ -180,7 +180,7 @@ $(eval $(call content,$(TOP_STAMPS)/final.sha256,$(TOP_BUILD)/eco/rte_top.odb $(
 $(TOP_BUILD)/final/rte_top.def: $(TOP_STAMPS)/final.sha256
 	rm -rf $(TOP_BUILD)/final && mkdir -p $(TOP_BUILD)/final
 	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
-	cp $< $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_BUILD)/eco/rte_top.odb $(TOP_RESULTS)/5_2_route.odb
 	cp $(TOP_BUILD)/eco/rte_top.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-5_3_fillcell do-5_route do-5_route.sdc do-finish) \
 	  > $(TOP_BUILD)/final/flow.log 2>&1 || { tail -30 $(TOP_BUILD)/final/flow.log; exit 1; }
@@ -245,3 +245,20 @@ check-flat-fault: $(TOP_STAMPS)/flat.sha256
 	  TOP_SPEF=$(TOP_BUILD)/flat_fault/zero.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
 	  sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $(TOP_BUILD)/flat_fault/func_FF.log 2>&1
 	grep "^flat: FAIL net clk has no wire capacitance" $(TOP_BUILD)/flat_fault/func_FF.log
+
+# floorplan and scan targets of the placed and of the routed top
+TOP_LEFS = $(ENGINE_LEFS) $(ENGINE_LEF)
+
+check-layout-top: $(TOP_BUILD)/place/rte_top.def
+	$(call check_layout,rte_top,$<,$(TOP_FLOW_DIR)/config.mk,$(TOP_LEFS),$(TOP_REPORTS)/layout.log) \
+	  || { grep "^FAIL" $(TOP_REPORTS)/layout.log; tail -3 $(TOP_REPORTS)/layout.log; exit 1; }
+	tail -1 $(TOP_REPORTS)/layout.log
+
+check-layout-top-final: $(TOP_BUILD)/final/rte_top.def
+	$(call check_layout,rte_top,$<,$(TOP_FLOW_DIR)/config.mk,$(TOP_LEFS),$(TOP_BUILD)/final/layout.log) \
+	  || { grep "^FAIL" $(TOP_BUILD)/final/layout.log; tail -3 $(TOP_BUILD)/final/layout.log; exit 1; }
+	tail -1 $(TOP_BUILD)/final/layout.log
+
+# SLVT share of the routed top's own cells
+check-vt-top: $(TOP_BUILD)/final/rte_top.def
+	python3 flow/vt_share.py rte_top $< 25

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# make signoff: each item in turn, its log under build/closure, and one line an item at the end
+set -u
+mkdir -p build/closure
+summary=build/closure/summary.txt
+: > "$summary"
+failed=0
+
+item() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  local log=build/closure/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), see $log" | tee -a "$summary"
+    tail -15 "$log"
+  fi
+}
+
+# a whole sign-off run passes only with its last line SIGNOFF PASS
+signoff_whole() {
+  local config=$1 out=$2
+  signoff run "$config" --out "$out" | tee "$out.log"
+  tail -1 "$out.log" | grep -qx "SIGNOFF PASS"
+}
+
+item engine_gds make final-engine views-engine
+item top_gds make gds-top
+item engine_signoff signoff_whole signoff/rte_engine.toml build/signoff/rte_engine
+item top_signoff signoff_whole signoff/rte_top.toml build/signoff/rte_top
+item flat_timing make flat-timing
+item engine_scan_shift make scan-engine
+item top_scan_shift make scan-top
+item engine_layout_targets make check-layout-engine-final
+item top_layout_targets make check-layout-top-final
+item engine_slvt make check-vt-engine
+item top_slvt make check-vt-top
+item engine_sram_setup make check-macro-slack-engine
+item mbist_per_macro make mbist-table
+
+echo
+echo "make signoff:"
+cat "$summary"
+test "$failed" -eq 0
