@@ -51,17 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=alternate",
+      "+test=engine_rate",
       "+test=config",
       "+test=backpressure",
       "+test=errors",
       "+test=long",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=rte_tb.dut.u_engine2.u_c.u_macro",
+      "+test=mbist_busy",
       "+test=reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +seeds=2"
     ],
     "instance": "dut.u_engine0"
   },

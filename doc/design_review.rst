@@ -38,7 +38,7 @@ that covers the fix. Bench runs are named by their ``+test`` plusarg (see the ve
      - high
      - A 16-entry decoded-extent queue and a three-flit input buffer; the sustained rate of two extents a cycle
        is specified.
-     - ``workload`` (input acceptance over four engines) and ``latency``
+     - ``workload`` (input acceptance over four engines) and the latency rounds of ``alternate``
    * - R5
      - A message of 300 extents fills the pool and stops the port for every engine; a message without extents
        or with a zero-length extent never completes.
@@ -92,7 +92,7 @@ that covers the fix. Bench runs are named by their ``+test`` plusarg (see the ve
      - medium
      - The first flit carries codes after its header, the egress queues are bypassed when empty, and the table
        is recounted.
-     - ``latency``
+     - the latency rounds of ``alternate``
    * - R14
      - M8 straps over the south row's M6 pins miss the north row's by 4 um.
      - medium

@@ -102,9 +102,13 @@ when a reset came leaves its tag with an unknown generation.
 Runs
 ----
 
-Each run is one plusargs entry, ``+test=NAME`` with ``+seed=N`` where the run is random (default 1). Every run
-starts with a reset of 20 cycles. ``+trace`` prints every flit, acknowledgment, descriptor and completion with its
-cycle.
+Each run is one plusargs entry, ``+test=NAME`` with ``+seed=N`` where the run is random (default 1). ``random``
+also takes ``+seeds=N`` and then runs the N seeds from ``+seed`` on, one after another. Every run starts with a
+reset of 20 cycles. ``+trace`` prints every flit, acknowledgment, descriptor and completion with its
+cycle. Every response to a start of the memory test is printed as
+``MBIST response cycles N status SS data DDDDDDDD cpl_data WWWWWWWWWWWWWWWW``, where N counts the cycles from the
+edge that accepts the start to the edge that takes the response, and the status byte, the fail flags and the whole
+completion word follow in hexadecimal.
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +123,23 @@ cycle.
        ``cpl_ready`` at 1, acknowledgments after 2 to 16 cycles, an occasional register read
      - prints ``FIGURE descriptors_per_kcycle``, counted over 3,000 cycles of steady traffic
      - rate target, R3, R4, activity for power
-   * - ``latency``
-     - one transfer at a time, on each engine, of 3 and of 27 extents, with no other traffic and ready at 1.
-       Every acknowledgment but the last is returned, then the last alone.
-     - prints ``FIGURE cts_to_descriptor_cycles`` and ``FIGURE ack_to_completion_cycles`` (worst case) and fails
-       above 13 and 12
-     - latency targets, R13
    * - ``alternate``
-     - two transfers of sixteen page-aligned 4 KiB extents on one engine, twice on each engine, once with
+     - First, on the idle block, one transfer at a time on each engine, of 3 and of 27 extents, with no other
+       traffic and ready at 1. Every acknowledgment but the last is returned, then the last alone. Then two
+       transfers of sixteen page-aligned 4 KiB extents on one engine, twice on each engine, once with
        ``desc_ready`` at 1 and once with it held at 0 until both messages are decoded. Then, 31 times, three
        transfers of six extents on each engine, on contexts 62 and 63 and then on an even context below them
-     - the 32 descriptors leave in 32 consecutive cycles, and one a cycle while both transfers issue
-     - R8, rate of the descriptor port, round robin past its wrap
+     - prints ``FIGURE cts_to_descriptor_cycles`` and ``FIGURE ack_to_completion_cycles`` (worst case) and fails
+       above 13 and 12. The 32 descriptors of a pair of transfers leave in 32 consecutive cycles, and one a cycle
+       while both transfers issue
+     - latency targets, R13, R8, rate of the descriptor port, round robin past its wrap
+   * - ``engine_rate``
+     - transfers of 4 and of 64 extents of one descriptor each, mixed at random, all on engine 0, ``desc_ready`` at
+       1, every acknowledgment returned 4 cycles after its descriptor, one a cycle in descriptor order. A new
+       message is queued whenever engine 0 owes fewer than 600 descriptors
+     - prints ``FIGURE engine_descriptors_per_kcycle``, and fails when engine 0 owed fewer than 256 descriptors at
+       any cycle of the window
+     - single-engine rate target
    * - ``config``
      - 240 random register reads and writes, with random data in the fields marked zero, interleaved with
        transfers and bad kinds, ``cpl_ready`` random
@@ -166,6 +175,22 @@ cycle.
        completions are still queued. A stale acknowledgment across a reset and a test, and traffic afterwards.
      - status, data and ``MBIST_RESULT`` of 0, refusal, prints ``FIGURE mbist_cycles`` (fails at 20,000)
      - MBIST target, R11, S4
+   * - ``mbist_busy``
+     - A read of ``MBIST_RESULT``. A transfer of 290 extents of one descriptor each on engine 0 with every
+       acknowledgment held until no descriptor has left for 300 cycles. The acknowledgment of its first extent is
+       returned, 100 cycles later that of the other extent of its slot pair. A second transfer of 290 extents on
+       engine 0 with a register read behind it, while the held acknowledgments return in descriptor order, one
+       every 4 cycles, until the read is answered. Every acknowledgment is then held again, and once no
+       descriptor has left for 300 cycles, a start of the memory test with a read of ``MBIST_RESULT`` behind it.
+       After the refusal one held acknowledgment is returned, then all the others. Traffic on all engines
+       follows, and a test on the idle block
+     - exactly 254 extents issued with no acknowledgment returned (prints ``FIGURE pool_extents_without_ack``), no
+       extent issued while only one extent of the pair has retired and exactly two once both have, the read
+       behind the second transfer answered within 4,000 cycles, a transfer of engine 0 open at the start, the
+       start accepted within 200 cycles and answered ``MBIST_REFUSED`` with data 0 within 200 cycles of its
+       acceptance, the read and the acknowledgment taken within 16 cycles of the refusal, ``MBIST_RESULT``
+       unchanged, both transfers completed after the refusal, the last test answered ``OK`` with data 0
+     - memory test refused while an engine waits for acknowledgments, extent slots
    * - ``mbist_fault``
      - a test in which the macro model named by ``+sram_fault`` fails (its path is
        ``rte_tb.dut.u_engine<k>.<wrapper>.u_macro``, with the wrappers ``u_e0``, ``u_e1``, ``u_c``, ``u_a`` and
@@ -183,20 +208,28 @@ cycle.
      - output behaviour in and after reset, stale acknowledgments rejected
      - R9, R10, S2, reset requirements
    * - ``random``
-     - 6,000 cycles of random transfers (1 to 140 extents, failed writes, split, stale and made-up acknowledgments,
-       zero-length codes, bad counts, length mismatches, noise in ignored fields), register accesses and bad kinds,
-       with ready patterns changed every 500 cycles
-     - model only
+     - for each seed, 6,000 cycles of random transfers (1 to 140 extents, failed writes, split, stale and made-up
+       acknowledgments, zero-length codes, bad counts, length mismatches, noise in ignored fields), register
+       accesses and bad kinds, with ready patterns changed every 500 cycles. The block is made quiet and reset for
+       20 cycles before each seed after the first, and the random stream is seeded again
+     - model only, fails for ``+seeds`` below 1
      - general
    * - ``xcheck``
      - one small transfer and a register read, no acknowledgment
      - ``cts_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are never unknown after reset
      - four-state check after reset
 
+The interface bounds neither the time to a refusal nor the reopening of the ports after it, so ``mbist_busy``
+uses bounds of its own (200 and 16 cycles). The ports are seen to reopen only by a flit and an acknowledgment
+that wait for them, because a ``ready`` output may wait for ``valid``. The clear-to-send port keeps the flits it
+has taken in order until their engine has room, so a start sent while flits of engine 0 wait there for free
+slots is not taken while every acknowledgment is held. The answer to the read behind the second transfer shows
+that no such flit is left.
+
 The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. It sends no
 acknowledgment, because the generation registers hold unknown data until their first open. The sign-off entries
 are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.u_macro`` (flag 12) and
-``random`` with ``+seed=1`` and ``+seed=2``.
+``random`` with ``+seed=1 +seeds=2``, which runs seeds 1 and 2.
 
 Figures
 -------
@@ -213,17 +246,25 @@ Figures
      - descriptors taken in a window of 3,000 cycles that starts 600 cycles into the run
      - per 1,000 cycles
    * - ``cts_to_descriptor_cycles``
-     - ``latency``
+     - ``alternate``
      - the edge that accepts the header
      - the edge after which ``desc_valid`` shows the first descriptor
    * - ``ack_to_completion_cycles``
-     - ``latency``
+     - ``alternate``
      - the edge that accepts the acknowledgment that retires the last extent
      - the edge after which ``cpl_valid`` shows the completion
    * - ``mbist_cycles``
      - ``mbist``
      - the edge that accepts the start
      - the edge that takes the response
+   * - ``engine_descriptors_per_kcycle``
+     - ``engine_rate``
+     - descriptors taken in a window of 3,000 cycles that opens at the edge after the 600th descriptor
+     - per 1,000 cycles
+   * - ``pool_extents_without_ack``
+     - ``mbist_busy``
+     - extents of engine 0 that left as descriptors while every acknowledgment was held
+     - 300 cycles after the last of them
 
 Not checked
 -----------
@@ -237,8 +278,13 @@ Not checked
   the cycles a flit spends in the lanes are not visible at the ports.
 * Counters are not driven to their saturation at 0xFFFF.
 * Generations are not wrapped through 256 opens of one tag.
-* The interface does not define how many extents an engine holds while none of them is acknowledged, so ``long``
-  prints that count and does not check it.
+* ``long`` prints the number of extents that a 300-extent transfer issues with every acknowledgment held, and
+  does not check it. The count is checked in ``mbist_busy``, on the first fill of the extent slots of engine 0
+  after reset.
+* ``engine_rate`` cannot see at the ports when the extent slots of engine 0 are all in use. Its window opens after
+  600 descriptors, and the rate is counted over the whole window rather than over every 1,000 cycles in it.
+* Seed 2 of ``random`` starts from the state that seed 1 and a reset leave, with generations carried on, and not
+  from power-up.
 * The content of the memories after a memory test, and the write mask element of the test, are seen only through
   the response flags.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked here.
@@ -248,8 +294,8 @@ Surviving mutants
 -----------------
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
-same bench judged at ``u_engine0``. The mutants below survive every run because they change nothing that the
-interface document defines at the ports. They stay in the draw and count against its bar.
+same bench judged at ``u_engine0``. The mutants below survive every run of their level, most of them because they
+change nothing that the interface document defines at the ports. They stay in the draw and count against its bar.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +331,10 @@ interface document defines at the ports. They stay in the draw and count against
    * - engine
      - ``rte_extent_pool.sv`` line 49, the reservation term of the take of pair 96 inverted
      - Pair 96 leaves the free map in the first cycle after reset and never returns, so the engine works with 127
-       pairs. Extent slots are opaque handles, and the interface defines no number of extents held without
-       acknowledgment, so only the count that ``long`` prints (254 of 300) would fall to 252.
+       pairs, and 252 extents of a long transfer leave without acknowledgment instead of 254. ``mbist_busy``
+       checks that count, and fails with this mutant in a copy of the RTL, but it is not among the engine's runs.
    * - engine
      - ``rte_extent_pool.sv`` line 52, the merge's retirement of pair 97 stuck at 0
      - Pair 97 does not return to the free map after its first use until the next reset, which again costs one pair
-       of room and nothing that the ports define.
+       of room. The count of extents held without acknowledgment is checked only on the first fill after reset,
+       before pair 97 has been used, and ``mbist_busy`` passes with this mutant in a copy of the RTL.

@@ -121,11 +121,24 @@ module rte_tb;
   int alternate_count;
   int alternate_firsts;
   int alternate_engine;
+  int mbist_starts;
+  logic [7:0] mbist_status;
+  logic [31:0] mbist_data;
+  longint mbist_response_cycle;
+  int config_responses;
+  logic [31:0] config_data;
+  longint last_flit_cycle;
+  int engine_extents;
+  bit engine_extent_seen[int];
+  int backlog_lowest;
+  int offer_idle_cycles;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_AFTER_VALID = 2;
   localparam int READY_HELD_LOW = 3;
+
+  localparam int EXTENTS_WITHOUT_ACK = 254;
 
   // clock
   initial begin
@@ -286,6 +299,10 @@ module rte_tb;
     if (cycle >= desc_window_start && cycle < desc_window_end)
       desc_window_count++;
     last_desc_cycle = cycle;
+    if (seen.tag % ENGINES == 0 && !engine_extent_seen.exists(int'({seen.generation, seen.tag, seen.index}))) begin
+      engine_extent_seen[int'({seen.generation, seen.tag, seen.index})] = 1;
+      engine_extents++;
+    end
     if (backlog[seen.tag % ENGINES] > 0)
       backlog[seen.tag % ENGINES]--;
     if (seen.first)
@@ -306,12 +323,20 @@ module rte_tb;
     if (trace)
       $display("%0d completion kind %0d tag %02h status %02h data %08h", cycle, seen.kind, seen.tag, seen.status, seen.data);
     model.completion(data, cycle);
+    if (seen.kind == CPL_CONFIG) begin
+      config_responses++;
+      config_data = seen.data;
+    end
     if (seen.kind == CPL_TRANSFER || seen.kind == CPL_ERROR && seen.status == CAUSE_ZERO_LENGTH_EXTENT)
       transfer_cpl_cycle[seen.tag] = cycle;
     if (mbist_watch && !model.mbist_waiting) begin
+      $display("MBIST response cycles %0d status %02h data %08h cpl_data %016h", cycle - mbist_edge, seen.status, seen.data, data);
       if (mbist_ready_last >= mbist_edge + 1 && mbist_ready_last < cycle - 4)
         fail($sformatf("cts_ready or ack_ready was 1 at cycle %0d, while the memory test started at cycle %0d waited", mbist_ready_last,
                        mbist_edge));
+      mbist_status = seen.status;
+      mbist_data = seen.data;
+      mbist_response_cycle = cycle;
       if (mbist_runs && model.mbist_cycles > mbist_cycles_longest)
         mbist_cycles_longest = model.mbist_cycles;
       if (mbist_runs && model.mbist_cycles >= 20000)
@@ -325,6 +350,7 @@ module rte_tb;
       $display("%0d flit %s %08h %08h %08h", cycle, cts_offer_first ? "header" : "codes", cts_data[31:0], cts_data[63:32],
                cts_data[95:64]);
     model.flit(cts_data, cycle);
+    last_flit_cycle = cycle;
     if (cts_offer_first && cts_offer_tag >= 0) begin
       tag_queued[cts_offer_tag]--;
       header_cycle[cts_offer_tag] = cycle;
@@ -332,6 +358,7 @@ module rte_tb;
     if (model.mbist_waiting && !mbist_watch) begin
       mbist_watch = 1;
       mbist_runs = model.mbist_runs;
+      mbist_starts++;
       mbist_edge = cycle;
       mbist_ready_last = 0;
     end
@@ -687,7 +714,8 @@ module rte_tb;
     finish_run();
   endtask
 
-  task automatic test_latency();
+  // one transfer at a time on an idle block, every acknowledgment one cycle after its release
+  task automatic latency_rounds();
     rte_message message;
     int tag;
     int last;
@@ -698,7 +726,6 @@ module rte_tb;
     longint ack_worst;
     cts_worst = 0;
     ack_worst = 0;
-    watchdog = 20000;
     set_transmit(1, 1, 0, 0, 0);
     for (int round = 0; round < 2 * ENGINES; round++) begin
       tag = pick_tag(round % ENGINES);
@@ -730,7 +757,6 @@ module rte_tb;
       fail($sformatf("clear-to-send to first descriptor took %0d cycles, bound 13", cts_worst));
     if (ack_worst > 12)
       fail($sformatf("acknowledgment to completion took %0d cycles, bound 12", ack_worst));
-    finish_run();
   endtask
 
   // two transfers of sixteen 4 KiB pages on one engine
@@ -778,7 +804,11 @@ module rte_tb;
 
   task automatic test_alternate();
     int wrap_contexts[3];
-    watchdog = 10000;
+    watchdog = 12000;
+
+    // latency first, while the block is idle
+    latency_rounds();
+
     set_transmit(2, 12, 0, 0, 0);
     alternate_pair(0, 0);
     alternate_pair(1, 1);
@@ -1131,16 +1161,20 @@ module rte_tb;
     return kept;
   endfunction
 
-  task automatic wait_settled(int limit);
+  task automatic wait_descriptors_still(int still_cycles, int limit);
     longint count;
     int still;
     still = 0;
     count = desc_count;
-    for (int waited = 0; waited < limit && still < 60; waited++) begin
+    for (int waited = 0; waited < limit && still < still_cycles; waited++) begin
       @(negedge clk);
       still = (desc_count == count) ? still + 1 : 0;
       count = desc_count;
     end
+  endtask
+
+  task automatic wait_settled(int limit);
+    wait_descriptors_still(60, limit);
   endtask
 
   // A transfer of two-page extents cut by a zero-length code, on an idle engine and with every acknowledgment held.
@@ -1541,14 +1575,13 @@ module rte_tb;
     finish_run();
   endtask
 
-  task automatic test_random();
+  task automatic random_traffic(int length);
     rte_message message;
     ack_t old;
     int tag;
     int engine;
     longint stop_cycle;
-    watchdog = 40000;
-    stop_cycle = cycle + 6000;
+    stop_cycle = cycle + length;
     // the last context of each engine is kept for made-up acknowledgments
     for (int engine = 0; engine < ENGINES; engine++)
       tag_reserved[252 + engine] = 1;
@@ -1593,6 +1626,264 @@ module rte_tb;
       @(negedge clk);
     end
     set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+  endtask
+
+  // +seeds=N runs the seeds from +seed on, one after another, with a reset of 20 cycles before each one after the first
+  task automatic test_random();
+    int first;
+    int count;
+    first = seed;
+    if (!$value$plusargs("seeds=%d", count))
+      count = 1;
+    if (count < 1) begin
+      fail($sformatf("random: +seeds=%0d runs no seed", count));
+      finish_now();
+    end
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) begin
+        wait_quiet(20000);
+        apply_reset(20);
+        wait_ready(20);
+        set_transmit(2, 20, 0, 0, 0);
+        cts_gap_percent = 0;
+        ack_in_order = 0;
+      end
+      seed = first + i;
+      void'($urandom(seed));
+      $display("random: seed %0d from cycle %0d", seed, cycle);
+      watchdog = cycle + 40000;
+      random_traffic(6000);
+    end
+    finish_run();
+  endtask
+
+  // Engine 0 holds the descriptors of exactly EXTENTS_WITHOUT_ACK extents of a long transfer while no acknowledgment
+  // returns, and frees a slot pair only when both of its extents have retired. A start of the memory test while the
+  // engine waits for acknowledgments is refused.
+  task automatic test_mbist_busy();
+    ack_t held;
+    ack_t partner;
+    int tags[2];
+    int partner_at;
+    int starts;
+    int responses;
+    int waited;
+    int issued;
+    int released;
+    logic [31:0] result_before;
+    watchdog = 40000;
+    set_transmit(2, 12, 0, 0, 0);
+
+    // result register before any test
+    responses = config_responses;
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    wait_quiet(200);
+    if (config_responses != responses + 1)
+      fail("mbist_busy: no response to the first read of MBIST_RESULT");
+    result_before = config_data;
+
+    foreach (tags[i]) begin
+      tags[i] = pick_tag(0);
+      if (tags[i] < 0) begin
+        fail("mbist_busy: no free context on engine 0");
+        finish_now();
+      end
+      tag_reserved[tags[i]] = 1;
+    end
+
+    // first transfer of 290 extents, no acknowledgment returned
+    hold_all_acks = 1;
+    engine_extents = 0;
+    engine_extent_seen.delete();
+    send(random_transfer(tags[0], 290, 3));
+    wait_descriptors_still(300, 5000);
+    $display("FIGURE pool_extents_without_ack %0d", engine_extents);
+    if (engine_extents != EXTENTS_WITHOUT_ACK)
+      fail($sformatf("engine 0 issued %0d extents with every acknowledgment held, expected exactly %0d", engine_extents,
+                     EXTENTS_WITHOUT_ACK));
+
+    // one retired extent of a pair frees nothing
+    if (held_acks.size() == 0) begin
+      fail("mbist_busy: no acknowledgment is held");
+      finish_now();
+    end
+    held = held_acks[0];
+    partner_at = -1;
+    foreach (held_acks[i])
+      if (held_acks[i][7:0] == held.tag && held_acks[i][23:16] == (held.slot ^ 8'd1))
+        partner_at = i;
+    if (partner_at < 0) begin
+      fail($sformatf("mbist_busy: no extent of tag %02h holds slot %0d, the other slot of the pair of slot %0d", held.tag,
+                     held.slot ^ 8'd1, held.slot));
+      finish_now();
+    end
+    partner = held_acks[partner_at];
+    issued = engine_extents;
+    void'(release_acks(int'(held.tag), int'(held.index), -1));
+    wait_cycles(100);
+    if (engine_extents != issued)
+      fail($sformatf("mbist_busy: engine 0 issued %0d extents after one extent of the pair of slot %0d retired, expected none",
+                     engine_extents - issued, held.slot));
+
+    // the pair retires, so exactly two extents follow
+    void'(release_acks(int'(partner.tag), int'(partner.index), -1));
+    wait_descriptors_still(100, 1000);
+    $display("mbist_busy: %0d extents issued after the pair of slots %0d and %0d retired", engine_extents - issued, held.slot,
+             partner.slot);
+    if (engine_extents != issued + 2)
+      fail($sformatf("mbist_busy: engine 0 issued %0d extents after the pair of slot %0d retired, expected 2",
+                     engine_extents - issued, held.slot));
+
+    // Acknowledgments return in descriptor order, one every 4 cycles, until a register read sent behind the second
+    // transfer is answered. The port keeps taken flits in order until their engine has room, so a start behind flits
+    // that wait for free slots would not be taken while every acknowledgment is held, even once the port has taken
+    // them. The answer shows that every flit ahead of the read has left the port.
+    send(random_transfer(tags[1], 290, 3));
+    responses = config_responses;
+    send_config(KIND_CONFIG_READ, REG_SCRATCH, 0);
+    ack_in_order = 1;
+    released = 0;
+    waited = 0;
+    while (config_responses == responses && waited < 4000) begin
+      if (waited % 4 == 0 && held_acks.size() != 0) begin
+        schedule_ack(held_acks.pop_front(), 1);
+        released++;
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (config_responses == responses) begin
+      fail($sformatf("mbist_busy: the read behind the second transfer was not answered after %0d acknowledgments in %0d cycles, %0d flits still to send",
+                     released, waited, cts_flits.size() + int'(cts_valid === 1'b1)));
+      finish_now();
+    end
+
+    // every acknowledgment held again until engine 0 stops
+    waited = 0;
+    while ((ack_pool.size() != 0 || ack_valid === 1'b1) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_descriptors_still(300, 5000);
+    $display("mbist_busy: %0d acknowledgments returned, engine 0 stopped at cycle %0d with %0d open and %0d acknowledgments held",
+             released, last_desc_cycle, model.open_transfers(0), held_acks.size());
+    if (model.open_transfers(0) == 0) begin
+      fail("mbist_busy: no transfer of engine 0 is open at the start");
+      finish_now();
+    end
+
+    // start refused
+    starts = mbist_starts;
+    responses = config_responses;
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h0000_0001);
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    waited = 0;
+    while (mbist_starts == starts && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mbist_starts == starts) begin
+      fail($sformatf("mbist_busy: the start packet was not accepted within 200 cycles, %0d flits ahead of it", cts_flits.size()
+                     + int'(cts_valid === 1'b1) - 2));
+      finish_now();
+    end
+    waited = 0;
+    while (model.mbist_waiting && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.mbist_waiting) begin
+      fail($sformatf("mbist_busy: no response within 200 cycles to the start accepted at cycle %0d", mbist_edge));
+      finish_now();
+    end
+    $display("mbist_busy: start accepted at cycle %0d answered at cycle %0d with status %02h data %08h", mbist_edge,
+             mbist_response_cycle, mbist_status, mbist_data);
+    if (mbist_status != MBIST_REFUSED || mbist_data != 0)
+      fail($sformatf("mbist_busy: start with open transfers answered status %02h data %08h, expected %02h and 0",
+                     mbist_status, mbist_data, MBIST_REFUSED));
+
+    // ports reopen for the read behind the start and for one held acknowledgment
+    if (held_acks.size() == 0) begin
+      fail("mbist_busy: no acknowledgment is held after the refusal");
+      finish_now();
+    end
+    schedule_ack(held_acks.pop_front(), 1);
+    waited = 0;
+    while ((last_flit_cycle <= mbist_edge || last_ack_cycle <= mbist_edge) && waited < 16) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (last_flit_cycle <= mbist_edge)
+      fail("mbist_busy: cts_ready did not take the waiting flit within 16 cycles of the refusal");
+    if (last_ack_cycle <= mbist_edge)
+      fail("mbist_busy: ack_ready did not take the released acknowledgment within 16 cycles of the refusal");
+    wait_cycles(50);
+    if (config_responses != responses + 2)
+      fail("mbist_busy: no response to the read of MBIST_RESULT behind the refused start");
+    else if (config_data != result_before)
+      fail($sformatf("mbist_busy: MBIST_RESULT read %08h after the refused start and %08h before it", config_data,
+                     result_before));
+
+    // every held acknowledgment returned, both transfers complete
+    hold_all_acks = 0;
+    void'(release_acks(-1, -1, -1));
+    wait_quiet(6000);
+    ack_in_order = 0;
+    foreach (tags[i]) begin
+      if (transfer_cpl_cycle[tags[i]] <= mbist_response_cycle)
+        fail($sformatf("mbist_busy: no transfer completion for tag %02h after the refused start", tags[i]));
+      tag_reserved[tags[i]] = 0;
+    end
+
+    // traffic on every engine, then a test on the idle block
+    traffic(cycle + 1500, 8, 12, 0, 1);
+    wait_quiet(3000);
+    starts = mbist_starts;
+    run_mbist(21000);
+    if (mbist_starts != starts + 1 || model.mbist_waiting)
+      fail("mbist_busy: the test on the idle block did not answer");
+    else if (mbist_status != CONFIG_OK || mbist_data != 0)
+      fail($sformatf("mbist_busy: test on the idle block answered status %02h data %08h, expected %02h and 0", mbist_status,
+                     mbist_data, CONFIG_OK));
+    finish_run();
+  endtask
+
+  // Engine 0 alone, one descriptor an extent, acknowledgments 4 cycles after their descriptors in order. The window
+  // opens after 600 descriptors, when the pool has filled.
+  task automatic test_engine_rate();
+    int tag;
+    longint window_cycles;
+    watchdog = 20000;
+    set_transmit(4, 4, 0, 0, 0);
+    ack_in_order = 1;
+    window_cycles = 3000;
+    backlog_lowest = -1;
+    while (desc_window_end == 0 || cycle < desc_window_end) begin
+      if (desc_window_end == 0 && desc_count >= 600) begin
+        desc_window_start = cycle + 1;
+        desc_window_end = desc_window_start + window_cycles;
+      end
+      if (desc_window_end == 0 && cycle > 5000) begin
+        fail($sformatf("engine_rate: only %0d descriptors by cycle %0d, so the window never opened", desc_count, cycle));
+        finish_now();
+      end
+      if (desc_window_end != 0 && (backlog_lowest < 0 || backlog[0] < backlog_lowest))
+        backlog_lowest = backlog[0];
+      if (desc_window_end != 0 && cts_valid !== 1'b1)
+        offer_idle_cycles++;
+      if (backlog[0] < 600 && cts_flits.size() < 64) begin
+        tag = pick_tag(0);
+        if (tag >= 0)
+          send(random_transfer(tag, chance(50) ? 64 : 4, 3));
+      end
+      @(negedge clk);
+    end
+    wait_quiet(5000);
+    $display("engine_rate: %0d descriptors in %0d cycles from cycle %0d, at least %0d descriptors owed by engine 0, %0d cycles without a flit on offer",
+             desc_window_count, window_cycles, desc_window_start, backlog_lowest, offer_idle_cycles);
+    $display("FIGURE engine_descriptors_per_kcycle %0d", desc_window_count * 1000 / window_cycles);
+    if (backlog_lowest < EXTENT_SLOTS)
+      fail($sformatf("engine_rate: engine 0 was owed only %0d descriptors in the window, less than a full pool", backlog_lowest));
     finish_run();
   endtask
 
@@ -1612,7 +1903,6 @@ module rte_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
       "alternate": test_alternate();
       "config": test_config();
       "backpressure": test_backpressure();
@@ -1622,6 +1912,8 @@ module rte_tb;
       "mbist_fault": test_mbist_fault();
       "reset": test_reset();
       "random": test_random();
+      "mbist_busy": test_mbist_busy();
+      "engine_rate": test_engine_rate();
       "xcheck": test_xcheck();
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1680,6 +1972,16 @@ module rte_tb;
     mbist_watch = 0;
     mbist_runs = 0;
     mbist_cycles_longest = 0;
+    mbist_starts = 0;
+    mbist_status = '0;
+    mbist_data = '0;
+    mbist_response_cycle = 0;
+    config_responses = 0;
+    config_data = '0;
+    last_flit_cycle = 0;
+    engine_extents = 0;
+    backlog_lowest = 0;
+    offer_idle_cycles = 0;
     ack_stall = 0;
     ack_stall_longest = 0;
     alternate_start = 0;
