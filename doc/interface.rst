@@ -356,7 +356,19 @@ port shows the descriptor or completion, with no other traffic and ``ready`` hel
      - 12
 
 The descriptor port issues one descriptor a cycle while ``desc_ready`` is 1 and any engine has one to issue.
-Each engine issues at most one a cycle. The clear-to-send port takes one flit a cycle while the target engine has
+Each engine issues at most one a cycle. One engine alone, with every extent taking one descriptor, transfers of 4
+to 512 extents and each acknowledgment returned a few cycles after its descriptor at one a cycle, issues at least
+980 descriptors in every 1,000 cycles once its extent slots are all in use.
+
+Each engine keeps 256 extent slots, taken in pairs (slots 2k and 2k+1) by consecutive extents of one transfer. A
+slot is in use from the decode of its extent until the extent has retired and the pair's other extent has too,
+or is unused. A pair's descriptors are issued once the engine knows whether the transfer goes on past it, which
+for a long transfer is when its next pair has been taken. With no acknowledgment returned, an engine therefore
+issues the descriptors of exactly 254 extents of a transfer of more than 256 extents, and then issues nothing until
+acknowledgments retire both extents of a pair. That pair is taken for the transfer's next two extents, and the
+descriptors of exactly two more extents follow. A transfer of at most 256 extents that finds every slot free
+issues all of its extents without acknowledgment. A transfer with an odd number of extents leaves the second slot of its last pair
+unused. The clear-to-send port takes one flit a cycle while the target engine has
 room; an engine decodes a 16-code flit in two to four cycles.
 
 Requests that meet
@@ -417,15 +429,30 @@ a header.
 Memory BIST
 -----------
 
-A configuration write of 1 to ``MBIST_CONTROL`` starts the test. ``cts_ready`` and ``ack_ready`` are 0 from the
-edge that accepts the packet, so no flit or acknowledgment is accepted after it. Traffic already inside the block carries on: descriptors and completions
-already queued leave as ``desc_ready`` and ``cpl_ready`` allow. When every queue inside the block is empty, the
-test starts if every context is free, and otherwise is refused. A refusal is answered with status
-``MBIST_REFUSED`` and data 0, and the ports reopen.
+A configuration write of 1 to ``MBIST_CONTROL`` starts the test. ``cts_ready`` is 0 from the edge that accepts
+the packet, so no flit is accepted after it. The block's input stage holds the start and at most two flits
+accepted before it. If every flit accepted before the start has been passed on to its engine or to the
+configuration unit by the edge that accepts the start, ``ack_ready`` is 0 from that edge too. Otherwise
+``ack_ready`` behaves as it would without the start until the edge at which the start itself is passed to the
+configuration unit, which follows every flit accepted before it, and is 0 from that edge. The flits ahead of the
+start can wait for acknowledgments, which therefore keep flowing until then. Every acknowledgment accepted up to
+the edge at which ``ack_ready`` falls is applied normally, and none is accepted after it until the ports reopen.
+Configuration packets accepted before the start are executed before it, in order.
+
+Traffic already inside the block carries on: descriptors and completions already queued leave as ``desc_ready``
+and ``cpl_ready`` allow. The block then settles: every queue inside it is empty, or, in an engine with an open
+context, the work left waits for acknowledgments, which the closed port holds back. The test then starts if every
+context is free, and otherwise is refused. A refusal is answered with status ``MBIST_REFUSED`` and data 0, and
+the ports reopen, so the held acknowledgments are accepted again and the open transfers go on as if the start had
+not been sent.
+
+A start accepted while a context is open is therefore refused, unless that context closes before the block has
+settled. Only acknowledgments accepted up to the edge at which ``ack_ready`` falls can close it then. If they
+close every open context, the test may run or be refused.
 
 The test writes and reads every word of all 20 macros with a March C- sequence on a solid and a checkerboard
-background, and checks the write mask of each engine's C macro. It takes fewer than 20,000 cycles from the
-acceptance of the start packet to its response. The response has status ``OK`` when no macro failed and
+background, and checks the write mask of each engine's C macro. It takes fewer than 20,000 cycles from the edge
+at which ``ack_ready`` falls to the response. The response has status ``OK`` when no macro failed and
 ``MBIST_FAILED`` otherwise, and its data holds the fail flags in the layout of ``MBIST_RESULT``, which takes the
 same value. The engines are then as after reset, but for the memories' contents, and the ports reopen.
 

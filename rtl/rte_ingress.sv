@@ -29,7 +29,9 @@ module rte_ingress
   input  logic request_credit,
 
   input  logic resume,
-  output logic idle
+  output logic idle,
+  output logic [ENGINES-1:0] flit_idle,
+  output logic [ENGINES-1:0] flit_returned
 );
 
   localparam int FLIT_ENTRY_BITS = FLIT_BITS + 4;
@@ -81,6 +83,8 @@ module rte_ingress
       request_credit_returned <= request_credit;
     end
   end
+
+  assign flit_returned = flit_credit_returned;
 
   // message tracking
   logic cts_accept;
@@ -175,12 +179,14 @@ module rte_ingress
   logic flit_source_valid;
   logic flit_next_valid;
   logic flit_next_top;
+  logic flit_next_start;
   logic [1:0] flit_next_engine;
 
   assign flit_source = (flit_skid_count != 2'd0) ? flit_skid_head : arrival_entry;
   assign flit_source_valid = (flit_skid_count != 2'd0) | cts_accept;
   assign flit_next_valid = flit_head_free ? flit_source_valid : 1'b1;
   assign flit_next_top = flit_head_free ? flit_source[FLIT_BITS+3] : flit_head_top;
+  assign flit_next_start = flit_head_free ? flit_source[FLIT_BITS+2] : flit_head_start;
   assign flit_next_engine = flit_head_free ? flit_source[FLIT_BITS+1 -: 2] : flit_head_engine;
 
   always_ff @(posedge clk) begin
@@ -332,14 +338,26 @@ module rte_ingress
   // port stop for the memory BIST
   logic stop;
   logic stop_next;
+  logic start_behind;
+  logic start_behind_next;
+  logic start_passed;
+  logic ack_stop_next;
 
   assign stop_next = (stop | (cts_accept & arrival_start)) & ~resume;
+
+  // a start queued behind other flits leaves ack_ready open until it passes to the configuration unit, because
+  // the flits ahead of it can wait for flit credits that only returned acknowledgments free
+  assign start_passed = request_send_next & flit_next_start;
+  assign start_behind_next = (start_behind | (flit_skid_push & arrival_start)) & ~start_passed;
+  assign ack_stop_next = stop_next & ~start_behind_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stop <= 1'b0;
+      start_behind <= 1'b0;
     end else begin
       stop <= stop_next;
+      start_behind <= start_behind_next;
     end
   end
 
@@ -356,17 +374,17 @@ module rte_ingress
       ack_ready <= 1'b0;
     end else begin
       cts_ready <= released & ~stop_next & (flit_skid_count_next < 2'd2);
-      ack_ready <= released & ~stop_next & (ack_skid_count_next < 2'd2);
+      ack_ready <= released & ~ack_stop_next & (ack_skid_count_next < 2'd2);
     end
   end
 
-  // quiet when every credit is home
+  // quiet when every credit is home. Flit credits are reported by engine, because the flits of an engine with
+  // an open context may wait for acknowledgments.
   logic credits_home;
 
   always_comb begin
     credits_home = request_credits == REQUEST_CREDIT_BITS'(REQUEST_CREDITS);
     for (int k = 0; k < ENGINES; k++) begin
-      credits_home &= flit_credits[k] == FLIT_CREDIT_BITS'(FLIT_CREDITS);
       credits_home &= ack_credits[k] == ACK_CREDIT_BITS'(ACK_CREDITS);
     end
   end
@@ -374,15 +392,18 @@ module rte_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       idle <= 1'b0;
+      flit_idle <= '0;
     end else begin
       idle <= ~flit_head_valid
             & ~ack_head_valid
             & (flit_skid_count == 2'd0)
             & (ack_skid_count == 2'd0)
             & credits_home
-            & ~(|flit_credit_returned)
             & ~(|ack_credit_returned)
             & ~request_credit_returned;
+      for (int k = 0; k < ENGINES; k++) begin
+        flit_idle[k] <= (flit_credits[k] == FLIT_CREDIT_BITS'(FLIT_CREDITS)) & ~flit_credit_returned[k];
+      end
     end
   end
 
@@ -416,6 +437,11 @@ module rte_ingress
     request_valid |-> request_credits != '0);
   one_target: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot0({flit_valid, request_valid}));
+  // a queued start holds the flit port shut, and acknowledgments stop once it has passed
+  start_behind_stopped: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    start_behind |-> stop && !cts_ready && !resume);
+  start_passed_closed: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    request_valid && request_start |-> !ack_ready);
 `endif
 
 endmodule

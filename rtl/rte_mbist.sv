@@ -10,6 +10,8 @@ module rte_mbist
   output logic [BIST_FLAGS-1:0] flags,
 
   input  logic ingress_idle,
+  input  logic [ENGINES-1:0] ingress_flit_idle,
+  input  logic [ENGINES-1:0] ingress_flit_returned,
   input  logic egress_idle,
   input  logic config_idle,
   input  logic [ENGINES-1:0] engine_idle,
@@ -47,8 +49,16 @@ module rte_mbist
   // status from the rest of the block
   logic [ENGINES-1:0] engine_idle_seen;
   logic [ENGINES-1:0] engine_busy_seen;
+  logic [ENGINES-1:0] engine_settled;
+  logic busy_fell;
   logic quiet;
   logic settled;
+
+  // An engine with an open context may hold flits and extents that wait for the acknowledgments the stopped
+  // port holds back, so it counts as settled while busy and taking no flit. One that is neither idle nor busy is
+  // still waited for, and a context that closes restarts the count, so the completion it queues is seen.
+  assign engine_settled = (engine_idle_seen & ingress_flit_idle) | (engine_busy_seen & ~ingress_flit_returned);
+  assign busy_fell = |(engine_busy_seen & ~engine_busy);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -58,7 +68,7 @@ module rte_mbist
     end else begin
       engine_idle_seen <= engine_idle;
       engine_busy_seen <= engine_busy;
-      quiet <= (&engine_idle_seen) & ingress_idle & egress_idle & config_idle;
+      quiet <= (&engine_settled) & ~busy_fell & ingress_idle & egress_idle & config_idle;
     end
   end
 
@@ -281,6 +291,15 @@ module rte_mbist
     bist_select != $past(bist_select) |=> !enable);
   enable_selected: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     enable |-> bist_select);
+  // the verdict follows a full window of settled status, a start only on idle and free engines
+  for (genvar back = 1; back <= MBIST_SETTLE_CYCLES; back++) begin : g_settle_window
+    settle_window: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+      state == SETTLE && settled && quiet |-> $past(quiet, back));
+  end
+  start_free: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    state == SETTLE && settled && quiet && !(|engine_busy_seen) |-> (&engine_idle_seen) && (&ingress_flit_idle));
+  refused_busy: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    done && refused |-> $past(|engine_busy_seen));
   // flags reach the result at least MBIST_FLAG_DELAY cycles after the last read
   for (genvar back = 1; back <= MBIST_FLAG_DELAY; back++) begin : g_flags_late
     flags_late: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)

@@ -67,6 +67,8 @@ module rte_top
   logic mbist_refused;
   logic [BIST_FLAGS-1:0] mbist_flags;
   logic ingress_idle;
+  logic [ENGINES-1:0] ingress_flit_idle;
+  logic [ENGINES-1:0] ingress_flit_returned;
   logic egress_idle;
   logic config_idle;
   logic bist_select;
@@ -102,7 +104,9 @@ module rte_top
     .request_start(request_start),
     .request_credit(request_credit),
     .resume(resume),
-    .idle(ingress_idle)
+    .idle(ingress_idle),
+    .flit_idle(ingress_flit_idle),
+    .flit_returned(ingress_flit_returned)
   );
 
   rte_egress u_egress (
@@ -157,6 +161,8 @@ module rte_top
     .refused(mbist_refused),
     .flags(mbist_flags),
     .ingress_idle(ingress_idle),
+    .ingress_flit_idle(ingress_flit_idle),
+    .ingress_flit_returned(ingress_flit_returned),
     .egress_idle(egress_idle),
     .config_idle(config_idle),
     .engine_idle(engine_idle),

@@ -46,7 +46,8 @@ or, for a head that waits for a credit, in the cycle in which the credit arrives
 
 ``cts_ready`` and ``ack_ready`` are registers. Each is set for the next cycle only if at most one skid entry is
 in use after the current edge, so a flit that arrives in the next cycle always finds room. The second entry holds
-the flit accepted at the edge at which the first one was filled, which a registered ready cannot refuse.
+the flit accepted at the edge at which the first one was filled, which a registered ready cannot refuse. Both are
+also cleared by the stop for the memory BIST (see Memory BIST).
 
 Message tracking runs as flits are accepted, before they are queued. A counter holds the number of continuation
 flits still to come. At 0 the accepted flit is a header. A clear-to-send header with *n* extent codes sets the
@@ -193,17 +194,56 @@ refused, and pulses ``resume`` to the ingress, which reopens the ports.
 Memory BIST
 ~~~~~~~~~~~
 
-The ingress decodes the start at the pin. ``cts_ready`` and ``ack_ready`` are already 0 in the cycle after the
-edge that accepts the start packet, so nothing is accepted after it. Traffic accepted before it is forwarded and
-completed as usual.
+The ingress decodes the start at the pin. ``cts_ready`` is already 0 in the cycle after the edge that accepts
+the start packet, so no flit is accepted after it. Traffic accepted before it is forwarded and completed as usual,
+and configuration packets ahead of it reach the configuration unit first and execute in order.
 
-The controller then waits until the ingress (head and skid registers empty, every credit home), the
-configuration unit (no packet queued, every response credit home), the egress (every queue and output stage empty)
-and all four engines (``idle``) are quiet, seen through one register each. The condition must hold for
-``MBIST_SETTLE_CYCLES`` (8) cycles in a row. That is longer than the status path, which is an engine's output
-register, the top's input register and the combined register (3), plus the two credit registers between the top
-and an engine. At the end of the settling time the registered ``busy`` of every engine is checked. A busy engine
-has an open context, and the test is refused with status ``MBIST_REFUSED`` and data 0.
+When ``ack_ready`` falls depends on what is ahead of the start. A start that is loaded straight into the head
+register has nothing ahead of it, and ``ack_ready`` is 0 in the same cycle as ``cts_ready``. A start that goes
+into the skid queue sets ``start_behind``. ``ack_ready`` then keeps following the acknowledgment skid queue alone
+until the edge at which the head passes the start to the configuration unit (``request_valid`` with
+``request_start``), which clears both ``start_behind`` and ``ack_ready``. The flits ahead can be engine flits
+that wait for a flit credit, and an engine with a full extent pool returns one only after acknowledgments have
+freed a pair. If the port closed at acceptance, neither the flits nor the start would move. Acknowledgments
+accepted up to the fall of ``ack_ready`` are forwarded and applied as usual. A reset clears ``start_behind``
+together with the stop and the queued start.
+
+The controller then waits for the block to settle. The ingress (head and skid registers empty, every
+acknowledgment and packet credit home), the configuration unit (no packet queued, every response credit home) and
+the egress (every queue and output stage empty) must be quiet, and each engine must be settled. An engine is
+settled when it is idle (``idle``, and every flit credit of that engine home), or when it is busy (``busy``) and
+returns no flit credit. A busy engine can hold flits, decoded extents and a full pool that wait for
+acknowledgments, which the stopped port holds back, so it may never become idle. Each status is seen through one
+register. The condition must hold for ``MBIST_SETTLE_CYCLES`` (8) cycles in a row, and the count restarts whenever
+it breaks. That is longer than the status path, which is an engine's output register, the top's input register
+and the combined register (3), plus the two credit registers between the top and an engine. At the end of the
+settling time the registered ``busy`` of every engine is checked. If any engine is busy, the test is refused with
+status ``MBIST_REFUSED`` and data 0, and ``resume`` reopens the ports, so the held acknowledgments are taken and
+the open transfers go on. Otherwise the test starts.
+
+The start packet is the last flit accepted and has left the ingress before the controller sees it, so the flit
+head and skid registers are empty while the controller settles. Acknowledgments accepted after the start are
+covered by the quiet ingress. Three cases remain:
+
+* An engine that is neither idle nor busy is waited for. Its work does not depend on acknowledgments: a header in
+  decode before its context opens, a rejected message being discarded, a completion on its way to the egress, or
+  a flit in the spine. It becomes idle or busy within a few cycles.
+* A context that closes while the block settles restarts the count, because a fall of the registered ``busy``
+  breaks the condition. The count then runs again with the engine idle, so the completion of the closed transfer
+  is seen in the egress as at a start on an idle block. Only acknowledgments accepted up to the edge at which
+  ``ack_ready`` falls can close a context. The merge closes it in the cycle after it takes the acknowledgment
+  from its queue, and the fall reaches the controller one edge before the returned acknowledgment credit makes the
+  ingress quiet. These acknowledgments therefore take effect before the verdict, and the test runs when they close
+  every context.
+* A busy engine whose remaining work does not wait for acknowledgments, such as descriptors still to be walked or
+  a pair freed by an acknowledgment accepted before ``ack_ready`` fell, breaks the condition through the egress or
+  through the flit credits that it returns. The verdict does not depend on it, since the engine stays busy until
+  an acknowledgment accepted after the fall of ``ack_ready`` arrives.
+
+The controller's assertions check that a verdict follows ``MBIST_SETTLE_CYCLES`` settled cycles, that a test
+starts only on engines that are idle and free, and that a refusal follows a busy engine. The ingress's assertions
+check that the flit port stays closed and no ``resume`` arrives while ``start_behind`` is set, and that
+``ack_ready`` is 0 once the start has passed to the configuration unit.
 
 The BIST bus is driven from registers of the controller, one cycle behind its state, and fans out to the four
 collars, which register it again. The march is March C- (10N) on the solid background and again on the
