@@ -260,3 +260,11 @@ review finding or a failing test. The outline is fixed with it.
 The partition is larger than the plan's 94 x 113 um because the netlist has about 27,000 cells of 0.16 um2 on
 average, against 26,000 of 0.13. The top's south strip is 25 um rather than 15, because the broadcast of every
 flit and acknowledgment bit to both columns crosses the die there (see Top floorplan).
+
+The outline was derived at freeze from the synthesized partition: its cell area times 1.3 (scan, clock tree and
+repair) plus the macros, divided by the 54% utilization, gave the core at an aspect of 1.2, rounded up to whole
+sites and rows, with 1.08 um between core and die. The top's polygon follows from the partition's size, the
+spine, the 25 um south strip and the channel (see Top floorplan). Since freeze, both floorplan scripts hold these
+figures as constants. The partition's script takes the core and die above whatever the netlist, and the top's
+script fails when the partition's abstract differs from 105.03 x 126.09 um or when its derivation no longer gives
+the frozen polygon, so a later RTL change cannot move either outline.
