@@ -13,7 +13,7 @@ include tools/tools.mk
 include ci.mk
 include flow/handoff.mk
 
-.PHONY: FORCE signoff check-vt-engine synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
+.PHONY: FORCE signoff mbist-table check-mbist-table-fault check-vt-engine synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
 .DELETE_ON_ERROR:
 
 
@@ -289,3 +289,24 @@ check-vt-engine: $(ENGINE)/final/final.gds
 # the assembled design from a clean checkout: both levels to GDS, their whole sign-off, and the project's own checks
 signoff:
 	bash flow/signoff_steps.sh
+
+# MBIST result per macro, from the whole sign-off run of the top: its bench on the RTL and its simulation of the
+# routed netlist, each with the march on every macro and with one macro's fault
+MBIST_RUN := build/signoff/rte_top
+MBIST_FAULT_LOG = $(wildcard $(MBIST_RUN)/$1/run.test=mbist_fault,*$2.log)
+
+mbist-table:
+	mkdir -p build/closure
+	python3 flow/mbist_table.py --out build/closure/mbist_table.rst \
+	  --run rtl=$(MBIST_RUN)/bench/run.test=mbist.log \
+	  --run gate=$(MBIST_RUN)/gatesim/final/run.test=mbist.seed1.log \
+	  --run rtl_fault=$(call MBIST_FAULT_LOG,bench,) \
+	  --run gate_fault=$(call MBIST_FAULT_LOG,gatesim/final,.seed1)
+
+# the table's judgement on a fault run that flags a second macro, which it must reject
+check-mbist-table-fault:
+	mkdir -p build/closure
+	! python3 flow/mbist_table.py --out build/closure/mbist_table_fault.rst --run rtl=tests/cases/mbist_table/pass.log \
+	  --run gate=tests/cases/mbist_table/pass.log --run rtl_fault=tests/cases/mbist_table/fault_one_flag.log \
+	  --run gate_fault=tests/cases/mbist_table/fault_two_flags.log > build/closure/mbist_table_fault.log
+	grep "^FAIL mbist: gate_fault: status 02 data 00003000" build/closure/mbist_table_fault.log
