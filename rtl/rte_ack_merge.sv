@@ -38,16 +38,17 @@ module rte_ack_merge
   input  logic [15:0] init_odd_length,
   input  logic init_odd_used,
   output logic init_ready,
-  output logic init_late,
+  output logic ack_waiting,
 
   // contexts and extent pool
   input  logic [CONTEXTS-1:0] context_valid,
   output logic close_valid,
   output logic [5:0] close_context,
-  input  logic [EXTENT_PAIRS-1:0] free,
+  input  logic [EXTENT_PAIRS-1:0][1:0] retired,
   input  logic [EXTENT_PAIRS-1:0][2:0] link_state,
   output logic retire_valid,
   output logic [6:0] retire_pair,
+  output logic retire_odd,
   output logic applied_valid,
   output logic [5:0] applied_context,
   output logic [7:0] applied_generation,
@@ -75,10 +76,6 @@ module rte_ack_merge
   output logic idle
 );
 
-  localparam logic [1:0] OP_NONE = 2'd0;
-  localparam logic [1:0] OP_OPEN = 2'd1;
-  localparam logic [1:0] OP_FINISH = 2'd2;
-  localparam logic [1:0] OP_ACK = 2'd3;
   localparam int QUEUE_DEPTH = 4;
 
   // acknowledgment queue
@@ -89,23 +86,44 @@ module rte_ack_merge
   // initialise slot
   logic init_held;
   logic [6:0] init_pair_q;
+  logic init_odd_used_q;
+  logic [7:0] init_index_q;
+  logic [5:0] init_context_q;
+  logic [15:0] init_even_q;
+  logic [15:0] init_odd_q;
   logic [63:0] init_word;
   logic init_write;
+  logic init_lost;
+  logic init_hold;
 
   // admission
   logic space;
-  logic take_open;
+  logic finish_plain;
+  logic finish_waits;
+  logic open_hold;
+  logic [1:0] open_waited;
   logic take_finish;
   logic take_ack;
+  logic [6:0] head_pair;
+  logic head_half;
+  logic [2:0] head_state;
+  logic [1:0] head_retired;
+  logic open_write;
 
   // modify stage
-  logic [1:0] d_op;
-  logic [1:0] d_mask;
-  logic [5:0] d_context;
-  logic [49:0] d_data;
   logic d_ack;
+  logic d_finish;
+  logic d_reserved;
+  logic [1:0] d_retired;
+  logic d_written;
+  logic d_single;
+  logic [5:0] d_context;
+  logic [47:0] d_data;
   logic [63:0] c_word;
+  // the acknowledgment context leaves bits 52 and 63:54 zero
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] b_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [7:0] ack_generation;
   logic [6:0] ack_pair;
@@ -114,18 +132,19 @@ module rte_ack_merge
   logic [12:0] ack_length;
   logic [1:0] ack_status;
   logic [31:0] count_half;
-  logic partner_live;
   logic context_open;
   logic generation_ok;
   logic pair_held;
   logic in_transfer;
   logic length_ok;
   logic fits;
-  logic retired;
+  logic retires;
+  logic pair_retires;
   logic applied;
   logic [7:0] cause;
   logic [31:0] new_half;
   logic [63:0] ack_word;
+  logic c_to_ack;
   logic [9:0] outstanding;
   logic [9:0] outstanding_after;
   logic remote_after;
@@ -134,7 +153,7 @@ module rte_ack_merge
   logic complete;
   logic [63:0] b_new;
 
-  // forwarding registers: the write of the previous cycle
+  // forwarding registers: the write of the previous cycle, whatever its source
   logic lwc_valid;
   logic [6:0] lwc_pair;
   logic [63:0] lwc_data;
@@ -170,11 +189,7 @@ module rte_ack_merge
     .empty(queue_empty)
   );
 
-  // the initialise slot takes the write port whenever the modify stage holds no acknowledgment
-  assign d_ack = d_op == OP_ACK;
-  assign init_write = init_held && !d_ack;
-  assign init_ready = !init_held || init_write;
-
+  // initialise slot
   always_ff @(posedge clk) begin
     if (rst) begin
       init_held <= 1'b0;
@@ -190,62 +205,95 @@ module rte_ack_merge
   always_ff @(posedge clk) begin
     if (init_valid) begin
       init_pair_q <= init_pair;
-      init_word <= {init_odd_used, init_index + 9'd1, init_context, init_odd_length, 1'b1, init_index, init_context, init_even_length};
+      init_odd_used_q <= init_odd_used;
+      init_index_q <= init_index[8:1];
+      init_context_q <= init_context;
+      init_even_q <= init_even_length;
+      init_odd_q <= init_odd_length;
     end
   end
 
-  // admission, where an acknowledgment waits one cycle when the initialise slot lost the port last time
-  assign space = queue_used + {2'd0, d_op != OP_NONE} < 3'(QUEUE_DEPTH);
-  assign take_open = open_valid;
-  assign take_finish = !open_valid && finish_valid && space;
-  assign take_ack = !open_valid && !finish_valid && head_valid && space && !(init_held && d_ack);
+  // a pair's first index is even, so the odd half's index only sets bit 0
+  assign init_word = {init_odd_used_q, init_index_q, 1'b1, init_context_q, init_odd_q, 1'b1, init_index_q, 1'b0, init_context_q, init_even_q};
 
-  // an initialise operation taken now waits a cycle behind this acknowledgment
-  assign init_late = take_ack;
+  // C's write port goes to an acknowledgment that leaves bytes, else to the initialise slot
+  assign init_write = init_held && !c_to_ack;
+  assign init_lost = init_held && c_to_ack;
+  assign init_ready = !init_held || init_write;
 
-  assign open_taken = take_open;
-  assign finish_taken = take_finish;
+  // a lost port holds admission for one cycle, which frees the port in the cycle after, so an initialise operation
+  // waits at most two cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_hold <= 1'b0;
+    end
+    else begin
+      init_hold <= init_lost && !init_hold;
+    end
+  end
+
+  // an open that has waited two cycles for B's write port holds admission while it still cannot be written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_waited <= '0;
+    end
+    else if (!open_valid || open_write) begin
+      open_waited <= '0;
+    end
+    else if (open_waited != 2'd2) begin
+      open_waited <= open_waited + 2'd1;
+    end
+  end
+
+  assign open_hold = open_valid && open_waited == 2'd2 && !open_write;
+
+  // admission, from registers only
+  // a finish without mismatch or truncation changes nothing that is read, so it is dropped at once
+  assign finish_plain = !finish_mismatch && !finish_truncated;
+  assign finish_waits = finish_valid && !finish_plain;
+  assign space = queue_used + {2'd0, d_ack || d_finish} < 3'(QUEUE_DEPTH);
+  assign take_finish = finish_waits && !open_valid && space;
+  assign take_ack = head_valid && space && !finish_waits && !init_hold && !open_hold
+                  && !(open_valid && open_context == head[7:2]);
+
+  assign finish_taken = (finish_valid && finish_plain) || take_finish;
+  assign ack_waiting = head_valid;
 
   assign c_read = take_ack;
   assign c_read_address = head[23:17];
   assign b_read = take_ack || take_finish;
-  assign b_read_address = take_ack ? head[7:2] : finish_context;
+  assign b_read_address = take_finish ? finish_context : head[7:2];
+
+  // flags and link state of the head's pair, with the retirement of the modify stage at this edge
+  assign head_pair = head[23:17];
+  assign head_half = head[16];
+  assign head_state = link_state[head_pair];
+  assign head_retired = retired[head_pair] | ((retire_valid && retire_pair == head_pair) ? (retire_odd ? 2'b10 : 2'b01) : 2'b00);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      d_op <= OP_NONE;
-    end
-    else if (take_open) begin
-      d_op <= OP_OPEN;
-    end
-    else if (take_finish) begin
-      d_op <= OP_FINISH;
-    end
-    else if (take_ack) begin
-      d_op <= OP_ACK;
+      d_ack <= 1'b0;
+      d_finish <= 1'b0;
+      d_reserved <= 1'b0;
     end
     else begin
-      d_op <= OP_NONE;
+      d_ack <= take_ack;
+      d_finish <= take_finish;
+      d_reserved <= take_ack && (head_retired[!head_half] || head[47:46] != 2'd0);
     end
   end
 
-  // write mask by half from a register, as the mask pins are wide loads
   always_ff @(posedge clk) begin
-    d_mask <= {!(take_ack && !head[16]), !(take_ack && head[16])};
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_open) begin
-      d_context <= open_context;
-      d_data <= {open_generation, open_count, open_cookie};
-    end
-    else if (take_finish) begin
+    if (take_finish) begin
       d_context <= finish_context;
-      d_data <= {38'd0, finish_discard, finish_mismatch, finish_truncated};
+      d_data <= {36'd0, finish_discard, finish_mismatch, finish_truncated};
     end
     else if (take_ack) begin
       d_context <= head[7:2];
-      d_data <= {2'd0, head};
+      d_data <= head;
+      d_retired <= head_retired;
+      d_written <= head_state != LINK_UNWRITTEN && head_state != LINK_CANCELLED;
+      d_single <= head_state == LINK_LAST_EVEN || head_state == LINK_TRUNCATED_EVEN;
     end
   end
 
@@ -261,18 +309,20 @@ module rte_ack_merge
   assign ack_status = d_data[47:46];
 
   assign count_half = ack_half ? c_word[63:32] : c_word[31:0];
-  assign partner_live = ack_half ? c_word[31] : c_word[63];
 
-  // the valid bit is set a cycle before the open reaches B, and B still holds the previous generation until then,
-  // so the context counts as free while its open waits in decode's slot
+  // the valid bit is set a cycle before the open can reach B, and B holds the previous generation until then, so
+  // the context counts as free while its open waits in decode's slot
   assign context_open = context_valid[d_context] && !(open_valid && open_context == d_context);
   assign generation_ok = b_word[7:0] == ack_generation;
-  assign pair_held = !free[ack_pair] && link_state[ack_pair] != LINK_UNWRITTEN && link_state[ack_pair] != LINK_CANCELLED;
-  assign in_transfer = pair_held && count_half[31] && count_half[21:16] == d_context && count_half[30:22] == ack_index;
+  // a pair whose initialise operation still waits holds the counts of its last use
+  assign pair_held = d_written && !(init_held && init_pair_q == ack_pair);
+  assign in_transfer = pair_held && count_half[31] && !d_retired[ack_half] && count_half[21:16] == d_context
+                     && count_half[30:22] == ack_index;
   assign length_ok = ack_length != 13'd0;
   assign fits = {3'd0, ack_length} <= count_half[15:0];
-  assign retired = {3'd0, ack_length} == count_half[15:0];
-  assign applied = context_open && generation_ok && in_transfer && length_ok && fits;
+  assign retires = {3'd0, ack_length} == count_half[15:0];
+  assign pair_retires = retires && d_retired[!ack_half];
+  assign applied = d_ack && context_open && generation_ok && in_transfer && length_ok && fits;
 
   always_comb begin
     if (!context_open) begin
@@ -292,60 +342,47 @@ module rte_ack_merge
     end
   end
 
-  assign new_half = {!retired, count_half[30:16], count_half[15:0] - {3'd0, ack_length}};
+  // the whole pair word is written, the other half from the forwarded read, so the mask is all ones
+  assign new_half = {count_half[31:16], count_half[15:0] - {3'd0, ack_length}};
   assign ack_word = ack_half ? {new_half, c_word[31:0]} : {c_word[63:32], new_half};
+  assign c_to_ack = d_ack && !retires;
 
   // acknowledgment context: [7:0] generation, [17:8] extents not retired, [49:18] cookie,
-  // [50] length mismatch, [51] remote error, [52] fully decoded, [53] truncated
+  // [50] length mismatch, [51] remote error, [53] truncated
   assign outstanding = b_word[17:8];
 
   always_comb begin
-    case (d_op)
-      OP_FINISH: begin
-        outstanding_after = outstanding - d_data[11:2];
-      end
-      OP_ACK: begin
-        outstanding_after = retired ? outstanding - 10'd1 : outstanding;
-      end
-      default: begin
-        outstanding_after = outstanding;
-      end
-    endcase
+    if (d_finish) begin
+      outstanding_after = outstanding - d_data[11:2];
+    end
+    else if (pair_retires) begin
+      outstanding_after = outstanding - (d_single ? 10'd1 : 10'd2);
+    end
+    else begin
+      outstanding_after = outstanding;
+    end
   end
 
   assign remote_after = b_word[51] || (d_ack && ack_status != 2'd0);
-  assign mismatch_after = d_op == OP_FINISH ? d_data[1] : b_word[50];
-  assign truncated_after = d_op == OP_FINISH ? d_data[0] : b_word[53];
+  assign mismatch_after = d_finish ? d_data[1] : b_word[50];
+  assign truncated_after = d_finish ? d_data[0] : b_word[53];
+  assign b_new = {10'd0, truncated_after, 1'b0, remote_after, mismatch_after, b_word[49:18], outstanding_after, b_word[7:0]};
+  assign complete = ((applied && pair_retires) || d_finish) && outstanding_after == 10'd0;
 
-  always_comb begin
-    case (d_op)
-      OP_OPEN: begin
-        b_new = {10'd0, 4'd0, d_data[31:0], d_data[41:32], d_data[49:42]};
-        complete = 1'b0;
-      end
-      OP_FINISH: begin
-        b_new = {10'd0, truncated_after, 1'b1, remote_after, mismatch_after, b_word[49:18], outstanding_after, b_word[7:0]};
-        complete = outstanding_after == 10'd0;
-      end
-      OP_ACK: begin
-        b_new = {10'd0, b_word[53:52], remote_after, b_word[50:18], outstanding_after, b_word[7:0]};
-        complete = applied && retired && outstanding == 10'd1 && b_word[52];
-      end
-      default: begin
-        b_new = b_word;
-        complete = 1'b0;
-      end
-    endcase
-  end
+  // B takes the open in any cycle in which the modify stage does not hold the port
+  assign open_write = open_valid && !d_finish && !(d_ack && d_reserved);
+  assign open_taken = open_write;
 
   // write ports
-  assign c_write = (d_ack && applied) || init_write;
-  assign c_write_address = d_ack ? ack_pair : init_pair_q;
-  assign c_write_data = d_ack ? ack_word : init_word;
-  assign c_write_mask = {{32{d_mask[1]}}, {32{d_mask[0]}}};
-  assign b_write = (d_ack && applied) || d_op == OP_OPEN || d_op == OP_FINISH;
-  assign b_write_address = d_context;
-  assign b_write_data = b_new;
+  // C's select follows the compare of count and length alone, no deeper than the underflow compare, and only the
+  // enable waits for the checks
+  assign c_write = c_to_ack ? applied : init_held;
+  assign c_write_address = c_to_ack ? ack_pair : init_pair_q;
+  assign c_write_data = c_to_ack ? ack_word : init_word;
+  assign c_write_mask = {64{1'b1}};
+  assign b_write = open_write || d_finish || (d_reserved && applied);
+  assign b_write_address = open_write ? open_context : d_context;
+  assign b_write_data = open_write ? {10'd0, 4'd0, open_cookie, open_count, open_generation} : b_new;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,12 +402,13 @@ module rte_ack_merge
     lwb_data <= b_write_data;
   end
 
-  // retire the pair when its partner has retired too, and close the context on its completion
-  assign retire_valid = d_ack && applied && retired && !partner_live;
+  // the pool frees a pair once both extents have retired and the walker has left it
+  assign retire_valid = applied && retires;
   assign retire_pair = ack_pair;
+  assign retire_odd = ack_half;
   assign close_valid = complete;
   assign close_context = d_context;
-  assign applied_valid = d_ack && applied;
+  assign applied_valid = applied;
   assign applied_context = d_context;
   assign applied_generation = ack_generation;
 
@@ -449,7 +487,7 @@ module rte_ack_merge
     end
   end
 
-  assign idle = queue_empty && !init_held && d_op == OP_NONE && queue_used == 3'd0 && !cpl_valid;
+  assign idle = queue_empty && !init_held && !d_ack && !d_finish && queue_used == 3'd0 && !cpl_valid;
 
 `ifndef SYNTHESIS
   // gate-level runs start from random state, so the checks wait for the first reset
@@ -465,8 +503,19 @@ module rte_ack_merge
     end
   end
 
-  // an initialise operation loses the port at most once in a row
-  init_waits_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !($past(init_held && d_ack) && d_ack));
+  // an initialise operation loses the port at most twice in a row, and an open waits at most three cycles
+  init_waits_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(init_lost && $past(init_lost) && $past(init_lost, 2)));
+  open_waits_three: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    !(open_valid && !open_write && $past(open_valid && !open_write) && $past(open_valid && !open_write, 2) && $past(open_valid && !open_write, 3)));
+  init_index_even: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(init_valid && init_index[0]));
+
+  // only a reserved acknowledgment changes B, and no count wraps
+  b_change_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(applied && (pair_retires || ack_status != 2'd0) && !d_reserved));
+  count_no_wrap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    !((applied && pair_retires && outstanding < (d_single ? 10'd1 : 10'd2)) || (d_finish && outstanding < d_data[11:2])));
+  single_even_only: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(applied && d_single && ack_half));
+  close_open_only: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(complete && !context_valid[d_context]));
+
   queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && queue_used == 3'(QUEUE_DEPTH)));
   credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) credits <= 3'(CPL_CREDITS));
   init_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(init_valid && init_held && !init_write));

@@ -128,7 +128,7 @@ module rte_engine
   logic [15:0] init_odd_length;
   logic init_odd_used;
   logic init_ready;
-  logic init_late;
+  logic ack_waiting;
   logic start_valid;
   logic [5:0] start_context;
   logic [7:0] start_generation;
@@ -150,6 +150,8 @@ module rte_engine
   logic [6:0] extra_left_pair;
   logic retire_valid;
   logic [6:0] retire_pair;
+  logic retire_odd;
+  logic [EXTENT_PAIRS-1:0][1:0] retired;
 
   // walker and merge
   logic walker_idle;
@@ -353,7 +355,9 @@ module rte_engine
     .extra_left_pair(extra_left_pair),
     .retire_valid(retire_valid),
     .retire_pair(retire_pair),
+    .retire_odd(retire_odd),
     .free(free),
+    .retired(retired),
     .link(link),
     .link_state(link_state)
   );
@@ -370,7 +374,7 @@ module rte_engine
     .start_extent(start_extent),
     .start_next_single(start_next_single),
     .start_ready(start_ready),
-    .init_late(init_late),
+    .ack_waiting(ack_waiting),
     .pair_write(table_write),
     .pair_write_address(table_address),
     .pair_write_length(even_extent.length),
@@ -430,14 +434,15 @@ module rte_engine
     .init_odd_length(init_odd_length),
     .init_odd_used(init_odd_used),
     .init_ready(init_ready),
-    .init_late(init_late),
+    .ack_waiting(ack_waiting),
     .context_valid(context_valid),
     .close_valid(close_valid),
     .close_context(close_context),
-    .free(free),
+    .retired(retired),
     .link_state(link_state),
     .retire_valid(retire_valid),
     .retire_pair(retire_pair),
+    .retire_odd(retire_odd),
     .applied_valid(applied_valid),
     .applied_context(applied_context),
     .applied_generation(applied_generation),
@@ -585,5 +590,26 @@ module rte_engine
       busy <= |context_valid;
     end
   end
+
+`ifndef SYNTHESIS
+  // gate-level runs start from random state, so the checks wait for the first reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // decode's open slot holds one operation, so no header is taken while an open waits in it
+  open_slot_single: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(context_open && open_valid));
+
+  // with no context open and nothing in flight every pair has returned to the free map
+  pool_drained: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(idle && !busy && !(&free)));
+`endif
 
 endmodule

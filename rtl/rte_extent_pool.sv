@@ -25,75 +25,63 @@ module rte_extent_pool
   // acknowledgment merge
   input  logic retire_valid,
   input  logic [6:0] retire_pair,
+  input  logic retire_odd,
 
   output logic [EXTENT_PAIRS-1:0] free,
+  output logic [EXTENT_PAIRS-1:0][1:0] retired,
   output logic [EXTENT_PAIRS-1:0][6:0] link,
   output logic [EXTENT_PAIRS-1:0][2:0] link_state
 );
 
-  // a pair goes back to the free map once its extents have retired and the walker has left it
-  localparam logic [1:0] LIFE_FREE = 2'd0;
-  localparam logic [1:0] LIFE_USED = 2'd1;
-  localparam logic [1:0] LIFE_LEFT = 2'd2;
-  localparam logic [1:0] LIFE_RETIRED = 2'd3;
+  // flags of a pair: walker left, odd extent retired, even extent retired
+  localparam int LEFT = 2;
+  localparam int ODD = 1;
+  localparam int EVEN = 0;
 
-  logic [EXTENT_PAIRS-1:0][1:0] life;
+  logic [EXTENT_PAIRS-1:0][2:0] flags;
   logic [EXTENT_PAIRS-1:0] take;
   logic [EXTENT_PAIRS-1:0] leave;
-  logic [EXTENT_PAIRS-1:0] retire;
+  logic [EXTENT_PAIRS-1:0] retire_even;
+  logic [EXTENT_PAIRS-1:0] retire_odd_half;
   logic [EXTENT_PAIRS-1:0] written;
   logic [EXTENT_PAIRS-1:0] cancel;
+  logic odd_unused;
+
+  assign odd_unused = write_state == LINK_LAST_EVEN || write_state == LINK_TRUNCATED_EVEN;
 
   always_comb begin
     for (int p = 0; p < EXTENT_PAIRS; p++) begin
       take[p] = (first_valid && first_pair == 7'(p)) || (reserve_valid && reserve_pair == 7'(p));
       leave[p] = (left_valid && left_pair == 7'(p)) || (extra_left_valid && extra_left_pair == 7'(p));
       cancel[p] = cancel_valid && cancel_pair == 7'(p);
-      retire[p] = (retire_valid && retire_pair == 7'(p)) || cancel[p];
+      retire_even[p] = retire_valid && retire_pair == 7'(p) && !retire_odd;
+      retire_odd_half[p] = retire_valid && retire_pair == 7'(p) && retire_odd;
       written[p] = write_valid && write_pair == 7'(p);
     end
   end
 
   always_comb begin
     for (int p = 0; p < EXTENT_PAIRS; p++) begin
-      free[p] = life[p] == LIFE_FREE;
+      free[p] = &flags[p];
+      retired[p] = flags[p][ODD:EVEN];
     end
   end
 
+  // the first pair of a transfer is taken and written at one edge, so a take loads the flag of an unused odd half
   always_ff @(posedge clk) begin
     if (rst) begin
-      life <= '0;
+      flags <= '1;
     end
     else begin
       for (int p = 0; p < EXTENT_PAIRS; p++) begin
-        case (life[p])
-          LIFE_FREE: begin
-            if (take[p]) begin
-              life[p] <= LIFE_USED;
-            end
-          end
-          LIFE_USED: begin
-            if (leave[p] && retire[p]) begin
-              life[p] <= LIFE_FREE;
-            end
-            else if (leave[p]) begin
-              life[p] <= LIFE_LEFT;
-            end
-            else if (retire[p]) begin
-              life[p] <= LIFE_RETIRED;
-            end
-          end
-          LIFE_LEFT: begin
-            if (retire[p]) begin
-              life[p] <= LIFE_FREE;
-            end
-          end
-          default: begin
-            if (leave[p]) begin
-              life[p] <= LIFE_FREE;
-            end
-          end
-        endcase
+        if (take[p]) begin
+          flags[p] <= {1'b0, written[p] && odd_unused, 1'b0};
+        end
+        else begin
+          flags[p][LEFT] <= flags[p][LEFT] || leave[p];
+          flags[p][ODD] <= flags[p][ODD] || retire_odd_half[p] || cancel[p] || (written[p] && odd_unused);
+          flags[p][EVEN] <= flags[p][EVEN] || retire_even[p] || cancel[p];
+        end
       end
     end
   end
@@ -133,11 +121,17 @@ module rte_extent_pool
     end
   end
 
+  // every flag is set once between two takes
   genvar i;
   for (i = 0; i < EXTENT_PAIRS; i++) begin : g_check
-    take_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(take[i] && life[i] != LIFE_FREE));
-    leave_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(leave[i] && (life[i] == LIFE_FREE || life[i] == LIFE_LEFT)));
-    no_double_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(retire[i] && (life[i] == LIFE_FREE || life[i] == LIFE_RETIRED)));
+    take_only_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(take[i] && !free[i]));
+    leave_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(leave[i] && flags[i][LEFT]));
+    retire_even_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !((retire_even[i] || cancel[i]) && flags[i][EVEN]));
+    retire_odd_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+      !((retire_odd_half[i] || cancel[i] || (written[i] && odd_unused && !take[i])) && flags[i][ODD]));
+    unused_half_retired: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) written[i] && odd_unused |=> flags[i][ODD]);
+    retire_written_only: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+      !((retire_even[i] || retire_odd_half[i]) && (link_state[i] == LINK_UNWRITTEN || link_state[i] == LINK_CANCELLED)));
   end
 
   two_takes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(first_valid && reserve_valid && first_pair == reserve_pair));

@@ -15,8 +15,8 @@ module rte_walker
   input  logic start_next_single,
   output logic start_ready,
 
-  // an acknowledgment enters the merge's modify stage in the next cycle
-  input  logic init_late,
+  // an acknowledgment waits at the head of the merge's queue
+  input  logic ack_waiting,
 
   // pair written by the table writer in this cycle
   input  logic pair_write,
@@ -219,9 +219,9 @@ module rte_walker
   assign next_piece = issue && !x_last_piece;
   assign leave_ready = extent_done && !finish && can_continue && target;
   assign leave_wait = extent_done && must_wait;
-  // a first pair with a successor goes through the new transfer register when its initialise operation will wait a
-  // cycle for the acknowledgment in the merge, since the table writer then writes the successor a cycle late
-  assign direct = !x_valid && !n_valid && !candidate_valid && start_valid && !(init_late && start_link_state == LINK_NEXT);
+  // a first pair with a successor goes through the new transfer register while an acknowledgment waits at the merge,
+  // since it may take C's write port from the pair's initialise operation and so delay the successor's write
+  assign direct = !x_valid && !n_valid && !candidate_valid && start_valid && !(ack_waiting && start_link_state == LINK_NEXT);
   assign start_ready = !n_valid;
 
   // extent in hand: later pieces and the first extent of a transfer come from registers

@@ -4,7 +4,8 @@ Engine
 An engine owns 64 transfer contexts and five macros. Flits of clear-to-send messages enter a three-flit buffer and
 are decoded into extents, which are written in pairs into the extent table (E0 and E1). The walker reads the
 extents back and issues one descriptor a cycle. Acknowledgments enter a four-entry queue and the acknowledgment
-merge subtracts them from the byte count of their extent (C) and from the count of extents of their transfer (B).
+merge subtracts them from the byte count of their extent (C). The pool records each extent that retires, and B
+counts the extents of each transfer that have not retired.
 Each transfer ends with exactly one completion. The engine has no parameter override in the top, so all four
 copies are built alike.
 
@@ -28,7 +29,7 @@ copies are built alike.
      - pair allocation and links, E0 and E1 writes, initialise operations, first pair of a transfer to the walker
    * - ``rte_extent_pool``
      - ``u_pool``
-     - state, link and link state of the 128 pairs
+     - flags, link and link state of the 128 pairs
    * - ``rte_context_table``
      - ``u_contexts``
      - valid bit and generation of the 64 contexts
@@ -52,7 +53,7 @@ the synthesized partition nearest the planned 26,000 cells: the first synthesis 
 take, and the latency run gives the same figures at 4 lanes as at 8.
 
 The engine registers ``rst_n`` once more before its reset tree. Only control state is reset, which includes the
-context valid bits and the state and links of the extent pool. Flit and acknowledgment entries, stage data,
+context valid bits and the flags and links of the extent pool. Flit and acknowledgment entries, stage data,
 generations and memories are not.
 
 Every assertion of the engine is disabled while its reset is not exactly 0 (``disable iff (rst !== 1'b0)``). In a
@@ -152,7 +153,10 @@ in C is not live and the walker never issues it.
    * - 30:22
      - extent index in the message
    * - 31
-     - live: the extent exists and has not retired
+     - live: the half holds an extent, set by the initialise operation
+
+An acknowledgment that retires its extent leaves C unchanged. The retirement is recorded in the extent pool (see
+Contexts and pairs), so a half keeps its live bit and its last count until the pair is initialised again.
 
 .. list-table:: Walk context (A)
    :header-rows: 1
@@ -184,7 +188,8 @@ in C is not live and the walker never issues it.
    * - 7:0
      - generation of the open transfer
    * - 17:8
-     - extents not yet retired, set to the header's count at open
+     - extents not yet retired, set to the header's count at open and decreased when a pair retires and at a
+       finish after a zero-length code
    * - 49:18
      - cookie
    * - 50
@@ -192,7 +197,7 @@ in C is not live and the walker never issues it.
    * - 51
      - remote error
    * - 52
-     - message fully decoded
+     - zero
    * - 53
      - truncated by a zero-length code
    * - 63:54
@@ -207,13 +212,16 @@ therefore start them from a random two-state value, as the simulator's random st
 bit and increments the generation at the header of every message it accepts, and the merge clears the valid bit
 in the cycle it queues the transfer's completion.
 
-The open operation reaches B two cycles after the valid bit is set, one cycle in decode's slot and one in the
-merge's modify stage, and until then B holds the generation of the previous open. The merge therefore counts a
-context as free while its open waits in decode's slot. An acknowledgment of an earlier use of the tag is then
-answered ``CONTEXT_FREE`` in that cycle and ``STALE_GENERATION`` after it, and never passes the generation check.
-This matters most after a reset, because C still holds the live byte counts of the transfers that the reset cut,
-and a pair that another transfer has just taken keeps them until its initialise operation is written. The context
-table's assertion checks that every applied acknowledgment names an open context at its current generation.
+Decode's open slot and finish slot hold one operation each. D1 takes no header while the open slot is full, and
+D2 stalls at the end of a message while the finish slot is full. The open operation is written into B straight
+from its slot, at the earliest in the cycle after the valid bit is set, and until then B holds the generation of
+the previous open. While the open waits, the merge holds at admission every acknowledgment of that context, and it
+counts the context as free for one that was admitted before the open reached the slot. An acknowledgment of an
+earlier use of the tag is then answered ``CONTEXT_FREE`` or ``STALE_GENERATION``, and never passes the generation
+check. This matters most after a reset, because C still holds the live byte counts of the transfers that the reset
+cut, and a pair that another transfer has just taken keeps them until its initialise operation is written. The
+context table's assertion checks that every applied acknowledgment names an open context at its current
+generation, and the engine's assertion checks that no header is taken while an open waits.
 
 The 256 extent slots form 128 pairs (slot 2k in E0, slot 2k+1 in E1). The extents of a transfer fill pairs in
 order, extents 2m and 2m+1 in one pair, and the pairs of a transfer are chained by a 7-bit link. The table writer
@@ -237,13 +245,31 @@ transfer.
    * - ``LINK_CANCELLED``
      - a reservation cancelled by a zero-length code, holds no extent
 
-A pair is free, in use, left by the walker, or retired. It returns to the free map only when both its extents
-have retired and the walker has left it, in either order. An unused odd half is written with its live bit clear,
-so it counts as retired. The walker leaves a pair when it follows the pair's link, and when the transfer ends in
-or after the pair. A cancelled reservation counts as retired from the start. This rule keeps a pair, and its
-link, until the walker has followed the link. Without it a pool that is full while the walker waits at the last
-written pair P of a long transfer could free P and an older pair Q in one burst, reuse both and rewrite the link
-of P before the walker reads it.
+The pool keeps three flags for each pair: the walker has left it, its even extent has retired, and its odd
+extent has retired. A pair is free when all three are set, and the free map is their AND rather than a register of
+its own. The flags take 384 flops. Reset sets every flag, and a take clears them. The first pair of a transfer is
+taken and written at one edge, so if its odd half is unused its take sets the odd flag at once. After the take
+each flag is set exactly once, which the pool's assertions check.
+
+.. list-table:: Events that set the flags of a pair
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+   * - walker left
+     - the walker following the pair's link, the transfer ending in the pair, or the transfer ending at the pair
+       as a cancelled successor, whether the walker finds the cancel at the extent edge or in the wait register
+   * - even extent retired
+     - an applied acknowledgment that retires the even extent, or the cancel of the reservation
+   * - odd extent retired
+     - an applied acknowledgment that retires the odd extent, the cancel of the reservation, or the write of the
+       pair with ``LINK_LAST_EVEN`` or ``LINK_TRUNCATED_EVEN``
+
+A pair therefore returns to the free map only when both its extents have retired and the walker has left it, in
+either order. This rule keeps a pair, and its link, until the walker has followed the link. Without it a pool that
+is full while the walker waits at the last written pair P of a long transfer could free P and an older pair Q in
+one burst, reuse both and rewrite the link of P before the walker reads it. The engine's assertion checks that
+every pair is free whenever no context is open and the engine is idle.
 
 The table writer needs one free pair for each pair it writes that is not the transfer's last, and a second one for
 the first pair of a transfer. It waits while they are missing, and decode stalls behind it once the queue is full.
@@ -359,12 +385,13 @@ A new transfer's first pair arrives from the table writer with its first extent,
 read of E0. With the walker idle, the first descriptor is registered at the second edge after the table writer
 takes the pair.
 
-The walker starts a cycle later, through the new transfer register, when the first pair has a successor and the
-merge admits an acknowledgment in the same cycle. That acknowledgment takes C's write port in the next cycle, so the
-pair's initialise operation waits a cycle and the table writer writes the successor a cycle late. A walker that
-started at once would need the successor a cycle before it is written. With the later start it finds every pair
-written in time, even while acknowledgments take every second write cycle of C and the table writer writes one
-pair every two cycles.
+The walker starts a cycle later, through the new transfer register, when the first pair has a successor and an
+acknowledgment waits at the head of the merge's queue, which the queue's registers tell. That acknowledgment may
+take C's write port in the next cycle, so the pair's initialise operation may wait a cycle and the table writer may
+write the successor a cycle late. A walker that started at once would need the successor a cycle before it is
+written. With the later start it finds every pair written in time, even while acknowledgments take every second
+write cycle of C and the table writer writes one pair every two cycles. When the initialise operation waits two
+cycles (see Acknowledgment merge), the transfer waits for its successor in the wait register.
 
 Transfers with extents left to issue are served round robin. The walker switches only at an extent edge, and at
 every extent edge when another transfer is ready. To switch without a bubble it chooses the next transfer two
@@ -422,35 +449,143 @@ Acknowledgment merge
      - Work
    * - 1
      - admission
-     - choose among open, finish and acknowledgment in this order, and read C at the pair and B at the context
+     - a finish that must read B, else the acknowledgment at the queue head, with C read at the pair, B read at
+       the context, and the pair's extent flags and link state sampled from the pool
    * - 2
      - modify
-     - forwarding, checks, new byte count and extent count, C and B written back, completion decided
+     - forwarding, checks, new byte count and extent count, write-backs, retirement in the pool, completion decided
    * - 3
      - completion queue
      - four entries, sharing the port with decode's error slot, whose register loads at edge 4
 
-The modify stage goes from read data to write data in one cycle. A register holds the word written to C and to B
-in the previous cycle, and replaces the read data when the pair or the context matches, so acknowledgments to one
-word or one context in consecutive cycles see each other's result. A read at the edge of a write gets the written
-word from this register, and a read one cycle later finds it in the macro, so forwarding is one stage deep.
+Admission takes at most one acknowledgment a cycle. Opens and most finishes take no admission cycle, so a stream of
+short transfers does not slow the acknowledgments. The acknowledgment at the queue head is held in any cycle in
+which
 
-Initialise operations have a slot of one entry and write C in any cycle in which the modify stage holds no
-acknowledgment. When both wait, the acknowledgment at the queue head is held for one cycle, so the port alternates
-and no initialise operation waits more than one cycle. The merge's assertions check this.
+* a finish that must read B waits in decode's slot,
+* an open of its context waits in decode's slot,
+* an open has waited two cycles and cannot be written in this one,
+* the initialise slot lost C's write port in the previous cycle, unless admission was held for the same reason in
+  that cycle, or
+* the completion queue has no room left after the operation in the modify stage.
+
+Each condition comes from registers, so the hold does not reach the read pins of C and B, whose read enables and
+addresses follow the queue head.
+
+An open needs no read. It is written into B straight from decode's slot, in any cycle in which the modify stage
+holds neither a finish nor an acknowledgment for which B's write port is reserved. The hold of an open that has
+waited two cycles frees the port in the next cycle, so every open is written by its fourth cycle in the slot,
+whatever the acknowledgments reserve. A finish of a message with neither a truncation nor a length mismatch
+changes nothing that the merge reads later, because the count of the transfer reaches 0 only when every extent of
+the header's count has retired, which needs every extent decoded. The merge takes such a finish from decode's slot
+at once and drops it. A finish with a mismatch or a truncation is admitted ahead of acknowledgments, reads and
+writes B, and can complete the transfer. It waits while an open is in decode's slot and for room in the completion
+queue, and while it waits no acknowledgment is admitted, so the acknowledgment that completes the transfer finds
+the finish in B.
+
+The modify stage goes from read data to write data in one cycle. One register holds the word, the pair and a valid
+bit of the write to C in the previous cycle, from an acknowledgment or an initialise operation, and another holds
+the write to B, from an acknowledgment, a finish or an open. Each replaces the read data when its valid bit is set
+and the pair or the context matches, so acknowledgments to one word or one context in consecutive cycles see each
+other's result, and an acknowledgment read at the edge of an initialise operation or an open sees the new word. A
+read one cycle later finds the word in the macro, so forwarding is one stage deep.
+
+C's write port takes the write of an acknowledgment that leaves bytes in its extent, and otherwise the initialise
+slot. That acknowledgment writes the whole pair word, the other half taken from the read data after forwarding, so
+the functional write mask of C is all ones. An acknowledgment that retires its extent writes nothing to C. Whether
+it retires is the compare of the count with the length alone, made beside the underflow compare and ahead of the
+other checks. That compare selects C's write address and data, and only the write enable waits for the checks.
+Note that a rejected acknowledgment whose length differs from the count still takes the port from the initialise
+slot. With the admission hold above the slot loses the port at most twice in a row, so no initialise operation
+waits more than two cycles, which the merge's assertions check. The table writer can load the next operation in
+the cycle in which the slot is written, so the slot's ready signal follows the same compare, and through it C's
+read data reaches the table writer's E0 and E1 write enables and the walker's start.
+
+The pair's extent flags and link state are sampled at admission, together with a retirement that the modify stage
+makes at that edge. A pair taken or written at that edge cannot yet hold an extent that an applied acknowledgment
+names. A pair counts as held when its link state is neither ``LINK_UNWRITTEN`` nor ``LINK_CANCELLED`` and no
+initialise operation for it waits in the slot. The last condition is needed because C keeps the counts and live
+bits of a pair's earlier use until its initialise operation is written. A free pair has both extent flags set, so
+the free bit is not sampled.
 
 An acknowledgment is checked in the order of the interface: context free (valid bit clear, or the open still in
-decode's slot), stale generation, not in transfer (the pair is not in use or not written, the half is not live, or
-its owner or index differ), length 0, and a length above the bytes remaining. A rejected acknowledgment writes
-nothing and queues an error completion with ``ack_data[47:16]``. An applied one writes its half of C with the mask,
-decrements B's count when its extent retires, and sets the remote error flag for a status other than 0. When the
-extent retires and its partner half is not live, the merge retires the pair in the pool.
+decode's slot), stale generation, not in transfer (the pair not held, the half not live, its extent's flag set, or
+its owner or index differing), length 0, and a length above the bytes remaining. A rejected acknowledgment writes
+nothing and queues an error completion with ``ack_data[47:16]``. An applied one that retires its extent sets the
+extent's flag in the pool. When the sampled flag of the other extent is set as well, the pair has retired, and B's
+count of extents not retired falls by 1 if the sampled link state is ``LINK_LAST_EVEN`` or
+``LINK_TRUNCATED_EVEN`` and by 2 otherwise. A status other than 0 sets the remote error flag.
 
-A transfer completes when its count of extents not retired reaches 0 and B marks it fully decoded. That happens
-in the modify stage of the last acknowledgment or of the finish operation, whichever comes later. The completion
-carries the cookie with the status of the length mismatch and remote error flags, or is the error completion
-``ZERO_LENGTH_EXTENT`` for a truncated transfer. The context's valid bit clears in the same cycle. Admission
-reserves room in the completion queue for every operation in flight.
+B's write port is reserved at admission for an acknowledgment whose other extent has its flag set or whose status
+is not 0. Every reserved acknowledgment that is applied writes B, even when its extent does not retire or its
+transfer completes, and no other acknowledgment writes B, so the write enable holds no term of the retirement. The
+merge's assertions check that only a reserved acknowledgment changes B and that no count falls below 0.
+
+A transfer completes when its count of extents not retired reaches 0, at the retirement of its last pair or at a
+finish that subtracts the codes from a terminator on. The completion carries the cookie with the status of the
+length mismatch and remote error flags, or is the error completion ``ZERO_LENGTH_EXTENT`` for a truncated
+transfer. The context's valid bit clears in the same cycle. No check reads the word that the completing operation
+writes to B before the next open of the context rewrites it. Admission reserves room in the completion queue for
+the operation in flight.
+
+.. list-table:: Port operations of C and B, and those of a full read-modify-write of both for every acknowledgment
+   :header-rows: 1
+
+   * - Port
+     - Unit
+     - Operations
+     - Full read-modify-write
+   * - C read
+     - acknowledgment
+     - 1
+     - 1
+   * - C write
+     - acknowledgment
+     - 1 if applied and bytes remain in the extent
+     - 1 if applied
+   * - C write
+     - pair
+     - 1, the initialise operation
+     - 1, the initialise operation
+   * - B read
+     - acknowledgment
+     - 1
+     - 1
+   * - B read
+     - transfer
+     - 1 if the finish reports a truncation or a mismatch
+     - 1, the finish
+   * - B write
+     - acknowledgment
+     - 1 if applied and reserved
+     - 1 if applied
+   * - B write
+     - transfer
+     - 1, the open, and 1 more for a finish that reports a truncation or a mismatch
+     - 2, the open and the finish
+   * - admission cycle
+     - acknowledgment
+     - 1
+     - 1
+   * - admission cycle
+     - transfer
+     - 1 for a finish that reports a truncation or a mismatch, otherwise 0
+     - 2, the open and the finish
+
+With one descriptor for each extent and *n* extents a transfer, a read-modify-write of C and B for every
+acknowledgment takes 1.5 C writes a descriptor and 1 + 2/*n* B writes and admission cycles, which limits the engine
+to two descriptors in three cycles. Now C takes 0.5 writes a descriptor, B one read and ceil(*n*/2)/*n* writes by
+acknowledgments (0.6 at *n* = 5, 0.5 for an even *n*), and admission one cycle, so none of them holds the walker
+below one descriptor a cycle. The later acknowledgment of each pair reserves B's write port, whatever the order of
+the two, and opens use 1/*n* of the cycles, at most 0.8 of the cycles together for 4 or more extents, so an open
+finds a free cycle within a few.
+
+Other workloads reserve more, because a reservation follows the flag of the other extent and not the retirement.
+With *d* descriptors an extent every acknowledgment of the later extent of a pair reserves B, and an extent alone
+in its pair or a failed write reserves on every acknowledgment. The hold of a waiting open then bounds its wait, at
+the cost of an admission cycle. An extent of *d* descriptors also adds a C write for each acknowledgment that
+leaves bytes, (*d* - 1)/*d* a descriptor, and each one that takes the port from a waiting initialise operation
+costs an admission cycle. A rejected acknowledgment still takes its admission cycle.
 
 Errors
 ~~~~~~
@@ -496,8 +631,8 @@ Latency
      - 3
      - 7
 
-A transfer of more than one pair whose first pair is written in the cycle in which the merge admits an
-acknowledgment starts a cycle later (see Walker), so its first descriptor takes 6 cycles.
+A transfer of more than one pair that starts while an acknowledgment waits at the head of the merge's queue starts a
+cycle later (see Walker), so its first descriptor takes 6 cycles.
 
 BIST collar and wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,8 +671,8 @@ Registers
 ~~~~~~~~~
 
 Every flop becomes a scan flop in one of 20 chains of at most 400, so the engine must stay below about 7,600. The
-count below comes from synthesis with 8 lanes, with registers kept by name as the flow keeps them, and is 7,342 in
-all; the 4 lanes that the partition uses give 6,944.
+count below comes from synthesis with 8 lanes, with registers kept by name as the flow keeps them, and is 7,446 in
+all. The 4 lanes that the partition uses give 7,048.
 
 .. list-table::
    :header-rows: 1
@@ -545,12 +680,12 @@ all; the 4 lanes that the partition uses give 6,944.
    * - Unit
      - Flops
      - Largest parts
+   * - extent pool
+     - 1,664
+     - link, three flags and link state of 128 pairs
    * - flit buffer
      - 1,544
      - three entries of 512 bits
-   * - extent pool
-     - 1,536
-     - link, state and link state of 128 pairs
    * - decode
      - 1,224
      - D1 and D2 lane registers
@@ -558,7 +693,7 @@ all; the 4 lanes that the partition uses give 6,944.
      - 1,039
      - 16 extents of 64 bits
    * - merge
-     - 744
+     - 720
      - acknowledgment and completion queues, forwarding words
    * - context table
      - 576
