@@ -37,42 +37,57 @@ foreach {place units} $fences {
   }
 }
 
-# flat synthesis leaves gates without their module's name: each joins the region that most of its
-# neighbours and ports hold, over nets of at most 32 pins, so that clock, reset and scan enable decide nothing
+# flat synthesis leaves gates without their module's name: each joins the region that most of the cells it
+# drives hold, or, when they hold none, the region of most of its neighbours and ports, over nets of at most 32
+# pins, so that clock, reset and scan enable decide nothing. A cone that starts in one region and ends in the
+# other then crosses the die once, at its first register, instead of wherever the votes of its gates fall.
+proc region_votes {inst outputs_only groups place_of} {
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    if {$outputs_only && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > 32} continue
+    foreach bterm [$net getBTerms] {
+      set place [outline::port_region [$bterm getName]]
+      if {[dict exists $groups $place]} {
+        dict incr votes $place
+      }
+    }
+    foreach other $pins {
+      if {$outputs_only && [$other isOutputSignal]} continue
+      set name [[$other getInst] getName]
+      if {[dict exists $place_of $name]} {
+        dict incr votes [dict get $place_of $name]
+      }
+    }
+  }
+  return $votes
+}
+
 set loose {}
 foreach inst [$block getInsts] {
   set cell [$inst getMaster]
   if {[$cell isBlock] || ![$cell isCore] || [dict exists $place_of [$inst getName]]} continue
   lappend loose $inst
 }
-for {set round 0} {$round < 64 && [llength $loose]} {incr round} {
+# the driven cells decide as long as that places more gates, then every neighbour does
+set outputs_only 1
+for {set round 0} {$round < 256 && [llength $loose]} {incr round} {
   set left {}
   foreach inst $loose {
-    set votes {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set pins [$net getITerms]
-      if {[llength $pins] > 32} continue
-      foreach bterm [$net getBTerms] {
-        set place [outline::port_region [$bterm getName]]
-        if {[dict exists $groups $place]} {
-          dict incr votes $place
-        }
-      }
-      foreach other $pins {
-        set name [[$other getInst] getName]
-        if {[dict exists $place_of $name]} {
-          dict incr votes [dict get $place_of $name]
-        }
-      }
-    }
+    set votes [region_votes $inst $outputs_only $groups $place_of]
     if {[dict size $votes] == 0} {
       lappend left $inst
       continue
     }
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
     dict set place_of [$inst getName] [lindex $ranked 0]
+  }
+  if {[llength $left] == [llength $loose]} {
+    if {!$outputs_only} break
+    set outputs_only 0
   }
   set loose $left
 }
