@@ -25,11 +25,12 @@ proc clock_balance::insert_before {master name pins x y} {
   }
 }
 
-# a buffer between the clock port and the root of the top's own tree, which leaves the trunk where it is
+# a buffer between the clock port, or the delay before it, and the root of the top's own tree, which leaves the
+# trunk where it is
 proc clock_balance::delay_tree {master port_net name x y} {
   set loads {}
   foreach iterm [$port_net getITerms] {
-    if {[[$iterm getInst] getName] ne "clock_trunk_foot"} {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_foot"} {
       lappend loads $iterm
     }
   }
@@ -38,6 +39,7 @@ proc clock_balance::delay_tree {master port_net name x y} {
     $iterm disconnect
     $iterm connect $output
   }
+  return $output
 }
 
 # arrival of the rising clock edge at a pin at one corner, midway between early and late, in ps

@@ -46,6 +46,8 @@ foreach {y pins} $rows {
 # late pushes the top's own tree back, and a row that comes early gets delay buffers at its tap.
 set insertion [clock_balance::view_insertion $::env(ENGINE_LIB_SLOW)]
 set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# each delay goes in front of the top's own tree, after the delays before it
+set tree_net $port_net
 for {set step 0} {$step < 24} {incr step} {
   estimate_parasitics -placement
   set target [expr {[mean_clock_arrival clk slow] - $insertion}]
@@ -54,7 +56,7 @@ for {set step 0} {$step < 24} {incr step} {
     set latest [expr {max($latest, [clock_balance::arrival [[[lindex $pins 0] getInst] getName]/clk slow])}]
   }
   if {$latest <= $target + 6.0} break
-  clock_balance::delay_tree $delay_cell $port_net clock_root_delay_$step $spine_x $row_height
+  set tree_net [clock_balance::delay_tree $delay_cell $tree_net clock_root_delay_$step $spine_x $row_height]
 }
 puts [format "clock tree: top registers at %.1f ps, partition insertion %.1f ps, pins aimed at %.1f ps" \
   [expr {$target + $insertion}] $insertion $target]
