@@ -23,6 +23,11 @@ TOP_SOURCES ?= $(RTL)
 
 # engine
 ENGINE := build/flow/rte_engine
+ENGINE_CORES := 8
+
+# the partition runs on a fixed share of the machine also when a top target asks for it, so that its layout
+# repeats whatever the target
+$(ENGINE)/%: NUM_CORES := $(ENGINE_CORES)
 ENGINE_CONFIG := flow/rte_engine/config.mk
 ENGINE_RESULTS := $(ENGINE)/orfs/results/asap7/rte_engine/base
 ENGINE_FLOORPLAN := $(ENGINE_CONFIG) $(addprefix flow/rte_engine/,floorplan.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl)

@@ -1,3 +1,4 @@
+import re
 import sys
 
 PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")

@@ -32,10 +32,26 @@ set targets(pin_sides) {
   test_mode west
 }
 
+# vertices of the die outline as {x y} in database units, from the vector object that the binding returns
+proc outline_points {} {
+  global block
+  set vector [[$block getDieAreaPolygon] getPoints]
+  set points {}
+  for {set i 0} {$i < [$vector size]} {incr i} {
+    set point [$vector get $i]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  # the vector closes the outline with its first vertex again
+  if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+  }
+  return $points
+}
+
 # the notch: its corner is the one vertex of the die outline that is neither on x = 0 nor on the outer edges
 proc notch_corner {} {
   global block die_xmax die_ymax
-  foreach point [[$block getDieAreaPolygon] getPoints] {
+  foreach point [outline_points] {
     lassign $point x y
     set x [um $x]
     set y [um $y]
@@ -82,7 +98,7 @@ proc level_checks {} {
 
   # notch of a quarter of the width and a third of the height
   lassign [notch_corner] notch_x notch_y
-  set points [llength [[$block getDieAreaPolygon] getPoints]]
+  set points [llength [outline_points]]
   set ok [expr {$points == 6 && $notch_x ne ""}]
   if {$ok} {
     set width_share [expr {($die_xmax - $notch_x) / $die_xmax}]

@@ -24,7 +24,7 @@ ENGINE_SPEF ?= $(ENGINE_VIEWS)/rte_engine.spef
 TOP_MODES := func mbist shift
 
 .PHONY: floorplan-top place-top route-check-top picture-top cts-top grt-top route-top eco-top final-top gds-top \
-  picture-routed-top flat-timing check-flat-fault check-layout-top check-layout-top-final check-vt-top
+  picture-routed-top flat-timing check-flat-fault check-layout-top check-layout-top-final check-vt-top check-outline-fault
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/rte_top.def
@@ -262,3 +262,10 @@ check-layout-top-final: $(TOP_BUILD)/final/rte_top.def
 # SLVT share of the routed top's own cells
 check-vt-top: $(TOP_BUILD)/final/rte_top.def
 	python3 flow/vt_share.py rte_top $< 25
+
+# the frozen outline refuses a partition of another size
+check-outline-fault:
+	mkdir -p $(TOP_BUILD)/outline_fault
+	sed 's/SIZE 105.03 BY 126.09/SIZE 105.3 BY 126.09/' $(ENGINE_LEF) > $(TOP_BUILD)/outline_fault/wider.lef
+	! tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_BUILD)/outline_fault/wider.lef > $(TOP_BUILD)/outline_fault/log 2>&1
+	grep "^outline: the partition is 105.3 x 126.09 um" $(TOP_BUILD)/outline_fault/log
