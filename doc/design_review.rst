@@ -125,3 +125,89 @@ that covers the fix. Bench runs are named by their ``+test`` plusarg (see the ve
      - high
      - The generations live in flops that neither reset nor MBIST changes.
      - ``mbist`` (stale acknowledgment across reset and MBIST)
+   * - S5
+     - Two messages of 290 extents fill engine 0's slots, and an MBIST start then closes ``ack_ready``. The
+       controller waits for every engine to be idle before it checks for open contexts, so it never refuses,
+       and a start queued behind engine 0's waiting flits never reaches the configuration unit. Both input
+       ports stay closed until reset.
+     - high
+     - An engine counts as settled when it is idle, or busy and returning no flit credit, so a busy engine is
+       refused without waiting for acknowledgments. A start queued behind flits that wait for an engine keeps
+       ``ack_ready`` open until it reaches the configuration unit. The interface states what a start does
+       while contexts are open (Memory BIST).
+     - ``mbist_busy``
+   * - S6
+     - With every tag on one engine and one descriptor per extent, C's write port takes a write-back per
+       acknowledgment and an initialisation per pair, 1.5 writes a descriptor, and B's port a decrement per
+       retired extent with an open and a finish per transfer, so one engine sustains about 650 descriptors in
+       1,000 cycles against one a cycle.
+     - high
+     - Retirement is held in three flags per pair in the extent pool, so an acknowledgment that retires its
+       extent writes nothing to C. B is written when a pair retires, opens from decode's slot, and a finish
+       only with a mismatch or truncation. The interface gives the single-engine rate (Latency and rate).
+     - ``engine_rate`` (999 per 1,000), and every other run
+
+Review of the changed merge
+---------------------------
+
+The changed section of the engine specification (Acknowledgment merge, Contexts and pairs) was read against the
+requirements by a reviewer who had not seen the design, before its RTL was written. Every finding below was
+answered in the specification and then in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+   * - S6.1
+     - Decode's open slot had no stated depth or order, so a second open could find no place and a stale
+       acknowledgment pass the generation check, and a mismatch finish could fall behind the next open.
+     - high
+     - The open and finish slots hold one operation each. Decode takes no header while the open slot is full,
+       a finish waits behind an open, and no acknowledgment is admitted while a finish that reads B waits.
+   * - S6.2
+     - C's write address and data select and B's write enable came to depend on the acknowledgment's late
+       checks, which fan out through the BIST multiplexers to the SRAM pins.
+     - high
+     - The select comes from the count-equals-length compare beside the underflow compare, only the enables
+       wait for the checks, every reserved applied acknowledgment writes B, and the walker starts from a
+       registered acknowledgment-waiting bit. The routed partition keeps 98 ps of setup at the macro pins.
+   * - S6.3
+     - The protocol models no longer described the merge (Decisions 1, 2, 6, 7 and 8).
+     - high
+     - The models and their decisions follow the new merge (Protocol models).
+   * - S6.4
+     - A stored free bit beside three flags per pair would cost 256 flops, over the area left by the frozen
+       outline.
+     - medium
+     - Free is the AND of the three flags, 128 flops more than before. The routed area grew by 16 um2.
+   * - S6.5
+     - The odd flag could not tell an unused half from a retired one, so a lone extent would decrement B by 2,
+       and a take and write in one cycle could clear the flags that the write sets.
+     - medium
+     - B falls by the link state's count (1 or 2), and a take that writes a lone first extent sets the odd flag
+       at once.
+   * - S6.6
+     - With several descriptors per extent, or with failed writes, reservations of B grow and a waiting open
+       could wait without bound.
+     - medium
+     - An open that has waited two cycles holds admission, so every open is written by its fourth cycle. The
+       specification states the rate with more than one descriptor per extent as lower.
+   * - S6.7
+     - A pair cancelled as a reserved successor never got its left flag when the transfer ended in the pair
+       before it, so it leaked from the pool.
+     - low
+     - The walker sets the left flag when a transfer ends at a cancelled successor.
+   * - S6.8
+     - The interface promised 256 extents without acknowledgment, where the pool gives 254.
+     - low
+     - The interface states 254 and the rule for the next two extents (Latency and rate).
+   * - S6.9
+     - Forwarding of initialisation writes and opens, the flags' reset value and the reach of the admission
+       hold were not stated.
+     - low
+     - The forwarding registers capture every write with a valid bit, reset sets every flag, and the hold
+       reaches no read pin of C or B.

@@ -241,6 +241,14 @@ RTL freeze
 The RTL is frozen from the commit that added this section. Later RTL changes need a reason from a report, a
 review finding or a failing test. The outline is fixed with it.
 
+Two changes were made after freeze, both for findings of the second plan review (Design review, S5 and S6). The
+memory BIST controller refuses a start while a context is open instead of waiting for every engine to go idle,
+and a start queued behind flits that wait for an engine no longer closes ``ack_ready`` before it reaches the
+configuration unit. The acknowledgment merge keeps retirement in flags of the extent pool, so that C and B take
+at most one operation a cycle and one engine issues one descriptor a cycle. The outline did not change. The
+routed partition kept its frozen die at 53.1% utilization, with 128 flops more in the pool and 24 fewer in the
+merge.
+
 .. list-table:: Frozen outline
    :header-rows: 1
 
