@@ -6,7 +6,7 @@ now in the channel beside the spine.
 
 ::
 
-   [INFO GRT-9011] Tightest area (106.0, 153.9) (108.3, 156.2) um: 124% of what detailed routing can fill
+   tightest area (106.0, 153.9) to (108.3, 156.2) um, at 124% of the detailed router's capacity
    cut channel_middle    M2  163/330    M4  165/247    M6   89/185    nets 406
    overflow channel    horizontal   1503  vertical      2
 

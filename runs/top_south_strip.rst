@@ -7,7 +7,7 @@ met timing, but its global route overflowed, almost all of it horizontally in th
 
 ::
 
-   [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 436% near (173.3, 286.1) um.
+   13% of the die over the detailed router's capacity, up to 436% near (173.3, 286.1) um
    cut south_middle      M2  223/416    M4  257/312    M6  141/234    nets 567
    overflow south      horizontal  18570  vertical     76
 
