@@ -537,14 +537,24 @@ module rte_walker
 `ifndef SYNTHESIS
   // gate-level runs start from random state, so the checks wait for the first reset
   bit reset_seen;
+  int unsigned reset_length;
 
   initial begin
     reset_seen = 1'b0;
+    reset_length = 0;
   end
 
+  // a reset counts once it has lasted four cycles, longer than the random values that the reset pipeline
+  // holds at power-up
   always @(posedge clk) begin
     if (rst === 1'b1) begin
-      reset_seen <= 1'b1;
+      reset_length <= reset_length + 1;
+      if (reset_length >= 3) begin
+        reset_seen <= 1'b1;
+      end
+    end
+    else begin
+      reset_length <= 0;
     end
   end
 
