@@ -158,9 +158,18 @@ completion word follow in hexadecimal.
        message, zero-length codes first, in the first flit and in a later flit, length mismatch, failed writes, bad
        kinds, bad addresses, error counters read and cleared, reuse of a tag whose completion is queued, split
        acknowledgments. Eight rejected headers on each engine while ``cpl_ready`` is held at 0, and a zero-length
-       first code on each engine while another transfer of that engine waits for ``desc_ready``
-     - generation plus one on reuse, error counters exact while idle
-     - R5, R9, error causes, requests that meet
+       first code on each engine while another transfer of that engine waits for ``desc_ready``. Then, on each
+       engine, a transfer of 14 extents completes and its tag reopens with two extents, of which only the first is
+       acknowledged, and then twice more. A transfer of 12 extents on another tag of the engine follows, and while
+       its second flit is held back, acknowledgments name every slot of extents 2 to 13 of the first use, once with
+       that use's generation and once with the open one. Last, in 16 rounds, a transfer of four extents retires its
+       first pair with the rest held, and a transfer of two extents on another tag of the engine follows. A partial
+       acknowledgment of extent 2 and a duplicate of extent 0 arrive back to back, from 4 cycles before the second
+       header to 11 cycles after it, one cycle later in each round
+     - generation plus one on reuse, error counters exact while idle and after the slots of each engine, the
+       transfer on the other tag completed within 300 cycles of its last flit, the open tag within 100 cycles of
+       its last acknowledgment
+     - R5, R9, error causes, requests that meet, reused extent slots
    * - ``long``
      - A 512-extent message. A held acknowledgment while 700 extents stream through the same engine. A 512-extent
        message decoded while 120 held acknowledgments are returned to that engine. A 300-extent transfer whose
@@ -283,6 +292,10 @@ Not checked
   after reset.
 * ``engine_rate`` cannot see at the ports when the extent slots of engine 0 are all in use. Its window opens after
   600 descriptors, and the rate is counted over the whole window rather than over every 1,000 cycles in it.
+* The interface leaves the choice of extent slots to the engine. The acknowledgments of ``errors`` that name the
+  slots of an earlier transfer rely on the engine giving the same pairs to the next transfers, and the duplicate
+  that arrives back to back with a partial acknowledgment relies on meeting that transfer's first pair in one of
+  its rounds. Neither can be seen at the ports. The expected causes do not depend on either.
 * Seed 2 of ``random`` starts from the state that seed 1 and a reset leave, with generations carried on, and not
   from power-up.
 * The content of the memories after a memory test, and the write mask element of the test, are seen only through

@@ -916,6 +916,143 @@ module rte_tb;
     return -1;
   endfunction
 
+  // one descriptor an extent, and at least 2 bytes, so that a partial acknowledgment leaves bytes behind
+  function rte_message short_extents(int tag, int extents);
+    rte_message message;
+    message = new();
+    message.tag = 8'(tag);
+    message.cookie = next_cookie();
+    message.base = {$urandom, $urandom};
+    for (int k = 0; k < extents; k++)
+      message.add(random_range(2, 4096), random_range(-2, 2));
+    message.total = message.sum();
+    return message;
+  endfunction
+
+  task automatic wait_completion(int tag, longint after, int limit);
+    for (int waited = 0; waited < limit && transfer_cpl_cycle[tag] <= after; waited++)
+      @(negedge clk);
+    if (transfer_cpl_cycle[tag] <= after)
+      fail($sformatf("tag %02h: no completion %0d cycles after cycle %0d", tag, limit, after));
+  endtask
+
+  // Acknowledgments aimed at the slots of an earlier transfer of one tag while the tag is open again and a newer
+  // transfer of the engine holds those pairs. The newer transfer's second flit is held back, so the pair that it
+  // reserved for its extents 10 and 11 is taken but not written while they arrive.
+  task automatic reused_slot_acks(int engine);
+    ack_t previous[14];
+    ack_t retired;
+    rte_message newer;
+    int owner;
+    int other;
+    longint start_count;
+    logic [7:0] generation;
+    owner = pick_tag(engine);
+    tag_reserved[owner] = 1;
+    other = pick_tag(engine);
+    tag_reserved[other] = 1;
+    send_config(KIND_CONFIG_WRITE, REG_ACK_ERRORS, 0);
+
+    // first use of the slots, one whole acknowledgment an extent
+    hold_all_acks = 1;
+    start_count = desc_count;
+    send(short_extents(owner, 14));
+    wait_descriptors(start_count + 14, 300);
+    foreach (previous[k])
+      previous[k] = held_acks[held_index(owner, k)];
+    hold_all_acks = 0;
+    void'(release_acks(owner, -1, -1));
+    wait_quiet(500);
+
+    // the tag reopens with two extents, and the first retires while its partner holds the pair
+    hold_all_acks = 1;
+    start_count = desc_count;
+    send(short_extents(owner, 2));
+    wait_descriptors(start_count + 2, 300);
+    hold_all_acks = 0;
+    retired = held_acks[held_index(owner, 0)];
+    generation = retired.generation;
+    void'(release_acks(owner, 0, -1));
+    wait_cycles(20);
+    schedule_ack(retired, 1);
+    send_ack(retired.tag, generation, retired.slot, 0, 1, 0, 2);
+    wait_cycles(20);
+
+    // the newer transfer takes the freed pairs
+    newer = short_extents(other, 12);
+    start_count = desc_count;
+    note_message(newer);
+    push_flit(newer, 0);
+    wait_descriptors(start_count + 10, 300);
+    wait_cycles(10);
+
+    // the first use's generation, then the open one with indices past the open transfer
+    for (int k = 2; k < 14; k++) begin
+      send_ack(8'(owner), previous[k].generation, previous[k].slot, k, previous[k].length, 0, 1);
+      send_ack(8'(owner), generation, previous[k].slot, k, (k % 2 == 0) ? int'(previous[k].length) : 1, 0, 1);
+    end
+    wait_cycles(60);
+    push_flit(newer, 1);
+    wait_completion(other, header_cycle[other], 300);
+
+    // the open transfer completes on its own last acknowledgment
+    void'(release_acks(owner, 1, -1));
+    wait_completion(owner, header_cycle[owner], 100);
+    wait_quiet(500);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    wait_quiet(200);
+    tag_reserved[owner] = 0;
+    tag_reserved[other] = 0;
+  endtask
+
+  // A pair retired by an open transfer is taken again as the first pair of the engine's next transfer. A partial
+  // acknowledgment and a duplicate of the retired extent follow back to back, from 4 cycles before the header to
+  // rounds - 5 cycles after it, so that in one round the duplicate arrives while the partial acknowledgment holds back
+  // the new pair's initialisation.
+  task automatic taken_slot_acks(int engine, int rounds);
+    ack_t retired;
+    ack_t partial;
+    ack_t rest;
+    int owner;
+    int other;
+    int place;
+    longint start_count;
+    longint sent;
+    owner = pick_tag(engine);
+    tag_reserved[owner] = 1;
+    other = pick_tag(engine);
+    tag_reserved[other] = 1;
+    ack_in_order = 1;
+    for (int offset = -4; offset < rounds - 4; offset++) begin
+      hold_all_acks = 1;
+      start_count = desc_count;
+      send(short_extents(owner, 4));
+      wait_descriptors(start_count + 4, 300);
+      hold_all_acks = 0;
+      retired = held_acks[held_index(owner, 0)];
+      place = held_index(owner, 2);
+      partial = held_acks[place];
+      rest = partial;
+      partial.length = 13'd1;
+      rest.length = rest.length - 13'd1;
+      held_acks[place] = rest;
+      void'(release_acks(owner, 0, -1));
+      void'(release_acks(owner, 1, -1));
+      wait_cycles(30);
+      sent = cycle;
+      schedule_ack(partial, (offset < 0) ? 1 : offset + 1);
+      schedule_ack(retired, (offset < 0) ? 2 : offset + 2);
+      wait_cycles((offset < 0) ? -offset : 0);
+      send(short_extents(other, 2));
+      wait_completion(other, sent, 300);
+      void'(release_acks(owner, -1, -1));
+      wait_quiet(500);
+    end
+    ack_in_order = 0;
+    tag_reserved[owner] = 0;
+    tag_reserved[other] = 0;
+  endtask
+
   task automatic test_errors();
     rte_message message;
     ack_t old;
@@ -1140,6 +1277,12 @@ module rte_tb;
     wait_cycles(100);
     set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
     wait_quiet(1000);
+
+    // acknowledgments aimed at pairs that another transfer has taken
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reused_slot_acks(engine);
+      taken_slot_acks(engine, 16);
+    end
     finish_run();
   endtask
 
