@@ -3,99 +3,395 @@ Integration notes
 
 Bowenite-RTE is delivered as one hard block, ``rte_top``, with four placements of the partition ``rte_engine``
 inside it. The NIC holds one block for each port. This note lists what the chip must provide and what it may
-rely on. The behaviour at the ports is defined in the interface document (Bowenite-RTE interface).
+rely on. The behaviour at the ports is defined in the interface document (Bowenite-RTE interface), and the
+design of both levels in the specification (Bowenite-RTE specification).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases, one folder for each level.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle with its north-east corner removed for the PCIe controller, a quarter of the width by a
-third of the height. The notch is part of the die outline in the LEF and GDS, so no wire of the block enters it.
+The die is the polygon (0, 0), (0, 433.89), (166.536, 433.89), (166.536, 289.17), (222.048, 289.17),
+(222.048, 0) in um, a rectangle of 222.048 x 433.89 um whose north-east corner is removed for the PCIe
+controller. The notch is 55.512 um wide and 144.72 um tall, a quarter of the width and a third of the height.
+It is part of the die outline in the LEF and GDS, so no wire or cell of the block enters it.
 
-.. list-table::
+The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh over the whole die. The partitions
+take M1 to M6 under their outlines, and the top crosses them on M7. Chip-level routing can cross the block
+on M8 and M9 only where the supply mesh leaves tracks free, and is best kept off it.
+
+Every pin lies on the die edge, on a track of its layer. The table gives the pins of the routed top (final
+database of the top's layout flow), with coordinates from the south-west corner of the die. The bits of a bus
+are not placed in bit order, so the LEF of the hand-off gives the place of each pin.
+
+.. list-table:: Pins of the routed top
    :header-rows: 1
 
-   * - Pins
+   * - Ports
      - Edge
-   * - ``cts_*``, ``ack_*``
-     - south, from the receive pipeline
-   * - ``clk``, ``rst_n``
-     - south, at the central spine
-   * - ``desc_*``, ``cpl_*``
-     - north, west of the notch
-   * - ``scan_*``, ``test_mode``
+     - Layer
+     - Pins
+     - Stretch (um)
+   * - ``cts_data``
+     - south
+     - M5
+     - 512
+     - x 65.964 to 104.940 and 117.036 to 146.220, clear of the spine
+   * - ``cts_valid``, ``cts_ready``
+     - south
+     - M5
+     - 2
+     - x 99.468 and 99.564
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x 111.036, at the foot of the spine
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - x 112.044
+   * - ``ack_ready``, ``ack_valid``
+     - south
+     - M5
+     - 2
+     - x 146.316 and 146.412
+   * - ``ack_data``
+     - south
+     - M5
+     - 48
+     - x 148.044 to 159.660
+   * - ``desc_data``
+     - north
+     - M5
+     - 128
+     - x 19.788 to 159.372
+   * - ``desc_valid``, ``desc_ready``
+     - north
+     - M5
+     - 2
+     - x 159.084 and 159.180
+   * - ``cpl_valid``, ``cpl_ready``
+     - north
+     - M5
+     - 2
+     - x 159.468 and 159.564
+   * - ``cpl_data``
+     - north
+     - M5
+     - 64
+     - x 159.660 to 165.708, west of the notch
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``, chains of ``u_engine0`` and ``u_engine1``
      - west
+     - M4, M6
+     - 80
+     - y 0.780 to 11.628
+   * - ``scan_in[99:94]``, ``scan_out[99:94]``, the top's chains in the south strip
+     - west
+     - M4, M6
+     - 12
+     - y 23.820 to 24.396
+   * - ``test_mode``
+     - west
+     - M6
+     - 1
+     - y 151.568
+   * - ``scan_in[79:40]``, ``scan_out[79:40]``, chains of ``u_engine2`` and ``u_engine3``
+     - west
+     - M4, M6
+     - 80
+     - y 153.804 to 162.448
+   * - ``scan_en``
+     - west
+     - M6
+     - 1
+     - y 160.272
+   * - ``scan_in[93:80]``, ``scan_out[93:80]``, the top's chains in the north region
+     - west
+     - M4, M6
+     - 28
+     - y 289.644 to 291.088
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh. Chip-level routing may cross the
-block on M8 and M9 only where the supply mesh leaves tracks free; it is simplest kept off.
+The south pins lie on y = 0.042 um and the north pins on y = 433.848 um. No pin lies on the east edge or on the
+edges of the notch.
 
 Clock and reset
 ---------------
 
-``clk`` is the 800 MHz core clock. Port delays are budgeted from the mean clock arrival at the block's port
-registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's timing
-view states. There is no other clock and no asynchronous input.
+``clk`` is the 800 MHz core clock, with a period of 1.25 ns. There is no other clock and no asynchronous input.
+A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
+partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
+block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
+timing view states. In the whole sign-off of ``rte_top`` that mean arrival is 378.0 ps after the pin at SS,
+284.5 ps at TT and 230.6 ps at FF, and the 1,956 port registers lie within 6.5 ps of it at SS.
 
-``rst_n`` is synchronous, active low, and must be held low for at least 16 cycles. It must come from a register
-clocked by ``clk`` within the budget of 625 ps.
+``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
+clocked by ``clk``, within the input budget of 625 ps, and must be held low for at least 16 cycles. The
+interface document (Bowenite-RTE interface, Reset) sets these rules:
 
-A reset cuts every message in flight. The receive pipeline must discard the rest of a clear-to-send message that
-was cut by the reset, including a flit that it was offering when ``cts_ready`` fell, and must start with a header
-after the reset. The block cannot recognise a continuation flit, because later flits carry only extent codes. The
-transmit side may keep acknowledgments of transfers from before the reset; the block rejects them.
+* From the first edge that samples ``rst_n`` low, ``cts_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid``
+  are 0, and they stay 0 while ``rst_n`` is low and until the block is ready again.
+* A flit or acknowledgment accepted at that edge may be lost, and none is accepted after it. A descriptor or
+  completion offered at that edge may be taken or not, and its transfer is cut either way.
+* ``cts_ready`` and ``ack_ready`` rise within 8 cycles after the first edge that samples ``rst_n`` high.
+* The block then behaves as after power-up. All contexts are free, the queues are empty, the registers hold their
+  reset values and ``MBIST_RESULT`` is 0. The generations and the memories' contents are kept, and no operation
+  relies on the contents.
+* A reset cuts all open transfers. No descriptor or completion of a cut transfer follows, and its late
+  acknowledgments are rejected, each with an error completion that ``ACK_ERRORS`` counts.
+
+The receive pipeline must discard the rest of a clear-to-send message that a reset cut, including a flit that it
+was offering when ``cts_ready`` fell, and the first flit that it offers after the reset must be a header. The
+block cannot tell a header from a continuation flit, because later flits carry only extent codes, so a
+continuation offered after a reset is read as a header.
+
+Ports
+-----
+
+Each port pair follows a valid and ready handshake. A transfer takes place at a rising edge at which both are 1,
+and a sender holds ``valid`` and its data from the cycle it raises ``valid`` until the transfer. The inputs are
+registered at the pin and the outputs come from registers, except that ``desc_ready`` and ``cpl_ready`` drive
+the load enable of their output registers directly, so they are budgeted like data. The block raises
+``desc_valid`` and ``cpl_valid`` without waiting for ``ready``. The formats of flits, descriptors,
+acknowledgments and completions, the configuration registers and the ordering rules are those of the interface
+document.
 
 Timing budgets
 --------------
 
-.. list-table::
+The table gives the port budgets of the top's constraints in ``func`` and ``mbist``. An input delay is the time
+that the chip's part of the path may take, and an output delay the time that the chip's part after the pin may
+take, both counted from the mean clock arrival at the block's registers. The least delay of each port is 0,
+so an input must hold its value until that mean arrival, and the block holds each output as long. The block's
+part of each path keeps the rest of the period, and is timed with 35 ps of setup and 10 ps of hold
+uncertainty and with cells and wires derated by 5%.
+
+.. list-table:: Port budgets of ``rte_top``
    :header-rows: 1
 
    * - Ports
-     - Input delay (max)
-     - Output delay (max)
-     - Note
-   * - ``cts_*``
-     - 500 ps
-     - 500 ps
-     - receive pipeline, south
-   * - ``ack_*``
-     - 550 ps
-     - 550 ps
-     - transmit side, south
-   * - ``desc_*``
-     - 650 ps
-     - 650 ps
-     - the packetizer lies past the notch
-   * - ``cpl_*``
-     - 600 ps
-     - 600 ps
-     - host queue manager
-   * - ``rst_n``, ``scan_en``, ``test_mode``
-     - 625 ps
-     - none
-     - in the functional and BIST modes
-   * - every port in scan shift
-     - 2,500 ps
-     - 2,500 ps
-     - 100 MHz shift clock
+     - Direction
+     - Edge
+     - Delay (ps)
+   * - ``cts_valid``, ``cts_data``
+     - in
+     - south
+     - 500
+   * - ``cts_ready``
+     - out
+     - south
+     - 500
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - south
+     - 550
+   * - ``ack_ready``
+     - out
+     - south
+     - 550
+   * - ``desc_valid``, ``desc_data``
+     - out
+     - north
+     - 650
+   * - ``desc_ready``
+     - in
+     - north
+     - 650
+   * - ``cpl_valid``, ``cpl_data``
+     - out
+     - north
+     - 600
+   * - ``cpl_ready``
+     - in
+     - north
+     - 600
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - south and west
+     - 625
+   * - ``scan_out``
+     - out
+     - west
+     - 625
+   * - all ports in ``shift``, with ``clk`` at 10 ns
+     - in and out
+     -
+     - 2,500
 
-Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``desc_ready`` and
-``cpl_ready`` drive the load enable of the output registers directly, so they must arrive within their budgets
-like data.
+The inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and the outputs with a load of 4 fF. A chip that
+drives harder or loads more must time the pins again. In ``func`` and ``mbist`` the block takes ``scan_en`` and
+``test_mode`` as constant 0, so both must be settled before operation starts.
 
-Test
+The partitions are timed at the top by their Liberty views. The timing of both levels as one design is
+described in the specification (Bowenite-RTE specification, Flat timing).
+
+Port budgets of rte_engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives, for each port group of ``rte_engine``, the budget of the partition's constraints and what
+the routed top leaves of it.
+
+Scan
 ----
 
-Scan uses 100 chains, ``scan_in[20k+19:20k]`` and ``scan_out[20k+19:20k]`` for engine *k* and bits 99 to 80 for
-the top, each at most 400 flops. Shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The ASAP7 scan flop
-has only an inverting output, so a chain inverts its data at every flop; the pattern generator must allow for it.
+The block has 100 scan chains. ``scan_in[20k+19:20k]`` and ``scan_out[20k+19:20k]`` carry the 20 chains of
+``u_engine``\ *k*, and bits 99 to 80 carry the 20 chains of the top. A partition's chain runs from the top's pin
+to the partition and back through buffers alone. Shift runs with ``scan_en`` and ``test_mode`` at 1 and ``clk``
+at up to 100 MHz. ``test_mode`` opens all clock gates and holds the write and read enables of the macros low,
+so that shifting cannot write an SRAM. Both must be 0 in operation and during the memory BIST. Capture is timed
+in ``func``.
 
-The memory BIST is started in band, by a configuration write, and answers on the completion port. The block
-must be idle: a start while a transfer is open is refused. See the interface document, section Memory BIST.
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops in a chain
+     - From ``scan_in`` to ``scan_out``
+   * - 12 of each partition, chains 0, 1, 3, 5, 6, 8, 10, 11, 13, 15, 16 and 18
+     - bits ``20k`` plus the chain number
+     - 352
+     - upright
+   * - 8 of each partition, chains 2, 4, 7, 9, 12, 14, 17 and 19
+     - bits ``20k`` plus the chain number
+     - 353
+     - inverted
+   * - 14 of the top in the north region
+     - bits 80 to 93
+     - 321
+     - inverted
+   * - 1 of the top in the south strip
+     - bit 94
+     - 295
+     - inverted
+   * - 5 of the top in the south strip
+     - bits 95 to 99
+     - 296
+     - upright
+
+The lengths of the partition's chains come from the scan report of the partition's final stage, and those of the
+top's chains from the layout check of the routed top. Together the chains hold 34,461 flops, 7,048 in each
+partition and 6,269 in the top. The ASAP7 scan flop has only an inverting output, so each flop inverts the data
+that it passes on and a chain of odd length inverts from ``scan_in`` to ``scan_out``. A trace of the routed
+netlists of both levels finds no inverter on any chain, so the table holds for the pins of the block. The
+pattern generator must allow for the inversion.
+
+Memory BIST
+-----------
+
+The memory BIST tests all 20 macros in band. The interface document (Bowenite-RTE interface, Memory BIST) defines
+it, and this section gives what the chip must arrange.
+
+The test is started by a configuration write of 1 in bit 0 of ``MBIST_CONTROL`` (address 0x04). ``cts_ready``
+is 0 from the edge that accepts the start, and ``ack_ready`` falls at the latest when the start reaches the
+configuration unit, behind the flits accepted before it. Descriptors and completions already queued still
+leave, so ``desc_ready`` and ``cpl_ready`` must keep draining them. The block then settles and starts the test
+only if all contexts are free. A start while a transfer is open is refused with a configuration response of
+status ``MBIST_REFUSED`` (0x03) and data 0, unless the acknowledgments accepted before ``ack_ready`` fell close
+that transfer while the block settles. After a refusal the ports reopen and the open transfers go on as if the
+start had not been sent. The chip should therefore start the test with no transfer open.
+
+The test runs March C- on a solid and on a checkerboard background over all words of the 20 macros, and then
+checks the write mask of each engine's C macro. While it runs, ``desc_valid`` is 0 and no completion leaves but
+its own response. The result is a configuration response on the completion port with status ``OK`` (0x00) or
+``MBIST_FAILED`` (0x02), whose data holds the fail flag of macro *m* of engine *k* in bit ``5k + m``.
+``MBIST_RESULT`` (address 0x05) keeps the same flags. The engines are then as after reset, but for the memories'
+contents, and the ports reopen.
+
+The interface document bounds the test at 20,000 cycles from the edge at which ``ack_ready`` falls to the
+response. The longest test of the testbench in the whole sign-off of ``rte_top`` took 3,144 cycles.
 
 Power
 -----
 
-The supply is fed from bumps on M9 over the block. Static IR drop is held to 2% at the top and 1% in each
-partition, so that the two together stay within 3%. The figures assume a bump array on M9 whose pitch and
-position are stated in the top floorplan section of the specification; a chip that feeds the block differently
-must check the drop again.
+The block has one supply pair, VDD and VSS, fed from bumps on M9 over the block. The top's M7 straps join the
+partitions' M6 straps, and M8 and M9 carry the supply alone. In the routed top their straps are 2.0 um wide at a
+pitch of 10 um for each pair, and on M9 the VSS straps lie at x = 2 + 10k um and the VDD straps at
+x = 7 + 10k um.
+
+The drop figures of the whole sign-off of ``rte_top`` rest on an assumed bump array. Each net has an array on a 40 um grid, each bump a 16 um pad
+on an M9 strap of that net. A bump is placed at each grid point whose centre lies inside the die, and none in
+the notch. The drop analysis feeds each strap at five points under its pad, 4 um apart.
+
+.. list-table:: Assumed bumps
+   :header-rows: 1
+
+   * - Net
+     - Centres (um)
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 27 + 40i, y = 20 + 40j
+     - 51
+     - 255
+   * - VSS
+     - x = 42 + 40i, y = 40 + 40j
+     - 47
+     - 235
+
+The nearest bumps of the two nets lie 25 um apart. The VSS pads centred at x = 162 um and y = 320, 360 and 400 um
+reach 3.5 um past the notch edge at x = 166.536 um, so a chip with real bumps there must keep them out of the
+notch. A chip that feeds the block in any other way must analyse the drop again.
+
+Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
+3%. The whole sign-off of ``rte_top`` finds 1.96% on VDD, worst in ``u_engine3`` under the notch, and 1.70% on
+VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed bumps. The whole sign-off of
+``rte_engine`` finds 0.76% on VDD and 0.70% on VSS in the partition, both worst at macro A, with ideal supplies
+at the partition's M6 supply pins. Added together, the worst drops come to at most 2.73% on VDD and 2.40% on
+VSS.
+
+The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
+cell delays, so glitch power is left out.
+
+.. list-table:: Power at the sign-off workload (mW)
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Macros
+   * - ``rte_engine``
+     - whole sign-off of ``rte_engine``
+     - 35.91
+     - 27.27
+     - 1.97
+     - 0.67
+     - 28.19
+   * - ``rte_top``
+     - whole sign-off of ``rte_top``
+     - 154.25
+     - 7.49
+     - 3.06
+     - 0.05
+     - 143.66
+
+In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
+28.19 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
+128-word macro and 0.9 mW for each 64-word one), which is not split by kind. At the top, the macros are the four
+partitions, each counted with the 35.91 mW of the partition's run and not split by kind, so the top's own logic
+takes the 10.60 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
+
+Not checked
+-----------
+
+The hand-off views and the sign-off runs do not cover the following, and the chip team must judge each of them:
+
+* The SRAM macros have a typical-corner view only. Their timing at SS and FF is scaled by a derate of 10%, so
+  each slack on a path through a macro, and each figure of power and drop, is an estimate.
+* The kit has one set of extraction rules, which serves the slow and the fast corner alike. The corners differ
+  in their cells and not in their wires.
+* The drop analysis is static. Dynamic drop and electromigration are not analysed.
+* No signal integrity or crosstalk analysis is run.
+* The design rule check runs on the block alone, on a sample of its windows (203 of 1,012 in the whole
+  sign-off of ``rte_top`` and 36 of 143 in that of ``rte_engine``). Markers of the rules that the kit's stock
+  blocks also break are not judged. The merged GDS is not checked against its neighbours on the chip.
+* The kit has no LVS deck. The layout versus schematic check traces the metal and vias of the GDS to the cells'
+  pins and extracts no devices. At the top the partitions are traced to their pins and not checked inside,
+  and the check of the partition stands for them. The macros have no layout and are taken as their LEF pins.

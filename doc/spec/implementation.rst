@@ -490,6 +490,236 @@ The worst setup path runs from the decode lanes' pending total to their remainin
 register, and between registers it is a scan hop. Every path into or out of a macro pin keeps at least 128.0 ps
 at SS on the flow's extraction, against the 60 ps that it must.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirements planned 26,000 cells for each partition and 15,000 for the top's own logic. The synthesis of
+the partition gives 28,087 cells, 8% over the plan, and the synthesis of the top gives 19,834, 32% over. The
+outline was derived from the 26,945 cells of the netlist at freeze (see Partition floorplan). The present
+netlist has 104 flops more, the 128 added to the pool and the 24 taken from the merge after freeze.
+
+The figures by unit come from the synthesis of each unit alone. Each unit is synthesized as the top by the
+project's synthesis script at the 1,250 ps clock, with the parameters that its enclosing module passes
+(``LANES`` = 4 for ``rte_decode`` and ``rte_extent_queue``). These runs read constraints with the clock, its
+uncertainty, the input driver and the output load of the level, and no port delays. Each level is synthesized
+once more under its flow constraints with all of its units as black boxes, which gives the logic of the level's
+own module. Flops are counted in the flat netlists by name, since each register keeps the instance path of its
+unit, and each unit alone has the same count.
+
+.. list-table:: Partition, synthesis of each unit alone
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+     - Share of the cells
+   * - ``u_pool``
+     - ``rte_extent_pool``
+     - 7,632
+     - 1,664
+     - 26.6%
+   * - ``u_walker``
+     - ``rte_walker``
+     - 4,597
+     - 524
+     - 16.0%
+   * - ``u_decode``
+     - ``rte_decode``
+     - 4,088
+     - 819
+     - 14.2%
+   * - ``u_merge``, with its acknowledgment queue (389 cells, 201 flops)
+     - ``rte_ack_merge``
+     - 2,904
+     - 720
+     - 10.1%
+   * - ``u_flit_buffer``
+     - ``rte_flit_buffer``
+     - 2,609
+     - 1,544
+     - 9.1%
+   * - ``u_queue``
+     - ``rte_extent_queue``
+     - 2,285
+     - 1,046
+     - 8.0%
+   * - ``u_contexts``
+     - ``rte_context_table``
+     - 1,973
+     - 576
+     - 6.9%
+   * - ``u_writer``
+     - ``rte_table_writer``
+     - 1,251
+     - 119
+     - 4.4%
+   * - ``u_e0``, ``u_e1``, ``u_c``, ``u_a``, ``u_b``
+     - ``rte_sram_128x64`` (146 cells), ``rte_sram_64x64`` (144 cells)
+     - 726
+     - 0
+     - 2.5%
+   * - ``u_collar``
+     - ``rte_bist_collar``
+     - 611
+     - 33
+     - 2.1%
+   * - the partition's own logic
+     - ``rte_engine``
+     - 48
+     - 3
+     - 0.2%
+   * - sum of the units
+     -
+     - 28,724
+     - 7,048
+     - 100%
+   * - flat netlist
+     -
+     - 28,087
+     - 7,048
+     -
+   * - plan
+     -
+     - 26,000
+     -
+     -
+
+.. list-table:: Top, synthesis of each unit alone
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+     - Share of the cells
+   * - ``u_egress``
+     - ``rte_egress``
+     - 12,558
+     - 3,966
+     - 61.8%
+   * - ``u_ingress``
+     - ``rte_ingress``
+     - 6,013
+     - 1,775
+     - 29.6%
+   * - ``u_config``
+     - ``rte_config``
+     - 1,443
+     - 455
+     - 7.1%
+   * - ``u_mbist``
+     - ``rte_mbist``
+     - 292
+     - 73
+     - 1.4%
+   * - the top's own logic
+     - ``rte_top``
+     - 20
+     - 0
+     - 0.1%
+   * - sum of the units
+     -
+     - 20,326
+     - 6,269
+     - 100%
+   * - flat netlist
+     -
+     - 19,834
+     - 6,269
+     -
+   * - plan
+     -
+     - 15,000
+     -
+     -
+
+The units alone come to 637 cells (2.3%) more than the flat partition and 492 (2.5%) more than the flat top.
+Synthesis maps the logic on both sides of a unit's edge together in the flat netlist, and a unit alone also
+buffers and ties its ports, which accounts for 434 of the partition's 637. The flops agree exactly.
+
+The top is mostly queues. A finer split cannot be taken from runs of the queues alone, because the egress's
+queues, output stages and arbiters alone come to 23% more cells than the egress alone. The flat netlist of the
+top is split instead. Each gate joins the unit whose registers its output reaches through logic, or, where it
+reaches several, the unit whose registers drive it. The 673 gates that both reach and come from several units
+stay shared. Taking the driving unit first gives the egress groups within 0.5% and moves about 570 cells to the
+ingress's skid queues, most of them from the rest of the ingress. By unit, the split gives the egress, the
+ingress, the configuration unit and the BIST controller 12,277, 5,813, 1,336 and 257 cells, 2% to 12% fewer
+than each has alone.
+
+.. list-table:: Top, flat netlist split by unit
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Flops
+     - Share of the cells
+   * - egress receive queues, four for descriptors and five for completions and responses, four entries each
+     - 8,165
+     - 3,336
+     - 41.2%
+   * - egress output stages, the output register and two-entry queue of both output ports
+     - 3,446
+     - 586
+     - 17.4%
+   * - ingress skid queues, two entries for flits and two for acknowledgments
+     - 3,219
+     - 1,140
+     - 16.2%
+   * - configuration packet queue, four entries
+     - 562
+     - 268
+     - 2.8%
+   * - rest of the ingress (head registers, message tracking, steering, credits, reset pipeline)
+     - 2,476
+     - 635
+     - 12.5%
+   * - arbiters, configuration registers, BIST controller and the top's own logic
+     - 1,293
+     - 304
+     - 6.5%
+   * - shared by several units
+     - 673
+     - 0
+     - 3.4%
+   * - flat netlist
+     - 19,834
+     - 6,269
+     - 100%
+
+The queues take 15,392 cells (78%) and 5,330 of the 6,269 flops. The nine receive queues of the egress alone
+take 8,165 cells, more than the 4,834 by which the top exceeds its plan.
+
+The layout adds cells that synthesis does not see. In the final database of the top's layout flow the top has
+28,773 cells without taps and fill, as the whole sign-off of ``rte_top`` counts too, and the broadcast to both
+columns (see Crossing buses) takes 1,888 of them.
+
+.. list-table:: Top, final database of the layout flow, taps and fill left out
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - cells of the synthesized netlist
+     - 19,782 of 19,834
+   * - column drivers of ``flit_*`` and ``ack_*``
+     - 1,128
+   * - repeaters and receivers of the south row's ``desc_*`` and ``cpl_*``
+     - 760
+   * - hold buffers
+     - 2,883
+   * - other repair buffers, for slew, load, wire length and timing
+     - 3,040
+   * - port buffers, the 40 of the top's scan chains included
+     - 963
+   * - clock tree and the partitions' clock trunk
+     - 217
+   * - total
+     - 28,773
+
+The routed partition has 33,470 cells without taps and fill in the whole sign-off of ``rte_engine``. Of these,
+27,428 are cells of the synthesized netlist, 2,764 hold buffers, 2,180 other repair buffers with the scan enable
+tree among them, 829 port buffers and 269 clock buffers, by the names in the partition's final database.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
