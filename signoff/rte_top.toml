@@ -42,57 +42,57 @@ lib = { slow = "build/flow/rte_engine/views/rte_engine_ss.lib", typical = "build
 # the assumed bumps of the top floorplan, each a 16 um pad on an M9 strap of its own net, which it feeds at five
 # points under the pad; written by flow/rte_top/bumps.tcl from the partition's LEF
 sources.VDD = [
-  ["M9", 27.0, 12.0], ["M9", 27.0, 16.0], ["M9", 27.0, 20.0], ["M9", 27.0, 24.0], ["M9", 27.0, 28.0],
-  ["M9", 27.0, 52.0], ["M9", 27.0, 56.0], ["M9", 27.0, 60.0], ["M9", 27.0, 64.0], ["M9", 27.0, 68.0],
-  ["M9", 27.0, 92.0], ["M9", 27.0, 96.0], ["M9", 27.0, 100.0], ["M9", 27.0, 104.0], ["M9", 27.0, 108.0],
-  ["M9", 27.0, 132.0], ["M9", 27.0, 136.0], ["M9", 27.0, 140.0], ["M9", 27.0, 144.0], ["M9", 27.0, 148.0],
-  ["M9", 27.0, 172.0], ["M9", 27.0, 176.0], ["M9", 27.0, 180.0], ["M9", 27.0, 184.0], ["M9", 27.0, 188.0],
-  ["M9", 27.0, 212.0], ["M9", 27.0, 216.0], ["M9", 27.0, 220.0], ["M9", 27.0, 224.0], ["M9", 27.0, 228.0],
-  ["M9", 27.0, 252.0], ["M9", 27.0, 256.0], ["M9", 27.0, 260.0], ["M9", 27.0, 264.0], ["M9", 27.0, 268.0],
-  ["M9", 27.0, 292.0], ["M9", 27.0, 296.0], ["M9", 27.0, 300.0], ["M9", 27.0, 304.0], ["M9", 27.0, 308.0],
-  ["M9", 27.0, 332.0], ["M9", 27.0, 336.0], ["M9", 27.0, 340.0], ["M9", 27.0, 344.0], ["M9", 27.0, 348.0],
-  ["M9", 27.0, 372.0], ["M9", 27.0, 376.0], ["M9", 27.0, 380.0], ["M9", 27.0, 384.0], ["M9", 27.0, 388.0],
-  ["M9", 27.0, 412.0], ["M9", 27.0, 416.0], ["M9", 27.0, 420.0], ["M9", 27.0, 424.0], ["M9", 27.0, 428.0],
-  ["M9", 67.0, 12.0], ["M9", 67.0, 16.0], ["M9", 67.0, 20.0], ["M9", 67.0, 24.0], ["M9", 67.0, 28.0],
-  ["M9", 67.0, 52.0], ["M9", 67.0, 56.0], ["M9", 67.0, 60.0], ["M9", 67.0, 64.0], ["M9", 67.0, 68.0],
-  ["M9", 67.0, 92.0], ["M9", 67.0, 96.0], ["M9", 67.0, 100.0], ["M9", 67.0, 104.0], ["M9", 67.0, 108.0],
-  ["M9", 67.0, 132.0], ["M9", 67.0, 136.0], ["M9", 67.0, 140.0], ["M9", 67.0, 144.0], ["M9", 67.0, 148.0],
-  ["M9", 67.0, 172.0], ["M9", 67.0, 176.0], ["M9", 67.0, 180.0], ["M9", 67.0, 184.0], ["M9", 67.0, 188.0],
-  ["M9", 67.0, 212.0], ["M9", 67.0, 216.0], ["M9", 67.0, 220.0], ["M9", 67.0, 224.0], ["M9", 67.0, 228.0],
-  ["M9", 67.0, 252.0], ["M9", 67.0, 256.0], ["M9", 67.0, 260.0], ["M9", 67.0, 264.0], ["M9", 67.0, 268.0],
-  ["M9", 67.0, 292.0], ["M9", 67.0, 296.0], ["M9", 67.0, 300.0], ["M9", 67.0, 304.0], ["M9", 67.0, 308.0],
-  ["M9", 67.0, 332.0], ["M9", 67.0, 336.0], ["M9", 67.0, 340.0], ["M9", 67.0, 344.0], ["M9", 67.0, 348.0],
-  ["M9", 67.0, 372.0], ["M9", 67.0, 376.0], ["M9", 67.0, 380.0], ["M9", 67.0, 384.0], ["M9", 67.0, 388.0],
-  ["M9", 67.0, 412.0], ["M9", 67.0, 416.0], ["M9", 67.0, 420.0], ["M9", 67.0, 424.0], ["M9", 67.0, 428.0],
-  ["M9", 107.0, 12.0], ["M9", 107.0, 16.0], ["M9", 107.0, 20.0], ["M9", 107.0, 24.0], ["M9", 107.0, 28.0],
-  ["M9", 107.0, 52.0], ["M9", 107.0, 56.0], ["M9", 107.0, 60.0], ["M9", 107.0, 64.0], ["M9", 107.0, 68.0],
-  ["M9", 107.0, 92.0], ["M9", 107.0, 96.0], ["M9", 107.0, 100.0], ["M9", 107.0, 104.0], ["M9", 107.0, 108.0],
-  ["M9", 107.0, 132.0], ["M9", 107.0, 136.0], ["M9", 107.0, 140.0], ["M9", 107.0, 144.0], ["M9", 107.0, 148.0],
-  ["M9", 107.0, 172.0], ["M9", 107.0, 176.0], ["M9", 107.0, 180.0], ["M9", 107.0, 184.0], ["M9", 107.0, 188.0],
-  ["M9", 107.0, 212.0], ["M9", 107.0, 216.0], ["M9", 107.0, 220.0], ["M9", 107.0, 224.0], ["M9", 107.0, 228.0],
-  ["M9", 107.0, 252.0], ["M9", 107.0, 256.0], ["M9", 107.0, 260.0], ["M9", 107.0, 264.0], ["M9", 107.0, 268.0],
-  ["M9", 107.0, 292.0], ["M9", 107.0, 296.0], ["M9", 107.0, 300.0], ["M9", 107.0, 304.0], ["M9", 107.0, 308.0],
-  ["M9", 107.0, 332.0], ["M9", 107.0, 336.0], ["M9", 107.0, 340.0], ["M9", 107.0, 344.0], ["M9", 107.0, 348.0],
-  ["M9", 107.0, 372.0], ["M9", 107.0, 376.0], ["M9", 107.0, 380.0], ["M9", 107.0, 384.0], ["M9", 107.0, 388.0],
-  ["M9", 107.0, 412.0], ["M9", 107.0, 416.0], ["M9", 107.0, 420.0], ["M9", 107.0, 424.0], ["M9", 107.0, 428.0],
-  ["M9", 147.0, 12.0], ["M9", 147.0, 16.0], ["M9", 147.0, 20.0], ["M9", 147.0, 24.0], ["M9", 147.0, 28.0],
-  ["M9", 147.0, 52.0], ["M9", 147.0, 56.0], ["M9", 147.0, 60.0], ["M9", 147.0, 64.0], ["M9", 147.0, 68.0],
-  ["M9", 147.0, 92.0], ["M9", 147.0, 96.0], ["M9", 147.0, 100.0], ["M9", 147.0, 104.0], ["M9", 147.0, 108.0],
-  ["M9", 147.0, 132.0], ["M9", 147.0, 136.0], ["M9", 147.0, 140.0], ["M9", 147.0, 144.0], ["M9", 147.0, 148.0],
-  ["M9", 147.0, 172.0], ["M9", 147.0, 176.0], ["M9", 147.0, 180.0], ["M9", 147.0, 184.0], ["M9", 147.0, 188.0],
-  ["M9", 147.0, 212.0], ["M9", 147.0, 216.0], ["M9", 147.0, 220.0], ["M9", 147.0, 224.0], ["M9", 147.0, 228.0],
-  ["M9", 147.0, 252.0], ["M9", 147.0, 256.0], ["M9", 147.0, 260.0], ["M9", 147.0, 264.0], ["M9", 147.0, 268.0],
-  ["M9", 147.0, 292.0], ["M9", 147.0, 296.0], ["M9", 147.0, 300.0], ["M9", 147.0, 304.0], ["M9", 147.0, 308.0],
-  ["M9", 147.0, 332.0], ["M9", 147.0, 336.0], ["M9", 147.0, 340.0], ["M9", 147.0, 344.0], ["M9", 147.0, 348.0],
-  ["M9", 147.0, 372.0], ["M9", 147.0, 376.0], ["M9", 147.0, 380.0], ["M9", 147.0, 384.0], ["M9", 147.0, 388.0],
-  ["M9", 147.0, 412.0], ["M9", 147.0, 416.0], ["M9", 147.0, 420.0], ["M9", 147.0, 424.0], ["M9", 147.0, 428.0],
-  ["M9", 187.0, 12.0], ["M9", 187.0, 16.0], ["M9", 187.0, 20.0], ["M9", 187.0, 24.0], ["M9", 187.0, 28.0],
-  ["M9", 187.0, 52.0], ["M9", 187.0, 56.0], ["M9", 187.0, 60.0], ["M9", 187.0, 64.0], ["M9", 187.0, 68.0],
-  ["M9", 187.0, 92.0], ["M9", 187.0, 96.0], ["M9", 187.0, 100.0], ["M9", 187.0, 104.0], ["M9", 187.0, 108.0],
-  ["M9", 187.0, 132.0], ["M9", 187.0, 136.0], ["M9", 187.0, 140.0], ["M9", 187.0, 144.0], ["M9", 187.0, 148.0],
-  ["M9", 187.0, 172.0], ["M9", 187.0, 176.0], ["M9", 187.0, 180.0], ["M9", 187.0, 184.0], ["M9", 187.0, 188.0],
-  ["M9", 187.0, 212.0], ["M9", 187.0, 216.0], ["M9", 187.0, 220.0], ["M9", 187.0, 224.0], ["M9", 187.0, 228.0],
-  ["M9", 187.0, 252.0], ["M9", 187.0, 256.0], ["M9", 187.0, 260.0], ["M9", 187.0, 264.0], ["M9", 187.0, 268.0],
+  ["M9", 30.0, 12.0], ["M9", 30.0, 16.0], ["M9", 30.0, 20.0], ["M9", 30.0, 24.0], ["M9", 30.0, 28.0],
+  ["M9", 30.0, 52.0], ["M9", 30.0, 56.0], ["M9", 30.0, 60.0], ["M9", 30.0, 64.0], ["M9", 30.0, 68.0],
+  ["M9", 30.0, 92.0], ["M9", 30.0, 96.0], ["M9", 30.0, 100.0], ["M9", 30.0, 104.0], ["M9", 30.0, 108.0],
+  ["M9", 30.0, 132.0], ["M9", 30.0, 136.0], ["M9", 30.0, 140.0], ["M9", 30.0, 144.0], ["M9", 30.0, 148.0],
+  ["M9", 30.0, 172.0], ["M9", 30.0, 176.0], ["M9", 30.0, 180.0], ["M9", 30.0, 184.0], ["M9", 30.0, 188.0],
+  ["M9", 30.0, 212.0], ["M9", 30.0, 216.0], ["M9", 30.0, 220.0], ["M9", 30.0, 224.0], ["M9", 30.0, 228.0],
+  ["M9", 30.0, 252.0], ["M9", 30.0, 256.0], ["M9", 30.0, 260.0], ["M9", 30.0, 264.0], ["M9", 30.0, 268.0],
+  ["M9", 30.0, 292.0], ["M9", 30.0, 296.0], ["M9", 30.0, 300.0], ["M9", 30.0, 304.0], ["M9", 30.0, 308.0],
+  ["M9", 30.0, 332.0], ["M9", 30.0, 336.0], ["M9", 30.0, 340.0], ["M9", 30.0, 344.0], ["M9", 30.0, 348.0],
+  ["M9", 30.0, 372.0], ["M9", 30.0, 376.0], ["M9", 30.0, 380.0], ["M9", 30.0, 384.0], ["M9", 30.0, 388.0],
+  ["M9", 30.0, 412.0], ["M9", 30.0, 416.0], ["M9", 30.0, 420.0], ["M9", 30.0, 424.0], ["M9", 30.0, 428.0],
+  ["M9", 70.0, 12.0], ["M9", 70.0, 16.0], ["M9", 70.0, 20.0], ["M9", 70.0, 24.0], ["M9", 70.0, 28.0],
+  ["M9", 70.0, 52.0], ["M9", 70.0, 56.0], ["M9", 70.0, 60.0], ["M9", 70.0, 64.0], ["M9", 70.0, 68.0],
+  ["M9", 70.0, 92.0], ["M9", 70.0, 96.0], ["M9", 70.0, 100.0], ["M9", 70.0, 104.0], ["M9", 70.0, 108.0],
+  ["M9", 70.0, 132.0], ["M9", 70.0, 136.0], ["M9", 70.0, 140.0], ["M9", 70.0, 144.0], ["M9", 70.0, 148.0],
+  ["M9", 70.0, 172.0], ["M9", 70.0, 176.0], ["M9", 70.0, 180.0], ["M9", 70.0, 184.0], ["M9", 70.0, 188.0],
+  ["M9", 70.0, 212.0], ["M9", 70.0, 216.0], ["M9", 70.0, 220.0], ["M9", 70.0, 224.0], ["M9", 70.0, 228.0],
+  ["M9", 70.0, 252.0], ["M9", 70.0, 256.0], ["M9", 70.0, 260.0], ["M9", 70.0, 264.0], ["M9", 70.0, 268.0],
+  ["M9", 70.0, 292.0], ["M9", 70.0, 296.0], ["M9", 70.0, 300.0], ["M9", 70.0, 304.0], ["M9", 70.0, 308.0],
+  ["M9", 70.0, 332.0], ["M9", 70.0, 336.0], ["M9", 70.0, 340.0], ["M9", 70.0, 344.0], ["M9", 70.0, 348.0],
+  ["M9", 70.0, 372.0], ["M9", 70.0, 376.0], ["M9", 70.0, 380.0], ["M9", 70.0, 384.0], ["M9", 70.0, 388.0],
+  ["M9", 70.0, 412.0], ["M9", 70.0, 416.0], ["M9", 70.0, 420.0], ["M9", 70.0, 424.0], ["M9", 70.0, 428.0],
+  ["M9", 110.0, 12.0], ["M9", 110.0, 16.0], ["M9", 110.0, 20.0], ["M9", 110.0, 24.0], ["M9", 110.0, 28.0],
+  ["M9", 110.0, 52.0], ["M9", 110.0, 56.0], ["M9", 110.0, 60.0], ["M9", 110.0, 64.0], ["M9", 110.0, 68.0],
+  ["M9", 110.0, 92.0], ["M9", 110.0, 96.0], ["M9", 110.0, 100.0], ["M9", 110.0, 104.0], ["M9", 110.0, 108.0],
+  ["M9", 110.0, 132.0], ["M9", 110.0, 136.0], ["M9", 110.0, 140.0], ["M9", 110.0, 144.0], ["M9", 110.0, 148.0],
+  ["M9", 110.0, 172.0], ["M9", 110.0, 176.0], ["M9", 110.0, 180.0], ["M9", 110.0, 184.0], ["M9", 110.0, 188.0],
+  ["M9", 110.0, 212.0], ["M9", 110.0, 216.0], ["M9", 110.0, 220.0], ["M9", 110.0, 224.0], ["M9", 110.0, 228.0],
+  ["M9", 110.0, 252.0], ["M9", 110.0, 256.0], ["M9", 110.0, 260.0], ["M9", 110.0, 264.0], ["M9", 110.0, 268.0],
+  ["M9", 110.0, 292.0], ["M9", 110.0, 296.0], ["M9", 110.0, 300.0], ["M9", 110.0, 304.0], ["M9", 110.0, 308.0],
+  ["M9", 110.0, 332.0], ["M9", 110.0, 336.0], ["M9", 110.0, 340.0], ["M9", 110.0, 344.0], ["M9", 110.0, 348.0],
+  ["M9", 110.0, 372.0], ["M9", 110.0, 376.0], ["M9", 110.0, 380.0], ["M9", 110.0, 384.0], ["M9", 110.0, 388.0],
+  ["M9", 110.0, 412.0], ["M9", 110.0, 416.0], ["M9", 110.0, 420.0], ["M9", 110.0, 424.0], ["M9", 110.0, 428.0],
+  ["M9", 150.0, 12.0], ["M9", 150.0, 16.0], ["M9", 150.0, 20.0], ["M9", 150.0, 24.0], ["M9", 150.0, 28.0],
+  ["M9", 150.0, 52.0], ["M9", 150.0, 56.0], ["M9", 150.0, 60.0], ["M9", 150.0, 64.0], ["M9", 150.0, 68.0],
+  ["M9", 150.0, 92.0], ["M9", 150.0, 96.0], ["M9", 150.0, 100.0], ["M9", 150.0, 104.0], ["M9", 150.0, 108.0],
+  ["M9", 150.0, 132.0], ["M9", 150.0, 136.0], ["M9", 150.0, 140.0], ["M9", 150.0, 144.0], ["M9", 150.0, 148.0],
+  ["M9", 150.0, 172.0], ["M9", 150.0, 176.0], ["M9", 150.0, 180.0], ["M9", 150.0, 184.0], ["M9", 150.0, 188.0],
+  ["M9", 150.0, 212.0], ["M9", 150.0, 216.0], ["M9", 150.0, 220.0], ["M9", 150.0, 224.0], ["M9", 150.0, 228.0],
+  ["M9", 150.0, 252.0], ["M9", 150.0, 256.0], ["M9", 150.0, 260.0], ["M9", 150.0, 264.0], ["M9", 150.0, 268.0],
+  ["M9", 150.0, 292.0], ["M9", 150.0, 296.0], ["M9", 150.0, 300.0], ["M9", 150.0, 304.0], ["M9", 150.0, 308.0],
+  ["M9", 150.0, 332.0], ["M9", 150.0, 336.0], ["M9", 150.0, 340.0], ["M9", 150.0, 344.0], ["M9", 150.0, 348.0],
+  ["M9", 150.0, 372.0], ["M9", 150.0, 376.0], ["M9", 150.0, 380.0], ["M9", 150.0, 384.0], ["M9", 150.0, 388.0],
+  ["M9", 150.0, 412.0], ["M9", 150.0, 416.0], ["M9", 150.0, 420.0], ["M9", 150.0, 424.0], ["M9", 150.0, 428.0],
+  ["M9", 190.0, 12.0], ["M9", 190.0, 16.0], ["M9", 190.0, 20.0], ["M9", 190.0, 24.0], ["M9", 190.0, 28.0],
+  ["M9", 190.0, 52.0], ["M9", 190.0, 56.0], ["M9", 190.0, 60.0], ["M9", 190.0, 64.0], ["M9", 190.0, 68.0],
+  ["M9", 190.0, 92.0], ["M9", 190.0, 96.0], ["M9", 190.0, 100.0], ["M9", 190.0, 104.0], ["M9", 190.0, 108.0],
+  ["M9", 190.0, 132.0], ["M9", 190.0, 136.0], ["M9", 190.0, 140.0], ["M9", 190.0, 144.0], ["M9", 190.0, 148.0],
+  ["M9", 190.0, 172.0], ["M9", 190.0, 176.0], ["M9", 190.0, 180.0], ["M9", 190.0, 184.0], ["M9", 190.0, 188.0],
+  ["M9", 190.0, 212.0], ["M9", 190.0, 216.0], ["M9", 190.0, 220.0], ["M9", 190.0, 224.0], ["M9", 190.0, 228.0],
+  ["M9", 190.0, 252.0], ["M9", 190.0, 256.0], ["M9", 190.0, 260.0], ["M9", 190.0, 264.0], ["M9", 190.0, 268.0],
 ]
 sources.VSS = [
   ["M9", 42.0, 32.0], ["M9", 42.0, 36.0], ["M9", 42.0, 40.0], ["M9", 42.0, 44.0], ["M9", 42.0, 48.0],
@@ -132,9 +132,6 @@ sources.VSS = [
   ["M9", 162.0, 192.0], ["M9", 162.0, 196.0], ["M9", 162.0, 200.0], ["M9", 162.0, 204.0], ["M9", 162.0, 208.0],
   ["M9", 162.0, 232.0], ["M9", 162.0, 236.0], ["M9", 162.0, 240.0], ["M9", 162.0, 244.0], ["M9", 162.0, 248.0],
   ["M9", 162.0, 272.0], ["M9", 162.0, 276.0], ["M9", 162.0, 280.0], ["M9", 162.0, 284.0], ["M9", 162.0, 288.0],
-  ["M9", 162.0, 312.0], ["M9", 162.0, 316.0], ["M9", 162.0, 320.0], ["M9", 162.0, 324.0], ["M9", 162.0, 328.0],
-  ["M9", 162.0, 352.0], ["M9", 162.0, 356.0], ["M9", 162.0, 360.0], ["M9", 162.0, 364.0], ["M9", 162.0, 368.0],
-  ["M9", 162.0, 392.0], ["M9", 162.0, 396.0], ["M9", 162.0, 400.0], ["M9", 162.0, 404.0], ["M9", 162.0, 408.0],
   ["M9", 202.0, 32.0], ["M9", 202.0, 36.0], ["M9", 202.0, 40.0], ["M9", 202.0, 44.0], ["M9", 202.0, 48.0],
   ["M9", 202.0, 72.0], ["M9", 202.0, 76.0], ["M9", 202.0, 80.0], ["M9", 202.0, 84.0], ["M9", 202.0, 88.0],
   ["M9", 202.0, 112.0], ["M9", 202.0, 116.0], ["M9", 202.0, 120.0], ["M9", 202.0, 124.0], ["M9", 202.0, 128.0],

@@ -15,10 +15,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # leaves 85% of the M7 tracks to the buses that climb over the partitions
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 
-# mesh of M8 and M9 over the whole die, fed by the bumps on M9. At 1.6 um the drop to the north-east
-# partition was 2.08%, over the top's 2%.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+# mesh of M8 and M9 over the whole die, fed by the bumps on M9, at the widest strap that the technology allows.
+# At a 10 um pitch the drop to the north-east partition, which the notch leaves without bumps to its north and
+# east, was 1.96% against the top's 2%.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
