@@ -23,8 +23,9 @@ item() {
 # a whole sign-off run passes only with its last line SIGNOFF PASS
 signoff_whole() {
   local config=$1 out=$2
-  signoff run "$config" --out "$out" | tee "$out.log"
-  tail -1 "$out.log" | grep -qx "SIGNOFF PASS"
+  local verdict=build/closure/$(basename "$out").verdict
+  signoff run "$config" --out "$out" | tee "$verdict"
+  tail -1 "$verdict" | grep -q "^SIGNOFF PASS "
 }
 
 item engine_gds make final-engine views-engine
