@@ -9,7 +9,48 @@ design of both levels in the specification (Bowenite-RTE specification).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final databases, one folder for each level.
+``make handoff`` writes the views of both levels from their final databases, one folder for each level
+(``build/handoff/rte_engine`` and ``build/handoff/rte_top``), with a list of checksums of every view. Nothing that
+it writes is committed. The views of ``rte_top`` are those that the chip reads for each of its two blocks, and the
+views of ``rte_engine`` are those that ``rte_top`` itself was built and signed off with. Each Liberty view is
+written in a session that loads its corner alone, from constraints without driving cells, so that the chip's
+own drivers time the inputs. The constraints of each mode are written by the timer after it has read the mode's
+constraints on the final database, so that every budget is a number and no file outside the views is sourced.
+
+.. list-table:: Views of ``make handoff``, closure run on commit 9f7a5a7
+   :header-rows: 1
+
+   * - View
+     - ``rte_engine``
+     - ``rte_top``
+     - Source database
+   * - GDS
+     - ``rte_engine.gds``
+     - ``rte_top.gds``, with the partition's layout merged into each placement
+     - final stage of each level
+   * - LEF abstract
+     - ``rte_engine.lef``
+     - ``rte_top.lef``
+     - final stage
+   * - Liberty at SS, TT and FF
+     - ``rte_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``rte_top_ss.lib``, ``_tt.lib``, ``_ff.lib``, with the partition's view of the same corner
+     - final stage and its extracted parasitics
+   * - netlist
+     - ``rte_engine.v``
+     - ``rte_top.v``, which instantiates ``rte_engine`` four times
+     - final stage, without fill and tap cells
+   * - parasitics
+     - ``rte_engine.spef``
+     - ``rte_top.spef``
+     - the flow's extraction of the final stage, with the kit's one rule set
+   * - constraints of each mode
+     - ``rte_engine_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - ``rte_top_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - the mode's constraints read on the final stage
+
+The kit has one set of extraction rules, so there is one SPEF for each level and every corner uses it. The
+file ``source.txt`` of each folder names the database and the commit that the views were written from.
 
 Outline and pins
 ----------------
@@ -310,12 +351,12 @@ Power
 
 The block has one supply pair, VDD and VSS, fed from bumps on M9 over the block. The top's M7 straps join the
 partitions' M6 straps, and M8 and M9 carry the supply alone. In the routed top their straps are 2.0 um wide at a
-pitch of 10 um for each pair, and on M9 the VSS straps lie at x = 2 + 10k um and the VDD straps at
-x = 7 + 10k um.
+pitch of 8 um for each pair, and on M9 the VSS straps lie at x = 2 + 8k um and the VDD straps at
+x = 6 + 8k um.
 
 The drop figures of the whole sign-off of ``rte_top`` rest on an assumed bump array. Each net has an array on a 40 um grid, each bump a 16 um pad
-on an M9 strap of that net. A bump is placed at each grid point whose centre lies inside the die, and none in
-the notch. The drop analysis feeds each strap at five points under its pad, 4 um apart.
+on an M9 strap of that net. A bump is placed at each grid point whose pad lies inside the die and clear of the
+notch. The drop analysis feeds each strap at five points under its pad, 4 um apart.
 
 .. list-table:: Assumed bumps
    :header-rows: 1
@@ -325,23 +366,22 @@ the notch. The drop analysis feeds each strap at five points under its pad, 4 um
      - Bumps
      - Feed points
    * - VDD
-     - x = 27 + 40i, y = 20 + 40j
+     - x = 30 + 40i, y = 20 + 40j
      - 51
      - 255
    * - VSS
      - x = 42 + 40i, y = 40 + 40j
-     - 47
-     - 235
+     - 44
+     - 220
 
-The nearest bumps of the two nets lie 25 um apart. The VSS pads centred at x = 162 um and y = 320, 360 and 400 um
-reach 3.5 um past the notch edge at x = 166.536 um, so a chip with real bumps there must keep them out of the
-notch. A chip that feeds the block in any other way must analyse the drop again.
+The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the block in any other way must
+analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` finds 1.96% on VDD, worst in ``u_engine3`` under the notch, and 1.70% on
-VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed bumps. The whole sign-off of
+3%. The whole sign-off of ``rte_top`` in the closure run finds 1.82% on VDD and 1.61% on VSS, both worst in
+``u_engine3`` under the notch, with ideal supplies at the feed points of the assumed bumps. The whole sign-off of
 ``rte_engine`` finds 0.76% on VDD and 0.70% on VSS in the partition, both worst at macro A, with ideal supplies
-at the partition's M6 supply pins. Added together, the worst drops come to at most 2.73% on VDD and 2.40% on
+at the partition's M6 supply pins. Added together, the worst drops come to at most 2.59% on VDD and 2.31% on
 VSS.
 
 The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
@@ -358,17 +398,17 @@ cell delays, so glitch power is left out.
      - Leakage
      - Macros
    * - ``rte_engine``
-     - whole sign-off of ``rte_engine``
+     - whole sign-off of ``rte_engine``, closure run
      - 35.91
      - 27.27
      - 1.97
      - 0.67
      - 28.19
    * - ``rte_top``
-     - whole sign-off of ``rte_top``
-     - 154.25
-     - 7.49
-     - 3.06
+     - whole sign-off of ``rte_top``, closure run
+     - 154.27
+     - 7.48
+     - 3.08
      - 0.05
      - 143.66
 

@@ -307,8 +307,11 @@ Surviving mutants
 -----------------
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
-same bench judged at ``u_engine0``. The mutants below survive every run of their level, most of them because they
-change nothing that the interface document defines at the ports. They stay in the draw and count against its bar.
+same bench judged at ``u_engine0``. The mutants below survived every run of their level in the closure run's
+whole sign-off (27 of 30 caught at the top, 28 of 30 in the partition, 20 of 20 control mutants at each),
+most of them because they change nothing that the interface document defines at the ports. They stay in the
+draw and count against its bar. The two mutants that took one pair from the pool, which survived before the
+interface gave the pool's capacity, now fail ``mbist_busy`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -341,13 +344,3 @@ change nothing that the interface document defines at the ports. They stay in th
      - The entry captures at the falling edge instead of the next rising one. Its data and enable come from registers
        and hold through the cycle, and decode reads the entry only once it holds a flit, so a simulation without
        delays sees the same values. The change is one of timing alone.
-   * - engine
-     - ``rte_extent_pool.sv`` line 49, the reservation term of the take of pair 96 inverted
-     - Pair 96 leaves the free map in the first cycle after reset and never returns, so the engine works with 127
-       pairs, and 252 extents of a long transfer leave without acknowledgment instead of 254. ``mbist_busy``
-       checks that count, and fails with this mutant in a copy of the RTL, but it is not among the engine's runs.
-   * - engine
-     - ``rte_extent_pool.sv`` line 52, the merge's retirement of pair 97 stuck at 0
-     - Pair 97 does not return to the free map after its first use until the next reset, which again costs one pair
-       of room. The count of extents held without acknowledgment is checked only on the first fill after reset,
-       before pair 97 has been used, and ``mbist_busy`` passes with this mutant in a copy of the RTL.

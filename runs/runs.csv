@@ -32,3 +32,8 @@ top_routed_views_105030,2026-12-23,rte_top,GDS,62.0,0,16.9,1,0,4487.4,28782
 top_mesh_2um,2026-12-23,rte_top,sign-off drop check,,,,,,,
 top_mesh_2um_spine_11964,2026-12-23,rte_top,sign-off,67.9,0,16.8,3,0,4507.8,28547
 top_signoff_pass,2026-12-23,rte_top,sign-off,67.9,0,16.8,3,0,4507.8,28547
+flat_one_corner_a_session,2026-12-23,both levels,flat timing,52.1,0,9.3,,,,
+engine_merge_s6,2026-12-23,rte_engine,sign-off,50.6,0,6.9,,,5400.4,33470
+top_regions_most_neighbours,2026-12-23,rte_top,GDS,-150.9,,12.7,,,,
+top_regions_cells_driven,2026-12-23,rte_top,sign-off,93.4,0,15.2,,0,4531.8,28773
+top_mesh_8um,2026-12-23,rte_top,sign-off drop check,,,,,,,

@@ -1,15 +1,15 @@
 Flat timing across both levels
 ==============================
 
-The routed top and the routed partition were timed as one design with OpenSTA (``make flat-timing``), from the
-final netlist and the extracted parasitics of each level's whole sign-off run, the partition's once for each of
-its four placements. The first version of the script read the partition's hand-off parasitics with
-``-corner`` alone, and OpenSTA then reported every net as without parasitics, since the annotation of a corner
-is found only under the name that the reading gave it. The script now names each corner's parasitics and
-checks them there, and counts only drivers that have a load: the top's unread partition outputs and the
-unused outputs of full adders have no wire.
+The routed top and the routed partition were timed as one design in OpenSTA by ``make flat-timing``, in the
+closure run of ``make signoff`` on commit 9f7a5a7 from an empty build folder. The script reads the final netlist
+and the extracted parasitics of each level's whole sign-off run of that closure run, the partition's once for
+each of its four placements, and loads one corner a session (see Flat hold at the partitions' macro pins for why).
+The constraints are the top's SDC of each mode, with the partitions' own BIST select held as their constraints
+hold it. Every loaded net carries parasitics, and the clock root of the top and of each placement carries wire
+capacitance, or the session fails.
 
-.. list-table:: Worst slack (ps)
+.. list-table:: Worst slack (ps), closure run on commit 9f7a5a7
    :header-rows: 1
 
    * - Mode
@@ -17,36 +17,56 @@ unused outputs of full adders have no wire.
      - Hold, SS
      - Setup, FF
      - Hold, FF
-     - Hold, FF, paths across partition edges
+     - Setup, SS, across partition edges
+     - Hold, FF, across partition edges
    * - ``func``
-     - 90.5
-     - 25.4
-     - 369.7
-     - -8.9 (8 endpoints)
-     - 5.1
+     - 50.6
+     - 25.9
+     - 338.0
+     - 6.9
+     - 139.3
+     - 33.1
    * - ``mbist``
-     - 90.5
-     - 25.4
-     - 369.7
-     - -3.8 (20 endpoints)
-     - 5.1
+     - 50.6
+     - 25.9
+     - 338.0
+     - 6.9
+     - 139.3
+     - 33.1
    * - ``shift``
-     - 6,927.5
-     - 25.4
-     - 7,198.6
-     - -3.8 (20 endpoints)
-     - 6.2
+     - 6,834.4
+     - 25.9
+     - 7,123.3
+     - 7.6
+     - 7,032.0
+     - 38.9
 
-Every failing endpoint lies inside a partition, at a macro pin:
+No endpoint fails in any mode or corner. The worst setup path lies inside each placement, from the flit buffer's
+read index to decode's gap register, and has the same 50.6 ps as the partition's own sign-off, at every
+placement:
 
 ::
 
-   u_engine2/u_e1.u_macro/wdata_in[30] (fakeregfile_128x64)  208.2  199.2   -8.9 (VIOLATED)
-   u_engine0/u_c.u_macro/raddr_in[5] (fakeregfile_128x64)   223.1  219.3   -3.8 (VIOLATED)
+   u_engine0/u_decode.d1_gap[71]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1566.9 1516.3   50.6 (MET)
+   u_engine2/u_decode.d1_gap[71]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1577.8 1527.3   50.6 (MET)
 
-The paths that cross a partition's edge, which judge the top's clock against the partitions', meet at both
-corners, with 306.8 ps of setup at SS and 5.1 ps of hold at FF. The partition timed alone in OpenSTA, with the
-same netlist, parasitics and constraints, misses the same path by the same 8.9 ps, while its own sign-off run
-reads it at +17.8 ps. The misses therefore do not come from the top. The difference between the two readings of
-one path was not found, and the misses stand in the pending list until the partition keeps more hold margin at
-its macro pins or the difference is explained.
+The worst hold path at FF is a scan hop inside ``u_engine2``, between two flit buffer entries behind their clock
+gate. The top's trunk and the two delay buffers that balance the north row come before the partition's own tree:
+
+::
+
+   clock_trunk_1/Y (BUFx12_ASAP7_75t_L)                                   89.2
+   clock_delay_u_engine2_1/Y (BUFx4_ASAP7_75t_L)                         128.1
+   u_engine2/u_flit_buffer.g_entry[2].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R) 192.3
+   u_engine2/u_flit_buffer.g_entry[2].entry[396]$_DFF_P_/CLK               249.9
+   clock reconvergence pessimism                                         -20.5
+   library hold time                                                       7.7
+   data arrival time 254.1, required 247.1                     6.9   slack (MET)
+
+The paths that cross a partition's edge judge the top's clock against the partitions'. They keep 139.3 ps of
+setup at SS and 33.1 ps of hold at FF, so the balance of the top's tree against the partitions' insertion delay
+leaves margin both ways.
+
+Not covered: the paths through the partitions' scan outputs to the top's ``scan_out`` pins are timed in
+``shift`` only as part of the whole design, and the macros' timing rests on their typical-only view, so their
+figures are estimates.

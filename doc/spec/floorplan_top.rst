@@ -250,14 +250,14 @@ west, so the M7 straps also carry the top's own M6 straps up to the mesh. M8 and
      - horizontal
      - whole die
      - 2.0
-     - 10.0
-     - VSS 2.27, VDD 7.27, then every 10
+     - 8.0
+     - VSS 2.27, VDD 6.27, then every 8
    * - M9
      - vertical
      - whole die
      - 2.0
-     - 10.0
-     - VSS 2.0, VDD 7.0, then every 10
+     - 8.0
+     - VSS 2.0, VDD 6.0, then every 8
 
 A pair of M7 straps takes 1.6 um of every 10.8 um, which leaves 85% of the M7 tracks. The buses that climb
 over the south row take 1,071 of its 3,470 M7 tracks and those over the north row 434 of 2,602. The M6 to M7
@@ -265,14 +265,16 @@ vias are cut at a pitch of 0.078 um and the M8 to M9 vias at 0.114 um, to keep w
 rules. The technology LEF gives M8 and M9 no resistance, so the grid step sets 0.01 kOhm per um for both, as
 the sign-off analysis does.
 
-The M8 and M9 straps are 2.0 um wide, the most that the technology allows. Most of the drop lies in the
-partitions, each of which draws about 36 mW, and the worst point is the middle of ``u_engine3``, which the
-notch leaves without bumps to its north and east. With 1.6 um straps the drop there was 2.08% of the supply,
-and with 2.0 um straps it is 1.96%, against the top's 2%.
+The M8 and M9 straps are 2.0 um wide, the most that the technology allows, with 2.0 um between the two nets.
+Most of the drop lies in the partitions, each of which draws about 36 mW, and the worst point is the middle of
+``u_engine3``, which the notch leaves without bumps to its north and east. With 1.6 um straps at a 10 um pitch
+the drop there was 2.08% of the supply, with 2.0 um straps 1.96%, and at the 8 um pitch it is 1.82%, against
+the top's 2%.
 
 The assumed bumps form an array of 40 um pitch for each net, each bump a 16 um pad on an M9 strap of its own
-net: VDD at x = 27 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point inside the
-die outline. That gives 51 VDD and 47 VSS bumps, and the nearest bumps of the two nets lie 25 um apart. The
+net: VDD at x = 30 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point whose pad
+lies inside the die outline and clear of the notch. That gives 51 VDD and 44 VSS bumps, and the nearest bumps
+of the two nets lie about 23 um apart. The
 sign-off drop analysis feeds each strap at five points under its pad, 4 um apart, and the list of points is
 written by ``flow/rte_top/bumps.tcl`` from the partition's LEF. A chip that feeds the block otherwise must check
 the drop again.
