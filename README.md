@@ -5,47 +5,65 @@ compressed extent lists describe a receive buffer in physical memory, and turns 
 most 4 KiB for the transmit packetizer. It counts the acknowledgments that come back against each extent and
 reports every finished transfer to the host queue manager. The block is built in ASAP7 for one 800 MHz clock,
 with memory BIST and scan, as a top level `rte_top` that holds four placements of one hardened partition
-`rte_engine`, with five SRAM macros in each partition.
+`rte_engine`, with five SRAM macros in each partition. The NIC carries one block for each of its two ports.
 
-![Routed top level](doc/rte_top_layout.png)
+<img src="doc/rte_top_layout.png" alt="Routed top level" width="240">
 
-The design is not signed off: both levels pass their whole sign-off, but flat timing across the two levels misses hold (see Open items).
-The RTL is frozen (see the specification, section RTL freeze).
+**Status: signed off.** The closure run of `make signoff` on commit 9f7a5a7, from an empty build folder, gave
+SIGNOFF PASS at `rte_engine` and at `rte_top`, and every one of the project's own checks passed
+(`runs/closure.rst`). RELEASE_LINE
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit that this README was last changed in, unless
-another commit is named. "Sign-off" is a whole `signoff run` of that level; runs are listed in `runs/runs.csv`.
+Every figure comes from the closure run on commit 9f7a5a7 unless the last column names another run. "Sign-off"
+is the whole `signoff run` of that level within the closure run. Figures that rest on the SRAM macros'
+typical-only timing view are estimates.
 
 | Target | Specification | Partition `rte_engine` | Top `rte_top` | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns | slack >= 0 in func, mbist; 10 ns in shift | +52.1 ps (func, mbist), +7,048 ps (shift) | +67.9 ps | sign-off of each level |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +8.4 ps (FF) | +16.9 ps (FF) | sign-off of each level |
-| Flat timing across both levels, extracted | slack >= 0 | setup +90.5 ps; hold at FF -8.9 ps (func), -3.8 ps (mbist, shift) | | `make flat-timing`, open |
-| I/O budgets (cts 500, ack 550, desc 650, cpl 600 ps) | as locked | partition budgets 625 ps, scan_out 1,000 ps | sdc check passes | sign-off |
-| Utilization of each partition | 54% | 53.0% routed (1.26 x synthesized area) | | sign-off |
-| Channels between partitions | at most 12 um | | spine 11.964 um, channel 11.958 um | top floorplan |
-| SLVT share | at most 25% of cells | 3.7% | 0.4% at synthesis | flow reports |
-| Static IR drop, 1.4 / 0.9 mW per macro | 3% per rail, 1% partition, 2% top | 0.76% | 1.95% (VDD), 1.70% (VSS) | sign-off |
-| Latency, clear-to-send to first descriptor | at most 13 cycles | | 7 cycles | bench `latency` |
-| Latency, acknowledgment to completion | at most 12 cycles | | 5 cycles | bench `latency` |
-| Descriptor rate | one a cycle (980 per 1,000) | | 1,000 per 1,000 cycles | bench `workload` |
-| MBIST | all 20 macros, under 20,000 cycles, pass/fail per macro | | 3,144 cycles, flags per macro, fault found | bench `mbist`, `mbist_fault` |
-| Scan chains | at most 400 flops, within 10% | 20 of 347 to 348 | 14 of 321 and 6 of 295 (8.1%) | layout check, scan shift simulation |
-| SRAM paths | 60 ps setup slack | at least 128 ps | | `make check-macro-slack-engine` |
-| Cells | plan 26,000 and 15,000 | 26,945 synthesized (4 decode lanes; 30,807 with 8), 33,818 routed | 19,426 synthesized, 28,782 routed | synthesis, sign-off |
-| Function | bench, coverage, mutants | lines 99.5%, branches 99.5%, mutants 26/30 and 20/20 | mutants 27/30 and 20/20 | sign-off, CI |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (setup +67.9 ps, hold +16.8 ps, IR 1.95% VDD, spine 11.964 um) | `signoff run` of each level |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1.25 ns (func, mbist) and 10 ns (shift) | +50.6 ps (func, mbist), +7,012 ps (shift) | +90.0 ps | sign-off |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +6.9 ps (FF) | +12.7 ps (FF) | sign-off |
+| Flat timing across both levels, extracted, all three modes | slack >= 0 | setup +50.6 ps (SS), hold +6.9 ps (FF); across partition edges +139.3 and +33.1 ps | | `make flat-timing` (`runs/top_flat_timing.rst`) |
+| I/O budgets: cts 500, ack 550, desc 650, cpl 600 ps | as locked | partition budgets 625 ps (scan_out 1,000 ps) | all met | sign-off |
+| Utilization of each partition | 54%, fixing the outline at freeze | 53.1% of the frozen 105.03 x 126.09 um die | | sign-off, layout check |
+| Die area (frozen outline) | at most 13,244 and 96,345 um2 | 13,243 um2 | 96,344 um2 (bounding box) | sign-off goals |
+| Channels between partitions | at most 12 um | | spine 11.964 um, channel 11.958 um | top layout check |
+| SLVT share | at most 25% of cells at each level | 3.8% of 33,470 routed cells | 7.4% of 28,547 routed cells | `make check-vt-engine`, `check-vt-top` |
+| Static IR drop, 1.4 / 0.9 mW per macro | 3% per rail: 1% partition, 2% top | 0.76% VDD, 0.70% VSS | 1.82% VDD, 1.61% VSS (assumed M9 bumps) | sign-off |
+| Latency, clear-to-send to first descriptor | at most 13 cycles | | 7 cycles | bench `alternate` |
+| Latency, acknowledgment to completion | at most 12 cycles | | 5 cycles | bench `alternate` |
+| Descriptor rate of the top | one a cycle (980 per 1,000) | | 1,000 per 1,000 cycles | bench `workload` |
+| Descriptor rate of one engine alone | one a cycle (980 per 1,000) | | 999 per 1,000 cycles | bench `engine_rate` |
+| Extents without acknowledgment | 254 of a long transfer, as the interface states | | 254 | bench `mbist_busy` |
+| MBIST | all 20 macros, under 20,000 cycles, pass/fail per macro on the completion port | | 3,102 cycles, each macro flagged alone; start with open contexts refused | `make mbist-table` (`runs/mbist_per_macro.rst`) |
+| Scan chains | at most 400 flops, within 10% | 20 chains of 352 to 353 | 20 chains of 295 to 321 (8.1%) | layout checks, scan shift simulation |
+| SRAM paths | 60 ps of setup slack | 158.0 ps into, 98.0 ps out of the macros | | `make check-macro-slack-engine` |
+| Cells | plan 26,000 and 15,000 | 28,087 synthesized, 33,470 routed | 19,834 synthesized, 28,547 routed | sign-off (by unit in the specification, Cells by unit) |
+| Function | bench, coverage, mutants | lines 99.8%, branches 99.8%, mutants 28/30 and 20/20 | lines 99.7%, branches 99.7%, mutants 27/30 and 20/20 | sign-off |
+| Power at the workload, TT | | 35.9 mW | 154.3 mW | sign-off |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | **SIGNOFF PASS** (30 checks) | sign-off |
 
-The partition's whole sign-off ran on commit e817d01 and the top's on the layout of commit 2fdd92a (see `runs/engine_signoff.rst` and `runs/top_signoff.rst`); the README's figures were collected on 3e57a07. Figures that rest on the SRAM macros' typical-only timing view are estimates.
+## Closed and open
 
-## Open items
+Closed in this release:
 
-- Flat timing across both levels misses hold at FF by 8.9 ps at partition macro pins, where the partition's own sign-off reads +17.8 ps on the same path; the partition needs more hold margin there (`runs/top_flat_timing.rst`).
-- The top's last whole sign-off (PASS, `runs/top_drop_and_spine.rst`) followed the wider M8/M9 straps and the die width rounded down, which made the IR drop 1.95% and the spine 11.964 um.
-- Seven mutants survive that change nothing the interface defines at the ports (`doc/verification.rst`, Surviving mutants).
+- Flat timing meets setup and hold at SS and FF in all three modes. The earlier 8.9 ps hold miss came from the
+  flat script, which loaded both corners in one session and so timed the fast corner without parasitics
+  (`runs/flat_hold_diagnosis.rst`). The script now loads one corner a session, as sign-off does, and fails when
+  a clock root carries no wire.
+- The second plan review's cases S5 and S6 are fixed, with their runs and table rows (`doc/design_review.rst`).
+  A memory test started while contexts are open is refused and the ports reopen (`mbist_busy`), and one engine
+  alone issues 999 descriptors in 1,000 cycles (`engine_rate`). Both are RTL changes after freeze, stated in the
+  specification's RTL freeze section; the outline did not change.
+- The interface gives the pool's capacity, 254 extents of a long transfer without acknowledgment, and the bench
+  checks it exactly; the two mutants that took a pair from the pool now fail.
+- The frozen outline is held as fixed figures in both floorplan scripts.
+- `make signoff` rebuilds both levels and judges the assembled design; stages are redone when the content of
+  their inputs changes, not their dates.
 
-Each open item has a row in `signoff/pending`.
+Open: `signoff/pending` holds no row. Five mutants survive at the two levels, each reasoned in the verification
+plan (Surviving mutants). Weaknesses that no check covers are listed in the verification plan (Not checked) and
+the integration notes (Not checked).
 
 ## Layout of the repository
 
@@ -54,11 +72,11 @@ Each open item has a row in `signoff/pending`.
 | `doc/` | the specification (`spec.rst` and `spec/`), the interface, the verification plan, the review table, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file, and the SRAM models in `rtl/macro/` |
 | `tb/`, `model/` | the top-level testbench and its reference model |
-| `tests/` | the partition's unit bench, the scan shift bench |
+| `tests/` | the partition's unit bench, the scan shift bench, inputs of the project's own checks (`tests/cases/`) |
 | `formal/` | the protocol models, run by `make model` |
 | `constraints/` | the SDC of each level and mode |
-| `flow/` | flow settings and layout scripts of each level, the layout target check, flat timing |
-| `signoff/` | sign-off configurations, locked limits, partition budgets, the pending list |
+| `flow/` | flow settings and layout scripts of each level, the layout target check, flat timing, hand-off views |
+| `signoff/` | sign-off configurations, locked limits, partition budgets |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools, with their versions and the step each one runs |
 
@@ -70,10 +88,10 @@ a link to a cache folder; every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition through placement with its checks, equivalence, scan shift, early sign-off of both levels |
-| `make views-engine` | the partition from RTL to GDS and its hand-off views |
-| `make final-top` | the top from RTL to GDS, with the partition's views |
-| `make flat-timing` | timing across both levels with extracted parasitics, in every mode |
+| `make ci` | the test command (CI_LINE): function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
+| `make signoff` | both levels from RTL to GDS, both whole sign-off runs, flat timing, scan shift, layout targets, SLVT share, SRAM setup slack and the MBIST table, one line an item (about 48 minutes) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode for both levels (see the integration notes) |
+| `make views-engine`, `make gds-top` | the partition, then the top, from RTL to GDS |
+| `make flat-timing` | timing across both levels with extracted parasitics, in every mode at SS and FF |
 | `make model` | the protocol models (needs the Debian package rumur; outside CI) |
-| `signoff run signoff/rte_engine.toml` | the whole sign-off of the partition |
-| `signoff run signoff/rte_top.toml` | the whole sign-off of the top |
+| `signoff run signoff/rte_engine.toml`, `signoff run signoff/rte_top.toml` | the whole sign-off of each level |
