@@ -28,11 +28,15 @@ switch $corner {
   SS - FF {}
   default { fail "CORNER is SS or FF, not $corner" }
 }
+# the clock gates come from a run-time copy of the sequential library without the condition on their clock arc,
+# since with it a gate whose SE is held at 1 in shift passes no clock edge and leaves its registers untimed
+set seq_dir [readable SEQ_LIB_DIR]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-      SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      SIMPLE_%s_%s_nldm_211120.lib.gz} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
   }
+  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
@@ -107,6 +111,16 @@ foreach net [concat clk [lmap inst $placements { expr {"$inst/clk"} }]] {
   if {$wire <= 0.0} {
     fail "net $net has no wire capacitance in the delay calculation"
   }
+}
+
+# every endpoint is constrained
+set setup_report [file join $::env(SCRATCH_DIR) check_setup.txt]
+check_setup -verbose > $setup_report
+set file [open $setup_report]
+set checked [read $file]
+close $file
+if {[regexp {There are (\d+) unconstrained endpoints} $checked -> unconstrained]} {
+  fail "$unconstrained unconstrained endpoints in $mode at $corner"
 }
 
 # worst setup and hold, and the worst paths

@@ -1,15 +1,23 @@
 Flat timing across both levels
 ==============================
 
-The routed top and the routed partition were timed as one design in OpenSTA by ``make flat-timing``, in the
-closure run of ``make signoff`` on commit 9f7a5a7 from an empty build folder. The script reads the final netlist
+The routed top and the routed partition were timed as one design in OpenSTA by ``make flat-timing``, on the
+databases of the closure run of ``make signoff`` on commit 9f7a5a7 from an empty build folder. The script reads the final netlist
 and the extracted parasitics of each level's whole sign-off run of that closure run, the partition's once for
 each of its four placements, and loads one corner a session (see Flat hold at the partitions' macro pins for why).
 The constraints are the top's SDC of each mode, with the partitions' own BIST select held as their constraints
-hold it. Every loaded net carries parasitics, and the clock root of the top and of each placement carries wire
-capacitance, or the session fails.
+hold it. Every loaded net carries parasitics, the clock root of the top and of each placement carries wire
+capacitance, and no endpoint is left unconstrained, or the session fails.
 
-.. list-table:: Worst slack (ps), closure run on commit 9f7a5a7
+The closure run's own flat timing passed in every mode, but in ``shift`` OpenSTA left 2,752 registers of each
+placement without a clock: those behind ``ICGx1`` gates, whose clock arc the kit's Liberty conditions on the
+enables, so that a gate with ``SE`` held at 1 passes no edge. The script now reads the clock gates from a
+run-time copy of the sequential libraries without that condition and fails on any unconstrained endpoint
+(``make check-flat-unclocked-fault`` runs it on the kit's own libraries, which it rejects). The table is the
+run with that script on the closure run's databases. Only ``shift`` changed: its setup at SS went from 6,834.4 to
+6,831.0 ps and its hold at FF from 7.6 to 6.9 ps.
+
+.. list-table:: Worst slack (ps), closure run's databases of commit 9f7a5a7
    :header-rows: 1
 
    * - Mode
@@ -34,12 +42,12 @@ capacitance, or the session fails.
      - 139.3
      - 33.1
    * - ``shift``
-     - 6,834.4
+     - 6,831.0
      - 25.9
-     - 7,123.3
-     - 7.6
-     - 7,032.0
-     - 38.9
+     - 7,124.7
+     - 6.9
+     - 7,028.6
+     - 33.1
 
 No endpoint fails in any mode or corner. The worst setup path lies inside each placement, from the flit buffer's
 read index to decode's gap register, and has the same 50.6 ps as the partition's own sign-off, at every

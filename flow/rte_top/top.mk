@@ -24,7 +24,7 @@ ENGINE_SPEF ?= $(ENGINE_VIEWS)/rte_engine.spef
 TOP_MODES := func mbist shift
 
 .PHONY: floorplan-top place-top route-check-top picture-top cts-top grt-top route-top eco-top final-top gds-top \
-  picture-routed-top flat-timing check-flat-fault check-layout-top check-layout-top-final check-vt-top check-outline-fault
+  picture-routed-top flat-timing check-flat-fault check-layout-top check-layout-top-final check-vt-top check-outline-fault check-flat-unclocked-fault
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/rte_top.def
@@ -221,12 +221,22 @@ $(TOP_BUILD)/flat/flat_timing.log: $(addprefix $(TOP_BUILD)/flat/,$(addsuffix .l
 	grep -h "^flat" $^ > $@
 	cat $@
 
+# the kit's sequential libraries without the condition on the clock gates' clock arc, for the flat sessions
+FLAT_SEQ_DIR := $(TOP_BUILD)/flat_libraries
+FLAT_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(FLAT_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	! grep -q 'when : "(ENA)' $@.new
+	mv $@.new $@
+
 # one session a mode and corner
-$(eval $(call content,$(TOP_STAMPS)/flat.sha256,flow/flat_timing.tcl $(FLAT_INPUTS) $(TOP_SDCS)))
+$(eval $(call content,$(TOP_STAMPS)/flat.sha256,flow/flat_timing.tcl $(FLAT_INPUTS) $(TOP_SDCS) $(FLAT_SEQ_LIBS)))
 
 $(TOP_BUILD)/flat/%.log: $(TOP_STAMPS)/flat.sha256
 	@mkdir -p $(@D)/$*
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SCRATCH_DIR=$(@D)/$* \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SCRATCH_DIR=$(@D)/$* SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
 	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
@@ -240,7 +250,7 @@ check-flat-fault: $(TOP_STAMPS)/flat.sha256
 	awk '/^\*(CAP|RES|D_NET|CONN|END)/ { section = $$1 } \
 	  /^\*D_NET/ { $$3 = 0 } section == "*CAP" && /^[0-9]/ { $$NF = 0 } { print }' \
 	  $(FLAT_TOP_RUN)/parasitics/FF.spef > $(TOP_BUILD)/flat_fault/zero.spef
-	! MODE=func CORNER=FF SCRATCH_DIR=$(TOP_BUILD)/flat_fault/func_FF \
+	! MODE=func CORNER=FF SCRATCH_DIR=$(TOP_BUILD)/flat_fault/func_FF SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
 	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
 	  TOP_SPEF=$(TOP_BUILD)/flat_fault/zero.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
 	  sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $(TOP_BUILD)/flat_fault/func_FF.log 2>&1
@@ -269,3 +279,14 @@ check-outline-fault:
 	sed 's/SIZE 105.03 BY 126.09/SIZE 105.3 BY 126.09/' $(ENGINE_LEF) > $(TOP_BUILD)/outline_fault/wider.lef
 	! tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_BUILD)/outline_fault/wider.lef > $(TOP_BUILD)/outline_fault/log 2>&1
 	grep "^outline: the partition is 105.3 x 126.09 um" $(TOP_BUILD)/outline_fault/log
+
+# the flat script on the kit's own sequential libraries in shift, whose clock gates then leave registers without
+# a clock, which it must reject
+check-flat-unclocked-fault: $(TOP_STAMPS)/flat.sha256
+	rm -rf $(TOP_BUILD)/flat_unclocked && mkdir -p $(TOP_BUILD)/flat_unclocked/shift_SS
+	! MODE=shift CORNER=SS SCRATCH_DIR=$(TOP_BUILD)/flat_unclocked/shift_SS \
+	  SEQ_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/SS.spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $(TOP_BUILD)/flat_unclocked/shift_SS.log 2>&1
+	grep "^flat: FAIL [0-9]* unconstrained endpoints in shift at SS" $(TOP_BUILD)/flat_unclocked/shift_SS.log
