@@ -11,7 +11,14 @@ with memory BIST and scan, as a top level `rte_top` that holds four placements o
 
 **Status: signed off.** The closure run of `make signoff` on commit 9f7a5a7, from an empty build folder, gave
 SIGNOFF PASS at `rte_engine` and at `rte_top`, and every one of the project's own checks passed
-(`runs/closure.rst`). RELEASE_LINE
+(`runs/closure.rst`).
+
+**Release 1.0** is the design of commit 9f7a5a7, tagged `v1.0` on the commit that records it. From that
+checkout, after the closure run, `signoff run signoff/rte_engine.toml --release` printed `SIGNOFF PASS
+rte_engine: 29 passed` and `signoff run signoff/rte_top.toml --release` printed `SIGNOFF PASS rte_top: 30
+passed`, each with frozen, antenna, rebuilt and faults not applicable (the partition also levels). Later commits
+change documents, records and the project's own checks only, not the RTL, constraints, flow or sign-off
+configurations.
 
 ## Targets and results
 
@@ -88,7 +95,7 @@ a link to a cache folder; every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI_LINE): function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
+| `make ci` | the test command, about 15 minutes on a clean clone of this machine (16 steps, measured on commit 684459c while a whole sign-off run shared the machine): function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs, flat timing, scan shift, layout targets, SLVT share, SRAM setup slack and the MBIST table, one line an item (about 48 minutes) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode for both levels (see the integration notes) |
 | `make views-engine`, `make gds-top` | the partition, then the top, from RTL to GDS |
