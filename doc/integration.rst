@@ -274,7 +274,125 @@ Port budgets of rte_engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives, for each port group of ``rte_engine``, the budget of the partition's constraints and what
-the routed top leaves of it.
+the routed top leaves of it. The budgets count from the mean clock arrival at the partition's own registers.
+Every interface between the top and an engine is registered at both ends, so each side gets half of the
+1.25 ns period and the setup uncertainty is charged on both sides. The scan outputs pass through the top to its
+``scan_out`` pins with no register between, so the partition keeps only 250 ps of the period for them. In
+``shift`` every port gets a quarter of the 10 ns period, as at the top. Every input is timed with a
+``BUFx4_ASAP7_75t_R`` driver, the top's spine buffers, and every output with a 4 fF load.
+
+.. list-table:: Budgets of ``rte_engine`` (ps; input delay, or output delay, max / min)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - ``func``, ``mbist``
+     - ``shift``
+   * - south, in
+     - ``flit_valid``, ``flit_data``, ``ack_valid``, ``ack_data``
+     - south
+     - 625 / 0
+     - 2,500 / 0
+   * - north, out
+     - ``desc_valid``, ``desc_data``, ``cpl_valid``, ``cpl_data``
+     - north, near the spine
+     - 625 / 0
+     - 2,500 / 0
+   * - east, in
+     - ``desc_credit``, ``cpl_credit``
+     - east
+     - 625 / 0
+     - 2,500 / 0
+   * - east, out
+     - ``flit_credit``, ``ack_credit``, ``idle``, ``busy``
+     - east
+     - 625 / 0
+     - 2,500 / 0
+   * - BIST, in
+     - ``bist_*`` inputs (19)
+     - east
+     - 625 / 0
+     - 2,500 / 0
+   * - BIST, out
+     - ``bist_fail[4:0]``
+     - east
+     - 625 / 0
+     - 2,500 / 0
+   * - reset and test, in
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``
+     - east
+     - 625 / 0
+     - 2,500 / 0
+   * - scan out
+     - ``scan_out[19:0]``
+     - east
+     - 1,000 / 0
+     - 2,500 / 0
+
+The routed top does not keep inside every one of these budgets. ``make port-budgets`` checks each placement in
+one OpenSTA session a mode and corner, on the closure run's databases, against the mean clock arrival at that
+placement's own registers (``runs/port_budgets.rst``). In ``func`` it fails 14 of the 32 lines at SS and 11 at
+FF. The table gives the worst margin of each group.
+
+.. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
+   :header-rows: 1
+
+   * - Group
+     - ``u_engine0``
+     - ``u_engine1``
+     - ``u_engine2``
+     - ``u_engine3``
+   * - south, in
+     - -86.7 / +69.7
+     - -123.4 / +68.8
+     - -108.2 / +66.5
+     - -140.1 / +68.4
+   * - north, out
+     - -208.5 / +32.4
+     - -192.6 / +32.2
+     - -173.4 / -8.5
+     - -184.1 / -10.6
+   * - east, in
+     - +177.1 / +145.0
+     - +226.4 / +160.0
+     - +372.9 / +69.6
+     - +374.4 / +78.5
+   * - east, out
+     - +238.2 / -6.7
+     - +256.1 / +23.3
+     - +249.5 / -5.9
+     - +282.5 / -4.8
+   * - BIST, in
+     - +141.5 / +129.6
+     - +141.0 / +129.5
+     - +279.7 / +42.4
+     - +280.5 / +42.7
+   * - BIST, out
+     - +306.7 / +49.3
+     - +318.5 / +43.4
+     - +390.1 / -8.9
+     - +470.4 / -12.3
+   * - reset and test, in
+     - -231.9 / +61.7
+     - -226.7 / +56.9
+     - -202.8 / +8.8
+     - -220.5 / +10.0
+   * - scan out
+     - +176.4 / +53.2
+     - +180.4 / +54.4
+     - +141.1 / +43.2
+     - +190.9 / +48.4
+
+
+Three kinds of miss stand out. The south inputs arrive up to 140 ps late, because the broadcast of every flit and
+acknowledgment bit runs from the ingress registers in the south strip to both columns through repeaters.
+The north outputs leave the partition less than its 625 ps, because completions and descriptors pass the top's
+merge logic before a register. ``scan_in`` reaches the partitions straight from the top's own pins, whose input
+budget already takes 625 ps. The hold misses are at most 12.3 ps. Flat timing, which times both levels as one
+design, meets every one of these paths with the slack given under Timing and in the flat timing record, so the
+misses lie in the budgets' even split, not in the timing of the block. A chip team that reuses the partition
+elsewhere must not rely on the split as it stands.
 
 Scan
 ----

@@ -290,3 +290,40 @@ check-flat-unclocked-fault: $(TOP_STAMPS)/flat.sha256
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/SS.spef \
 	  sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $(TOP_BUILD)/flat_unclocked/shift_SS.log 2>&1
 	grep "^flat: FAIL [0-9]* unconstrained endpoints in shift at SS" $(TOP_BUILD)/flat_unclocked/shift_SS.log
+
+# the partition's port budgets at each of its four placements, in every mode at SS and FF, on the databases of
+# flat timing. OpenSTA runs it, since the router stops returning path points after about a thousand queries.
+BUDGET_ENGINE_SDCS := $(addprefix constraints/rte_engine/,$(addsuffix .sdc,$(TOP_MODES)))
+
+.PHONY: port-budgets check-budget-fault
+
+port-budgets: $(TOP_BUILD)/budgets/budgets.log
+
+$(TOP_BUILD)/budgets/budgets.log: $(addprefix $(TOP_BUILD)/budgets/,$(addsuffix .log,$(FLAT_RUNS)))
+	grep -h "^budget: " $^ > $@
+	cat $@
+
+$(eval $(call content,$(TOP_STAMPS)/budgets.sha256,flow/port_budgets.tcl $(FLAT_INPUTS) $(TOP_SDCS) $(BUDGET_ENGINE_SDCS) $(FLAT_SEQ_LIBS)))
+
+$(TOP_BUILD)/budgets/%.log: $(TOP_STAMPS)/budgets.sha256
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
+	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/port_budgets.tcl > $@.new 2>&1 \
+	  || { grep "^budget.*FAIL" $@.new; exit 1; }
+	mv $@.new $@
+
+# the check on a copy of the partition's func constraints whose credit inputs keep 200 ps instead of 625 ps,
+# which the top's credit paths into u_engine0 must miss
+check-budget-fault: $(TOP_STAMPS)/budgets.sha256
+	rm -rf $(TOP_BUILD)/budget_fault && mkdir -p $(TOP_BUILD)/budget_fault
+	sed '/desc_credit cpl_credit/s/-max 625/-max 200/' constraints/rte_engine/func.sdc \
+	  > $(TOP_BUILD)/budget_fault/func.sdc
+	test "$$(grep -c -- '-max 200' $(TOP_BUILD)/budget_fault/func.sdc)" = 1
+	! MODE=func CORNER=SS ENGINE_SDC=$(TOP_BUILD)/budget_fault/func.sdc SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
+	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/SS.spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/port_budgets.tcl > $(TOP_BUILD)/budget_fault/func_SS.log 2>&1
+	grep "^budget func SS u_engine0 east_in .*(max 200.0, margin -.*: FAIL$$" $(TOP_BUILD)/budget_fault/func_SS.log

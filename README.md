@@ -9,7 +9,7 @@ with memory BIST and scan, as a top level `rte_top` that holds four placements o
 
 <img src="doc/rte_top_layout.png" alt="Routed top level" width="240">
 
-**Status: signed off.** The closure run of `make signoff` on commit 9f7a5a7, from an empty build folder, gave
+**Status: signed off**, with one own check open (port budgets, below). The closure run of `make signoff` on commit 9f7a5a7, from an empty build folder, gave
 SIGNOFF PASS at `rte_engine` and at `rte_top`, and every one of the project's own checks passed
 (`runs/closure.rst`).
 
@@ -68,7 +68,17 @@ Closed in this release:
 - `make signoff` rebuilds both levels and judges the assembled design; stages are redone when the content of
   their inputs changes, not their dates.
 
-Open: `signoff/pending` holds no row. Five mutants survive at the two levels, each reasoned in the verification
+Open:
+
+- The partition's port budgets, an even split of the period between the top and the partition, do not hold at
+  every placement: in `func` the top takes up to 140 ps more than its half on the south inputs and 232 ps on
+  `scan_in`, leaves up to 209 ps too little after the north outputs, and misses the hold side by up to 12.3 ps
+  at some outputs (`make port-budgets`, `runs/port_budgets.rst`). Flat timing of both levels meets every one
+  of these paths, so the block's timing is closed, but the budget table in the integration notes is not a
+  contract that each side keeps. Drawing the split from the floorplan needs the partition to be signed off
+  again, which this release does not do. `mbist` and `shift` were not run again on the final databases.
+
+`signoff/pending` holds no row. Five mutants survive at the two levels, each reasoned in the verification
 plan (Surviving mutants). Weaknesses that no check covers are listed in the verification plan (Not checked) and
 the integration notes (Not checked).
 
