@@ -257,7 +257,7 @@ merge.
      - Figures
    * - ``rte_engine``
      - die 105.03 x 126.09, core 102.87 x 123.93
-     - routed utilization 53.0% against 54%, with a routed cell area of 1.26 times the synthesized one
+     - routed utilization 53.0% at freeze and 53.1% after the second review's changes, against 54%
    * - ``rte_top``
      - die polygon (0, 0), (0, 433.89), (166.536, 433.89), (166.536, 289.17), (222.048, 289.17), (222.048, 0)
      - bounding box 222.048 x 433.89 (96,344 um2), notch 55.512 x 144.72, die 88,311 um2

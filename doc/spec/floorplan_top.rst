@@ -452,23 +452,26 @@ fans out to every entry. It also carries two hold buffers, since the input's sho
 the mean clock arrival and some skid registers are clocked later than that. The hold figures keep the repair
 stage's margin of 12 ps at FF.
 
-Sign-off times the same layout with its own extraction, each mode and corner in a session of its own.
+Sign-off times the same layout with its own extraction, each mode and corner in a session of its own. The
+table gives the whole sign-off of the closure run (commit 9f7a5a7); the flow figures above are from the layout
+before the second review's changes and the region rule of the loose gates (see the run record Regions of the
+top's loose gates).
 
-.. list-table:: Sign-off figures of the routed top
+.. list-table:: Sign-off figures of the routed top, closure run
    :header-rows: 1
 
    * - Quantity
      - Value
    * - worst setup slack, SS, and hold slack, FF
-     - 67.9 and 16.8 ps
+     - 90.0 and 12.7 ps
    * - clock latency, SS, and skew
-     - 366.5 and 11.7 ps
-   * - skew of the port registers, clock slew at the registers (TT)
-     - 7.4 and 27.1 ps
+     - 374.6 and 9.5 ps
+   * - skew of the port registers (SS), clock slew at the registers (TT)
+     - 4.7 and 28.0 ps
    * - power at the workload, of which the four partitions
-     - 153.5 and 143.0 mW
+     - 154.3 and 143.7 mW
    * - static drop, VDD and VSS
-     - 1.95% and 1.69%
+     - 1.82% and 1.61%
 
 Flat timing
 ~~~~~~~~~~~

@@ -423,8 +423,9 @@ keep that much in hand. On the netlist of 2026-12-22 the stage added 481 hold bu
 Routed partition
 ~~~~~~~~~~~~~~~~
 
-The figures of the routed partition are sign-off's, on the final DEF and GDS, unless a row says otherwise. They
-rest on the macros' typical-only view and are estimates where a path touches a macro.
+The figures of the routed partition are sign-off's, on the final DEF and GDS of the closure run (commit
+9f7a5a7), unless a row says otherwise. They rest on the macros' typical-only view and are estimates where a path
+touches a macro.
 
 .. list-table:: Routed partition
    :header-rows: 1
@@ -432,28 +433,29 @@ rest on the macros' typical-only view and are estimates where a path touches a m
    * - Quantity
      - Value
    * - cells, without taps and fill
-     - 33,818
+     - 33,470
    * - cell area, without taps and fill
-     - 5,384 um², 1.26 times the synthesized 4,287 um²
+     - 5,400 um², 1.22 times the synthesized 4,426 um²
    * - utilization with the macros, without taps (flow)
-     - 52.5%
+     - 52.6%
    * - utilization with the macros and taps
-     - 53.0%
+     - 53.1%
    * - SLVT share
-     - 3.7% of the cells
+     - 3.8% of the cells
    * - wire, signal nets
-     - 239 mm, 357,000 vias
+     - 250 mm, 369,000 vias
    * - detailed routing violations
      - 0
    * - power on the workload, TT
-     - 35.7 mW, 28.2 mW of it in the macros
+     - 35.9 mW, 28.2 mW of it in the macros
    * - static drop, VDD and VSS
      - 0.76% and 0.70%, against the partition's 1%
 
-The core was sized for the cells to grow to 1.3 times their synthesized area, which would give 54% without the
-taps. They grew to 1.26 times, and with the taps the routed partition stands at 53.0%, under its 54%.
+The core was sized at freeze for the cells to grow to 1.3 times their synthesized area, which would give 54%
+without the taps. With the netlist of the second review's changes the cells grew to 1.22 times, and with the
+taps the routed partition stands at 53.1%, under its 54%.
 
-.. list-table:: Worst slack of the routed partition (ps)
+.. list-table:: Worst slack of the routed partition (ps), closure run
    :header-rows: 1
 
    * - Mode
@@ -464,31 +466,30 @@ taps. They grew to 1.26 times, and with the taps the routed partition stands at 
      - Hold, TT
      - Hold, FF
    * - ``func``
-     - 52.1
-     - 115.7
-     - 140.8
-     - 27.2
-     - 16.3
-     - 8.4
+     - 50.6
+     - 115.6
+     - 141.3
+     - 25.9
+     - 15.0
+     - 6.9
    * - ``mbist``
-     - 52.1
-     - 115.7
-     - 140.8
-     - 27.2
-     - 16.3
-     - 8.4
+     - 50.6
+     - 115.6
+     - 141.3
+     - 25.9
+     - 15.0
+     - 6.9
    * - ``shift``
-     - 7,048
-     - 7,190
-     - 7,264
-     - 27.2
-     - 16.3
-     - 8.4
+     - 7,012
+     - 7,164
+     - 7,245
+     - 25.9
+     - 15.0
+     - 6.9
 
-The worst setup path runs from the decode lanes' pending total to their remaining length
-(``u_decode.length_left``). The worst hold path at FF runs from the port ``bist_addr[1]`` to the collar's address
-register, and between registers it is a scan hop. Every path into or out of a macro pin keeps at least 128.0 ps
-at SS on the flow's extraction, against the 60 ps that it must.
+The worst setup path runs from the flit buffer's read index to decode's gap register (``u_decode.d1_gap``).
+The worst hold path at FF is a scan hop. Every path into or out of a macro pin keeps at least 98.0 ps at SS on
+the flow's extraction (C's read data to the walker's next pair), against the 60 ps that it must.
 
 Cells by unit
 ~~~~~~~~~~~~~
