@@ -37,3 +37,9 @@ engine_merge_s6,2026-12-23,rte_engine,sign-off,50.6,0,6.9,,,5400.4,33470
 top_regions_most_neighbours,2026-12-23,rte_top,GDS,-150.9,,12.7,,,,
 top_regions_cells_driven,2026-12-23,rte_top,sign-off,93.4,0,15.2,,0,4531.8,28773
 top_mesh_8um,2026-12-23,rte_top,sign-off drop check,,,,,,,
+closure_engine,2026-12-23,rte_engine,sign-off (make signoff from an empty build),50.6,0,6.9,,0,5400.4,33470
+closure_top,2026-12-23,rte_top,sign-off (make signoff from an empty build),90.0,0,12.7,,0,4519.4,28547
+closure_flat,2026-12-23,both levels,flat timing,50.6,0,6.9,,,,
+release_1_0_engine,2026-12-23,rte_engine,sign-off --release,50.6,0,6.9,,0,5400.4,33470
+release_1_0_top,2026-12-23,rte_top,sign-off --release,90.0,0,12.7,,0,4519.4,28547
+port_budgets_func,2026-12-23,both levels,port budget check,,,,,,,
