@@ -105,7 +105,7 @@ a link to a cache folder; every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 15 minutes on a clean clone of this machine (16 steps, measured on commit 684459c while a whole sign-off run shared the machine): function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
+| `make ci` | the test command, 8 min 54 s on a clean clone of this machine with nothing else running (16 steps, commit 2c73b2e; 15 min while a whole sign-off run shared the machine): function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
 | `make signoff` | both levels from RTL to GDS, both whole sign-off runs, flat timing, scan shift, layout targets, SLVT share, SRAM setup slack and the MBIST table, one line an item (about 48 minutes) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode for both levels (see the integration notes) |
 | `make views-engine`, `make gds-top` | the partition, then the top, from RTL to GDS |
