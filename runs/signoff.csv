@@ -5,18 +5,18 @@ rte_engine,bench_descriptors_per_kcycle,1000
 rte_engine,bench_engine_descriptors_per_kcycle,999
 rte_engine,bench_mbist_cycles,3144
 rte_engine,bench_pool_extents_without_ack,254
-rte_engine,cell_area_um2,5400.42
+rte_engine,cell_area_um2,5436.77
 rte_engine,core_area_um2,12748.7
 rte_engine,die_area_um2,13243.2
 rte_engine,excepted_endpoints,0
 rte_engine,exceptions,8
-rte_engine,hold_slack_ns,0.006948
+rte_engine,hold_slack_ns,0.007309
 rte_engine,period_ns,1.25
-rte_engine,power_mw,35.9143
-rte_engine,setup_slack_ns,0.050592
-rte_engine,synth_cells,28087
+rte_engine,power_mw,35.7056
+rte_engine,setup_slack_ns,0.032321
+rte_engine,synth_cells,28002
 rte_engine,timed_endpoints,44789
-rte_engine,wire_length_um,249816
+rte_engine,wire_length_um,260224
 rte_top,bench_ack_to_completion_cycles,5
 rte_top,bench_cts_to_descriptor_cycles,7
 rte_top,bench_descriptors_per_kcycle,1000

@@ -20,33 +20,40 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells fakeregfile_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# port budgets, from the mean clock arrival at the registers
+# port budgets, from the mean clock arrival at the registers; the split of each interface follows the top's
+# floorplan (the derivation is in the implementation section of the specification)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# flits and acknowledgments, south edge
-set_input_delay {*}$outside -max 625 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
+# flits and acknowledgments, south edge: the top broadcasts them from its ingress registers in the south strip
+# to both columns, so it keeps 875 ps
+set_input_delay {*}$outside -max 875 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
 
-# descriptors and completions, north edge
-set_output_delay {*}$outside -max 625 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
+# descriptors and completions, north edge: the top's merge logic lies ahead of its registers, so it keeps
+# 900 ps; each output changes no earlier than 35 ps after the mean arrival, for the top's later capture clocks
+set_output_delay {*}$outside -max 900 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
+set_output_delay {*}$outside -min -35 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
 
 # credits and status, east edge
 set_input_delay {*}$outside -max 625 [get_ports {desc_credit cpl_credit}]
 set_input_delay {*}$outside -min 0 [get_ports {desc_credit cpl_credit}]
 set_output_delay {*}$outside -max 625 [get_ports {flit_credit ack_credit idle busy}]
-set_output_delay {*}$outside -min 0 [get_ports {flit_credit ack_credit idle busy}]
+set_output_delay {*}$outside -min -35 [get_ports {flit_credit ack_credit idle busy}]
 
 # BIST bus, east edge
 set_input_delay {*}$outside -max 625 [get_ports bist_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports bist_* -filter "direction == input"]
 set_output_delay {*}$outside -max 625 [get_ports bist_fail[*]]
-set_output_delay {*}$outside -min 0 [get_ports bist_fail[*]]
+set_output_delay {*}$outside -min -35 [get_ports bist_fail[*]]
 
 # reset and test, east edge
-set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode}]
+# a chain's first flop is fed from the top's scan_in pin through the spine with no register between, so the
+# top keeps its own input budget of 625 ps and the spine, 925 ps in all
+set_input_delay {*}$outside -max 925 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 # a chain's last flop feeds the top's scan_out pin through the spine with no register between, so the
 # partition keeps 250 ps of the 625 ps that the top's own output budget leaves
 set_output_delay {*}$outside -max 1000 [get_ports scan_out[*]]

@@ -28,4 +28,10 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 2500 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# each output but the chains' changes no earlier than 35 ps after the mean arrival, as in func
+set_output_delay {*}$outside -min -35 [all_outputs]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# the chains pass through the top to its own scan pins, which keep a quarter of the period, with no register
+# between, so the top keeps half the period on each chain port and the partition the other half
+set_input_delay {*}$outside -max 5000 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out[*]]

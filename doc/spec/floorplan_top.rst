@@ -414,8 +414,8 @@ partitions timed by the Liberty of their routed views.
 
 The paths that pass straight through the top between a port and a partition pin, with no register of the top
 (``scan_en``, ``test_mode`` and the partitions' scan chains), have the least time. The top's constraints give
-such a port 625 ps. The partition's constraints give its ``scan_en`` and ``test_mode`` pins 625 ps too, and its
-``scan_out`` pins 1,000 ps, so the top's wire between a port and a pin has only what the partition's view
+such a port 625 ps. The partition's constraints give its ``scan_en`` and ``test_mode`` pins 625 ps too, its
+``scan_in`` pins 925 ps and its ``scan_out`` pins 1,000 ps, so the top's wire between a port and a pin has only what the partition's view
 leaves of the period. ``scan_en`` and
 ``test_mode`` are constant in ``func`` and ``mbist``, and ``shift`` runs at 10 ns, so these paths bind only
 under the flow's constraints. There they missed by 17.6 ps at global routing (``scan_en`` to ``u_engine0``)

@@ -213,7 +213,7 @@ the port drivers and loads are the same in all of them.
    * - ``shift``
      - 10,000
      - ``scan_en`` 1, ``test_mode`` 1
-     - 2,500 on every port
+     - 2,500 on every port, but 5,000 on the partition's chain ports (see below)
    * - ``flow``
      - 1,250
      - nothing
@@ -222,7 +222,7 @@ the port drivers and loads are the same in all of them.
 Times are in ps and loads in fF. Setup uncertainty is 35 ps and hold uncertainty 10 ps. Cells and nets are
 derated by 5% early and late, and the macros, which have a typical view only, by 10% on their cell delays. Every
 input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Port delays count from the mean clock
-arrival at the registers, with 0 as the least delay.
+arrival at the registers, with 0 as the least delay but on the partition's outputs (see below).
 
 The BIST select that each level holds is its own register. In the partition it is the collar's copy of
 ``bist_select`` (``u_collar.select``), and at the top it is the controller's register (``u_mbist.bist_select``).
@@ -247,18 +247,48 @@ their hold checks. No path is declared false.
      - 625
 
 Every interface between the top and an engine is registered at the sending side and at the receiving side, so a
-path that crosses the partition edge has one register-to-pin part and one pin-to-register part. Each side gets
-half of the 1,250 ps period, and each side's constraints charge the 35 ps of setup uncertainty, so the two parts
-keep 35 ps more margin than one path needs. The partition's part is at most the width of the partition from a
-pin to its register, about 110 um. The top's part is the longer one. A flit for the north pair climbs on M7 from
-the south strip over a south partition and the channel, about 160 um, and a credit or BIST signal runs up to
-250 um along the spine. At about 60 ps per 100 um of buffered wire that is 100 to 150 ps, which with the clock to
-output of the launching register and the skew between the two clock trees fits in 625 ps. Every port of the
-partition therefore gets 625 ps of input and output delay in ``func`` and ``mbist``, and 2,500 ps in ``shift``.
+path that crosses the partition edge has one register-to-pin part and one pin-to-register part, and the two
+parts share the 1,250 ps period. Each side's constraints charge the 35 ps of setup uncertainty, so the two parts
+keep 35 ps more margin than one path needs. The first plan gave each side half of the period. The routed top of
+release 1.0 showed that the top's part is the longer one on two edges (``make port-budgets``, port budget
+record of that release): the broadcast of flits and acknowledgments from the ingress registers in the south strip
+to both columns arrived up to 765 ps after the mean clock arrival at a placement, and the top's merge logic
+behind the descriptor and completion pins needed up to 834 ps before its registers, where the partition's own
+part of those paths took at most 260 ps and 360 ps. The split now follows the floorplan. Each port group gets,
+as its input or output delay, the top's measured part plus about half of what the two parts leave of the
+period, rounded to 25 ps:
 
-The scan outputs are the exception. The last flop of a chain drives the top's ``scan_out`` pin through the spine
-with no register between, so the partition keeps 250 ps of the 625 ps that the top's own output budget leaves,
-and ``scan_out`` gets 1,000 ps of output delay in ``func`` and ``mbist``.
+.. list-table:: Partition port budgets in ``func`` and ``mbist``
+   :header-rows: 1
+
+   * - Ports
+     - Input or output delay, max / min (ps)
+     - Reason
+   * - ``flit_*``, ``ack_valid``, ``ack_data`` (south)
+     - 875 / 0
+     - the top's broadcast from the south strip
+   * - ``desc_*``, ``cpl_*`` (north)
+     - 900 / -35
+     - the top's merge logic ahead of its registers
+   * - ``desc_credit``, ``cpl_credit``, ``bist_*`` inputs, ``rst_n``, ``scan_en``, ``test_mode`` (east)
+     - 625 / 0
+     - registered in the top near the spine; the even split holds
+   * - ``flit_credit``, ``ack_credit``, ``idle``, ``busy``, ``bist_fail`` (east)
+     - 625 / -35
+     - as above
+   * - ``scan_in``
+     - 925 / 0
+     - fed from the top's pins, whose own input budget is 625 ps, through the spine with no register
+   * - ``scan_out``
+     - 1,000 / 0
+     - feeds the top's pins through the spine with no register, which keep 625 ps of output budget
+
+The output minimum of -35 ps means that no output of the partition changes earlier than 35 ps after the mean
+clock arrival at its registers. The top's capture registers at the east and north edges are clocked up to 16 ps
+after that mean at FF, so with a minimum of 0 the top would miss hold on them; 35 ps keeps about half of the
+partition's own hold margin on those outputs for each side. In ``shift`` every port keeps 2,500 ps, a quarter
+of the period as at the top, the outputs but the chains' keep the same 35 ps of hold, and ``scan_in`` and
+``scan_out`` get 5,000 ps, since the top's own scan pins take a quarter of the period and the spine lies between.
 
 Flow
 ~~~~
