@@ -408,7 +408,8 @@ proc pin_times {placement name direction} {
   return $times
 }
 
-# margin, figure and limit of one pin and check, the margin negative on a miss
+# margin, figure and limit of one pin and check, the margin negative on a miss. An output's -min delay is
+# the negative of the latest time that the top may require the old value to stay: -min -35 lets it require 35 ps.
 proc judge {direction check times base max min} {
   set time [dict get $times $check]
   if {$time eq "none"} {
@@ -419,7 +420,7 @@ proc judge {direction check times base max min} {
     input,setup { set limit $max; set margin [expr {$limit - $figure}] }
     input,hold { set limit $min; set margin [expr {$figure - $limit}] }
     output,setup { set limit [expr {$::period - $max}]; set margin [expr {$figure - $limit}] }
-    output,hold { set limit $min; set margin [expr {$limit - $figure}] }
+    output,hold { set limit [expr {-$min}]; set margin [expr {$limit - $figure}] }
   }
   list $margin $figure $limit
 }

@@ -295,7 +295,7 @@ check-flat-unclocked-fault: $(TOP_STAMPS)/flat.sha256
 # flat timing. OpenSTA runs it, since the router stops returning path points after about a thousand queries.
 BUDGET_ENGINE_SDCS := $(addprefix constraints/rte_engine/,$(addsuffix .sdc,$(TOP_MODES)))
 
-.PHONY: port-budgets check-budget-fault
+.PHONY: port-budgets check-budget-fault check-budget-hold-fault
 
 port-budgets: $(TOP_BUILD)/budgets/budgets.log
 
@@ -327,3 +327,17 @@ check-budget-fault: $(TOP_STAMPS)/budgets.sha256
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/SS.spef \
 	  sta -no_init -no_splash -threads 4 -exit flow/port_budgets.tcl > $(TOP_BUILD)/budget_fault/func_SS.log 2>&1
 	grep "^budget func SS u_engine0 east_in .*(max 200.0, margin -.*: FAIL$$" $(TOP_BUILD)/budget_fault/func_SS.log
+
+# the check on a copy of the partition's func constraints whose BIST results promise to change no earlier than
+# 35 ps before the mean clock arrival instead of 35 ps after it, which the top's BIST capture registers, clocked
+# after that mean, must miss at FF
+check-budget-hold-fault: $(TOP_STAMPS)/budgets.sha256
+	rm -rf $(TOP_BUILD)/budget_hold_fault && mkdir -p $(TOP_BUILD)/budget_hold_fault
+	sed '/bist_fail/s/-min -35/-min 35/' constraints/rte_engine/func.sdc > $(TOP_BUILD)/budget_hold_fault/func.sdc
+	test "$$(grep -c -- '-min 35 ' $(TOP_BUILD)/budget_hold_fault/func.sdc)" = 1
+	! MODE=func CORNER=FF ENGINE_SDC=$(TOP_BUILD)/budget_hold_fault/func.sdc SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
+	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/FF.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/port_budgets.tcl > $(TOP_BUILD)/budget_hold_fault/func_FF.log 2>&1
+	grep "^budget func FF u_engine[0-3] bist_out .*(at most -35.0, margin -.*: FAIL$$" \
+	  $(TOP_BUILD)/budget_hold_fault/func_FF.log
