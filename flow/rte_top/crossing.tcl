@@ -16,8 +16,12 @@ set plan [outline::compute \
 set edge [expr {round(1.0 * $dbu)}]
 set height [$engine getHeight]
 
-# a partition pin over 6 fF needs the stronger driver to keep its slew limit at the far end of a climb
-set driver_cell [$db findMaster BUFx6f_ASAP7_75t_R]
+# the wire of a climb, 30 to 48 fF over a partition and the channel on dense M7, sets the driver's load more
+# than the partition pin does: with BUFx6f one climb read 323 ps of slew at the far end in sign-off's extraction,
+# against a limit of 320 ps and 260 ps in the flow's own, so climbs get BUFx10; a partition pin over 6 fF needs
+# the stronger driver still. A receiver drives only the logic at the foot of the north region.
+set driver_cell [$db findMaster BUFx10_ASAP7_75t_R]
+set receiver_cell [$db findMaster BUFx6f_ASAP7_75t_R]
 set strong_cell [$db findMaster BUFx12f_ASAP7_75t_R]
 set strong_load 6.0
 
@@ -93,7 +97,7 @@ foreach net [$block getNets] {
   # a partition output that the top does not read, such as the low tag bits that it replaces, needs neither
   if {$source eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   set repeater [odb::dbInst_create $block $driver_cell "${name}_repeater"]
-  set receiver [odb::dbInst_create $block $driver_cell "${name}_receiver"]
+  set receiver [odb::dbInst_create $block $receiver_cell "${name}_receiver"]
   set stub [odb::dbNet_create $block "${name}_stub"]
   set climb [odb::dbNet_create $block "${name}_climb"]
   $source disconnect
