@@ -33,7 +33,7 @@ item top_gds make gds-top
 item engine_signoff signoff_whole signoff/rte_engine.toml build/signoff/rte_engine
 item top_signoff signoff_whole signoff/rte_top.toml build/signoff/rte_top
 item flat_timing make flat-timing
-item port_budgets make -j3 port-budgets
+item port_budgets make -j3 -k port-budgets
 item engine_scan_shift make scan-engine
 item top_scan_shift make scan-top
 item engine_layout_targets make check-layout-engine-final
