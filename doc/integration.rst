@@ -17,7 +17,7 @@ written in a session that loads its corner alone, from constraints without drivi
 own drivers time the inputs. The constraints of each mode are written by the timer after it has read the mode's
 constraints on the final database, so that every budget is a number and no file outside the views is sourced.
 
-.. list-table:: Views of ``make handoff``, closure run on commit 9f7a5a7
+.. list-table:: Views of ``make handoff`` on the databases of commit 7042202, equal to those of its closure run
    :header-rows: 1
 
    * - View
@@ -167,8 +167,9 @@ Clock and reset
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
-timing view states. In the whole sign-off of ``rte_top`` that mean arrival is 378.0 ps after the pin at SS,
-284.5 ps at TT and 230.6 ps at FF, and the 1,956 port registers lie within 6.5 ps of it at SS.
+timing view states. In the whole sign-off of ``rte_top`` in the closure run on commit 7042202 that mean arrival
+is 359.8 ps after the pin at SS, 271.1 ps at TT and 220.6 ps at FF, and the skew that sign-off reports at the
+port registers is 5.8 ps.
 
 ``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
 clocked by ``clk``, within the input budget of 625 ps, and must be held low for at least 16 cycles. The
@@ -275,10 +276,15 @@ Port budgets of rte_engine
 
 The table below gives, for each port group of ``rte_engine``, the budget of the partition's constraints and what
 the routed top leaves of it. The budgets count from the mean clock arrival at the partition's own registers.
-Every interface between the top and an engine is registered at both ends, so each side gets half of the
-1.25 ns period and the setup uncertainty is charged on both sides. The scan outputs pass through the top to its
-``scan_out`` pins with no register between, so the partition keeps only 250 ps of the period for them. In
-``shift`` every port gets a quarter of the 10 ns period, as at the top. Every input is timed with a
+Every interface between the top and an engine is registered at both ends, and the split of the 1.25 ns period
+between the two sides follows the top's floorplan: the top keeps 875 ps for its broadcast of flits and
+acknowledgments from the south strip, and 900 ps for its merge logic behind the descriptor and completion pins;
+the east-edge ports, registered in the top near the spine, keep the even 625 ps. The chains' ports pass through
+the top to its own scan pins with no register between, so ``scan_in`` gets the top's 625 ps and the spine
+(925 ps), and ``scan_out`` leaves the partition 250 ps (1,000 ps of output delay). No output but the chains'
+changes earlier than 35 ps after the mean clock arrival (a minimum output delay of -35 ps), since the top's
+capture registers are clocked after the partition's mean. The setup uncertainty is charged on both sides. The
+derivation is in the specification (Bowenite-RTE specification, Constraints). Every input is timed with a
 ``BUFx4_ASAP7_75t_R`` driver, the top's spine buffers, and every output with a 4 fF load.
 
 .. list-table:: Budgets of ``rte_engine`` (ps; input delay, or output delay, max / min)
@@ -292,13 +298,13 @@ Every interface between the top and an engine is registered at both ends, so eac
    * - south, in
      - ``flit_valid``, ``flit_data``, ``ack_valid``, ``ack_data``
      - south
-     - 625 / 0
+     - 875 / 0
      - 2,500 / 0
    * - north, out
      - ``desc_valid``, ``desc_data``, ``cpl_valid``, ``cpl_data``
      - north, near the spine
-     - 625 / 0
-     - 2,500 / 0
+     - 900 / -35
+     - 2,500 / -35
    * - east, in
      - ``desc_credit``, ``cpl_credit``
      - east
@@ -307,8 +313,8 @@ Every interface between the top and an engine is registered at both ends, so eac
    * - east, out
      - ``flit_credit``, ``ack_credit``, ``idle``, ``busy``
      - east
-     - 625 / 0
-     - 2,500 / 0
+     - 625 / -35
+     - 2,500 / -35
    * - BIST, in
      - ``bist_*`` inputs (19)
      - east
@@ -317,23 +323,28 @@ Every interface between the top and an engine is registered at both ends, so eac
    * - BIST, out
      - ``bist_fail[4:0]``
      - east
-     - 625 / 0
-     - 2,500 / 0
+     - 625 / -35
+     - 2,500 / -35
    * - reset and test, in
-     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``
+     - ``rst_n``, ``scan_en``, ``test_mode``
      - east
      - 625 / 0
      - 2,500 / 0
+   * - scan in
+     - ``scan_in[19:0]``
+     - east
+     - 925 / 0
+     - 5,000 / 0
    * - scan out
      - ``scan_out[19:0]``
      - east
      - 1,000 / 0
-     - 2,500 / 0
+     - 5,000 / 0
 
-The routed top does not keep inside every one of these budgets. ``make port-budgets`` checks each placement in
-one OpenSTA session a mode and corner, on the closure run's databases, against the mean clock arrival at that
-placement's own registers (``runs/port_budgets.rst``). In ``func`` it fails 14 of the 32 lines at SS and 11 at
-FF. The table gives the worst margin of each group.
+``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
+extracted parasitics of both levels' sign-off runs, against the mean clock arrival at that placement's own
+registers (``runs/port_budgets.rst``, commit 7042202). Of its 192 lines, 188 pass. The table gives the worst
+margin of each group in ``func``; ``mbist`` gives the same, and ``shift`` passes every line with at least 6.9 ps.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
    :header-rows: 1
@@ -344,55 +355,53 @@ FF. The table gives the worst margin of each group.
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - -86.7 / +69.7
-     - -123.4 / +68.8
-     - -108.2 / +66.5
-     - -140.1 / +68.4
+     - +58.1 / +67.9
+     - +36.4 / +66.7
+     - +36.3 / +76.6
+     - +17.9 / +71.7
    * - north, out
-     - -208.5 / +32.4
-     - -192.6 / +32.2
-     - -173.4 / -8.5
-     - -184.1 / -10.6
+     - -43.6 / +84.1
+     - -3.7 / +72.6
+     - +7.4 / +32.0
+     - +29.8 / +30.4
    * - east, in
-     - +177.1 / +145.0
-     - +226.4 / +160.0
-     - +372.9 / +69.6
-     - +374.4 / +78.5
+     - +226.2 / +158.0
+     - +223.0 / +137.5
+     - +302.2 / +66.9
+     - +298.2 / +78.3
    * - east, out
-     - +238.2 / -6.7
-     - +256.1 / +23.3
-     - +249.5 / -5.9
-     - +282.5 / -4.8
+     - +186.7 / +54.5
+     - +192.8 / +55.8
+     - +263.3 / +42.0
+     - +296.0 / +41.5
    * - BIST, in
-     - +141.5 / +129.6
-     - +141.0 / +129.5
-     - +279.7 / +42.4
-     - +280.5 / +42.7
+     - +110.7 / +114.0
+     - +108.3 / +114.0
+     - +266.9 / +32.2
+     - +263.9 / +31.8
    * - BIST, out
-     - +306.7 / +49.3
-     - +318.5 / +43.4
-     - +390.1 / -8.9
-     - +470.4 / -12.3
-   * - reset and test, in
-     - -231.9 / +61.7
-     - -226.7 / +56.9
-     - -202.8 / +8.8
-     - -220.5 / +10.0
+     - +287.5 / +82.6
+     - +317.4 / +50.7
+     - +465.6 / +28.0
+     - +477.0 / +26.7
+   * - reset, test and scan in
+     - +31.1 / +42.5
+     - +33.7 / +50.6
+     - +72.5 / +6.9
+     - +43.9 / +12.6
    * - scan out
-     - +176.4 / +53.2
-     - +180.4 / +54.4
-     - +141.1 / +43.2
-     - +190.9 / +48.4
+     - +154.2 / +45.8
+     - +134.0 / +58.9
+     - +151.4 / +47.0
+     - +155.0 / +50.4
 
-
-Three kinds of miss stand out. The south inputs arrive up to 140 ps late, because the broadcast of every flit and
-acknowledgment bit runs from the ingress registers in the south strip to both columns through repeaters.
-The north outputs leave the partition less than its 625 ps, because completions and descriptors pass the top's
-merge logic before a register. ``scan_in`` reaches the partitions straight from the top's own pins, whose input
-budget already takes 625 ps. The hold misses are at most 12.3 ps. Flat timing, which times both levels as one
-design, meets every one of these paths with the slack given under Timing and in the flat timing record, so the
-misses lie in the budgets' even split, not in the timing of the block. A chip team that reuses the partition
-elsewhere must not rely on the split as it stands.
+The north outputs of ``u_engine0`` and ``u_engine1`` miss by 43.6 and 3.7 ps at SS. The partition's part of
+those paths takes about 200 ps of its 350, but the top's merge logic behind the north pins takes up to 944 ps
+of its 900, since the top's layout flow times the partition by its real views rather than its budgets, and
+spent the time that the faster partition left. Flat timing, which times both levels as one design, meets every
+one of these paths with the slack given under Timing and in the flat timing record. A chip team that reuses the
+partition may rely on its side of every budget, which its sign-off checks; the top's side holds on every group
+but those two lines.
 
 Scan
 ----
@@ -496,11 +505,11 @@ The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the b
 analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` in the closure run finds 1.82% on VDD and 1.61% on VSS, both worst in
-``u_engine3`` under the notch, with ideal supplies at the feed points of the assumed bumps. The whole sign-off of
-``rte_engine`` finds 0.76% on VDD and 0.70% on VSS in the partition, both worst at macro A, with ideal supplies
-at the partition's M6 supply pins. Added together, the worst drops come to at most 2.59% on VDD and 2.31% on
-VSS.
+3%. The whole sign-off of ``rte_top`` in the closure run on commit 7042202 finds 1.81% on VDD and 1.60% on VSS,
+both worst in ``u_engine3`` under the notch, with ideal supplies at the feed points of the assumed bumps. The
+whole sign-off of ``rte_engine`` in the same run finds 0.76% on VDD and 0.70% on VSS in the partition, both worst
+at macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come to at
+most 2.58% on VDD and 2.30% on VSS.
 
 The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
 cell delays, so glitch power is left out.
@@ -516,25 +525,25 @@ cell delays, so glitch power is left out.
      - Leakage
      - Macros
    * - ``rte_engine``
-     - whole sign-off of ``rte_engine``, closure run
-     - 35.91
-     - 27.27
+     - whole sign-off of ``rte_engine``, closure run on commit 7042202
+     - 35.71
+     - 27.07
      - 1.97
-     - 0.67
-     - 28.19
+     - 0.66
+     - 28.20
    * - ``rte_top``
-     - whole sign-off of ``rte_top``, closure run
-     - 154.27
-     - 7.48
-     - 3.08
-     - 0.05
-     - 143.66
+     - whole sign-off of ``rte_top``, closure run on commit 7042202
+     - 153.53
+     - 7.63
+     - 3.03
+     - 0.04
+     - 142.82
 
 In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
-28.19 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
+28.20 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
 128-word macro and 0.9 mW for each 64-word one), which is not split by kind. At the top, the macros are the four
-partitions, each counted with the 35.91 mW of the partition's run and not split by kind, so the top's own logic
-takes the 10.60 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
+partitions, each counted with the 35.71 mW of the partition's run and not split by kind, so the top's own logic
+takes the 10.70 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
 
 Not checked
 -----------

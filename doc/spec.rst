@@ -246,8 +246,9 @@ memory BIST controller refuses a start while a context is open instead of waitin
 and a start queued behind flits that wait for an engine no longer closes ``ack_ready`` before it reaches the
 configuration unit. The acknowledgment merge keeps retirement in flags of the extent pool, so that C and B take
 at most one operation a cycle and one engine issues one descriptor a cycle. The outline did not change. The
-routed partition kept its frozen die at 53.1% utilization, with 128 flops more in the pool and 24 fewer in the
-merge.
+routed partition kept its frozen die, with 128 flops more in the pool and 24 fewer in the merge, at 53.1%
+utilization in release 1.0. In the closure run on commit 7042202, after the port budgets, it stands at 53.4%
+with the taps by the layout check and by sign-off, and at 52.9% without them by the layout flow's summary.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -257,7 +258,8 @@ merge.
      - Figures
    * - ``rte_engine``
      - die 105.03 x 126.09, core 102.87 x 123.93
-     - routed utilization 53.0% at freeze and 53.1% after the second review's changes, against 54%
+     - routed utilization 53.0% at freeze, 53.1% after the second review's changes and 53.4% with the taps in the
+       closure run on commit 7042202, against 54%
    * - ``rte_top``
      - die polygon (0, 0), (0, 433.89), (166.536, 433.89), (166.536, 289.17), (222.048, 289.17), (222.048, 0)
      - bounding box 222.048 x 433.89 (96,344 um2), notch 55.512 x 144.72, die 88,311 um2

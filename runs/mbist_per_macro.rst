@@ -1,7 +1,7 @@
 MBIST result per macro
 ======================
 
-The table comes from the closure run of ``make signoff`` on commit 9f7a5a7 (``make mbist-table``), which reads the
+The table comes from the closure run of ``make signoff`` on commit 7042202 (``make mbist-table``), which reads the
 top's whole sign-off run of that closure run: its bench on the RTL (run ``mbist``) and its simulation of the
 routed netlist (run ``mbist``, first random start state), each also with a stuck-at fault in the model of C in
 engine 2 (run ``mbist_fault``). In the fault runs exactly the macro with the fault is flagged, bit 12

@@ -43,3 +43,13 @@ closure_flat,2026-12-23,both levels,flat timing,50.6,0,6.9,,,,
 release_1_0_engine,2026-12-23,rte_engine,sign-off --release,50.6,0,6.9,,0,5400.4,33470
 release_1_0_top,2026-12-23,rte_top,sign-off --release,90.0,0,12.7,,0,4519.4,28547
 port_budgets_func,2026-12-23,both levels,port budget check,,,,,,,
+engine_floorplan_budgets,2026-12-23,rte_engine,sign-off,32.3,0,7.3,,0,5436.8,33651
+top_climbs_bufx6f,2026-12-23,rte_top,sign-off,90.3,0,16.1,,0,4609.4,
+top_climbs_bufx10,2026-12-23,rte_top,sign-off,62.4,0,13.5,,0,4599.6,28471
+port_budgets_floorplan,2026-12-23,both levels,port budget check (188 of 192 lines),-43.6,,,,,,
+budget_faults,2026-12-23,both levels,port budget check on two faults (both rejected),,,,,,,
+closure_1_1_engine,2026-12-23,rte_engine,sign-off (make signoff from an empty build),32.3,0,7.3,,0,5436.8,33651
+closure_1_1_top,2026-12-23,rte_top,sign-off (make signoff from an empty build),62.4,0,13.5,,0,4599.6,28471
+closure_1_1_flat,2026-12-23,both levels,flat timing,32.3,0,7.3,,,,
+release_1_1_engine,2026-12-23,rte_engine,sign-off --release,32.3,0,7.3,,0,5436.8,33651
+release_1_1_top,2026-12-23,rte_top,sign-off --release,62.4,0,13.5,,0,4599.6,28471

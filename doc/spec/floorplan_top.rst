@@ -268,8 +268,8 @@ the sign-off analysis does.
 The M8 and M9 straps are 2.0 um wide, the most that the technology allows, with 2.0 um between the two nets.
 Most of the drop lies in the partitions, each of which draws about 36 mW, and the worst point is the middle of
 ``u_engine3``, which the notch leaves without bumps to its north and east. With 1.6 um straps at a 10 um pitch
-the drop there was 2.08% of the supply, with 2.0 um straps 1.96%, and at the 8 um pitch it is 1.82%, against
-the top's 2%.
+the drop there was 2.08% of the supply, with 2.0 um straps 1.96%, and at the 8 um pitch it is 1.81% in the
+closure run on commit 7042202, against the top's 2%.
 
 The assumed bumps form an array of 40 um pitch for each net, each bump a 16 um pad on an M9 strap of its own
 net: VDD at x = 30 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point whose pad
@@ -301,7 +301,7 @@ longest clock tree path at a clock slew of 10 ps. A row that comes later than it
 of the register tree's root, and a row that comes early gets ``BUFx4`` delay buffers at its tap. With the
 current views the south row took four delay buffers, the north row two and the root one.
 
-.. list-table:: Clock arrival after routing (ps)
+.. list-table:: Clock arrival after routing (ps), final database of release 1.0 (commit 9f7a5a7)
    :header-rows: 1
 
    * - Corner
@@ -426,8 +426,8 @@ Routed top
 
 The flow saves a database after the clock tree, global routing, detailed routing, the repair stage and the final
 report, and a change restarts it at the stage that it touches. New views of the partition, told apart by their
-content, restart it from the floorplan. These are the figures of the final database, with the routed partition's
-views (105.03 x 126.09 um) and the flow's own extraction.
+content, restart it from the floorplan. These are the figures of the final database of the layout flow on commit
+7042202, with the routed partition's views (105.03 x 126.09 um) and the flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -435,43 +435,42 @@ views (105.03 x 126.09 um) and the flow's own extraction.
    * - Quantity
      - Value
    * - cells of the top, taps and fill left out
-     - 28,547 (4,508 um²), 8.2% SLVT and 7.9% LVT
+     - 28,471 (4,600 um²), 6.7% SLVT (1,909) and 3.8% LVT (1,068)
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - 77.6 ps
+     - 61.8 ps
    * - worst setup slack at SS, the flow's constraints
-     - 55.7 ps
+     - 52.0 ps
    * - worst hold slack, SS and FF
-     - 50.4 and 17.0 ps
+     - 37.3 and 13.7 ps
    * - global route overflow
      - 3 tracks
    * - detailed route violations
      - 0
 
-The worst setup path runs from ``cts_valid`` into the load enable of the ingress's flit skid buffer, which
-fans out to every entry. It also carries two hold buffers, since the input's shortest delay of 0 counts from
-the mean clock arrival and some skid registers are clocked later than that. The hold figures keep the repair
-stage's margin of 12 ps at FF.
+The worst setup path runs from ``cts_data`` into the ingress's ``ack_ready`` register. It also carries three
+hold buffers at the input, since the input's shortest delay of 0 counts from the mean clock arrival. Under the
+flow's constraints the worst paths are those of ``scan_en`` to the north row's partitions. The hold figures
+keep the repair stage's margin of 12 ps at FF.
 
 Sign-off times the same layout with its own extraction, each mode and corner in a session of its own. The
-table gives the whole sign-off of the closure run (commit 9f7a5a7); the flow figures above are from the layout
-before the second review's changes and the region rule of the loose gates (see the run record Regions of the
-top's loose gates).
+table gives the whole sign-off of the closure run on commit 7042202, whose layout the flow figures above
+describe too.
 
-.. list-table:: Sign-off figures of the routed top, closure run
+.. list-table:: Sign-off figures of the routed top, closure run on commit 7042202
    :header-rows: 1
 
    * - Quantity
      - Value
    * - worst setup slack, SS, and hold slack, FF
-     - 90.0 and 12.7 ps
+     - 62.4 and 13.5 ps
    * - clock latency, SS, and skew
-     - 374.6 and 9.5 ps
+     - 359.8 and 11.3 ps
    * - skew of the port registers (SS), clock slew at the registers (TT)
-     - 4.7 and 28.0 ps
+     - 5.8 and 24.2 ps
    * - power at the workload, of which the four partitions
-     - 154.3 and 143.7 mW
+     - 153.5 and 142.8 mW
    * - static drop, VDD and VSS
-     - 1.82% and 1.61%
+     - 1.81% and 1.60%
 
 Flat timing
 ~~~~~~~~~~~
@@ -487,7 +486,7 @@ read, the netlist does not link, a cell has no library or a loaded net has no pa
 setup and hold slack of each mode and corner, the failing endpoints and where they lie, and the worst slack of
 the paths that cross a partition's edge. ``make flat-timing`` runs it with OpenSTA.
 
-.. list-table:: Flat timing of the routed levels, worst slack (ps)
+.. list-table:: Flat timing of the routed levels, worst slack (ps), closure run on commit 7042202
    :header-rows: 1
 
    * - Mode
@@ -495,18 +494,18 @@ the paths that cross a partition's edge. ``make flat-timing`` runs it with OpenS
      - Hold, FF
      - Hold, FF, across partition edges
    * - ``func``
-     - 90.5
-     - -8.9
-     - 5.1
+     - 32.3
+     - 7.3
+     - 29.9
    * - ``mbist``
-     - 90.5
-     - -3.8
-     - 5.1
+     - 32.3
+     - 7.3
+     - 29.9
    * - ``shift``
-     - 6,927.5
-     - -3.8
-     - 6.2
+     - 6,793.1
+     - 7.3
+     - 29.9
 
-Every path that crosses a partition's edge meets setup and hold at both corners. The hold misses at FF all lie
-inside the partitions, at macro data and address pins, and the partition timed alone by the same timer misses
-them by the same amounts.
+Every path meets setup and hold in every mode at both corners. The worst setup and hold paths lie inside the
+partitions and keep the same slack as the partition's own sign-off, 32.3 ps and 7.3 ps (see the run record Flat
+timing across both levels).

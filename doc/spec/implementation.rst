@@ -447,14 +447,14 @@ tree built, the macros' clock of the repairs and the parasitics of the detailed 
 margin of 20 ps and hold to 6 ps on extracted wires, and then routes and extracts again, undoing any round that
 loses. The flow reads hold within 1 ps of sign-off and setup about 20 ps worse than sign-off, and the margins
 keep that much in hand. On the netlist of 2026-12-22 the stage added 481 hold buffers and took hold at FF from
-9.3 ps to 14.7 ps, at a margin of 12 ps. On the present netlist the detailed route keeps 7.6 ps of hold and
-45.1 ps of setup, so the stage changes nothing.
+9.3 ps to 14.7 ps, at a margin of 12 ps. On the netlist of commit 7042202 the detailed route keeps 7.3 ps of hold and
+23.2 ps of setup on the flow's reading, and the final database 7.3 ps and 23.1 ps.
 
 Routed partition
 ~~~~~~~~~~~~~~~~
 
-The figures of the routed partition are sign-off's, on the final DEF and GDS of the closure run (commit
-9f7a5a7), unless a row says otherwise. They rest on the macros' typical-only view and are estimates where a path
+The figures of the routed partition are sign-off's, on the final DEF and GDS of the closure run on commit
+7042202, unless a row says otherwise. They rest on the macros' typical-only view and are estimates where a path
 touches a macro.
 
 .. list-table:: Routed partition
@@ -463,29 +463,29 @@ touches a macro.
    * - Quantity
      - Value
    * - cells, without taps and fill
-     - 33,470
+     - 33,651
    * - cell area, without taps and fill
-     - 5,400 um², 1.22 times the synthesized 4,426 um²
+     - 5,437 um², 1.23 times the synthesized 4,423 um²
    * - utilization with the macros, without taps (flow)
-     - 52.6%
+     - 52.9%
    * - utilization with the macros and taps
-     - 53.1%
+     - 53.4%
    * - SLVT share
-     - 3.8% of the cells
+     - 2.3% of the cells (774), and 8.3% LVT (2,796)
    * - wire, signal nets
-     - 250 mm, 369,000 vias
+     - 260 mm, 380,000 vias
    * - detailed routing violations
      - 0
    * - power on the workload, TT
-     - 35.9 mW, 28.2 mW of it in the macros
+     - 35.7 mW, 28.2 mW of it in the macros
    * - static drop, VDD and VSS
      - 0.76% and 0.70%, against the partition's 1%
 
 The core was sized at freeze for the cells to grow to 1.3 times their synthesized area, which would give 54%
-without the taps. With the netlist of the second review's changes the cells grew to 1.22 times, and with the
-taps the routed partition stands at 53.1%, under its 54%.
+without the taps. With the netlist of commit 7042202 the cells grew to 1.23 times, and with the taps the routed
+partition stands at 53.4%, under its 54%.
 
-.. list-table:: Worst slack of the routed partition (ps), closure run
+.. list-table:: Worst slack of the routed partition (ps), closure run on commit 7042202
    :header-rows: 1
 
    * - Mode
@@ -496,36 +496,38 @@ taps the routed partition stands at 53.1%, under its 54%.
      - Hold, TT
      - Hold, FF
    * - ``func``
-     - 50.6
-     - 115.6
-     - 141.3
-     - 25.9
-     - 15.0
-     - 6.9
+     - 32.3
+     - 119.5
+     - 143.3
+     - 11.6
+     - 11.8
+     - 7.3
    * - ``mbist``
-     - 50.6
-     - 115.6
-     - 141.3
-     - 25.9
-     - 15.0
-     - 6.9
+     - 32.3
+     - 119.5
+     - 143.3
+     - 11.6
+     - 11.8
+     - 7.3
    * - ``shift``
-     - 7,012
-     - 7,164
-     - 7,245
-     - 25.9
-     - 15.0
-     - 6.9
+     - 4,776
+     - 4,840
+     - 4,875
+     - 11.6
+     - 11.8
+     - 7.3
 
-The worst setup path runs from the flit buffer's read index to decode's gap register (``u_decode.d1_gap``).
-The worst hold path at FF is a scan hop. Every path into or out of a macro pin keeps at least 98.0 ps at SS on
-the flow's extraction (C's read data to the walker's next pair), against the 60 ps that it must.
+The worst setup path runs from decode's pending total (``u_decode.pending_total``) to its remaining length
+register (``u_decode.length_left``). The worst hold path at FF is a scan hop between two entries of the flit
+buffer. On the flow's extraction of the same commit, every path into a macro pin keeps at least 128.3 ps at SS
+(E0's read data to A's write data) and every path out of one at least 95.2 ps (A's read data to the walker's
+``x_next_ready``), against the 60 ps that they must.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
 The requirements planned 26,000 cells for each partition and 15,000 for the top's own logic. The synthesis of
-the partition gives 28,087 cells, 8% over the plan, and the synthesis of the top gives 19,834, 32% over. The
+the partition gives 28,002 cells, 8% over the plan, and the synthesis of the top gives 19,834, 32% over. The
 outline was derived from the 26,945 cells of the netlist at freeze (see Partition floorplan). The present
 netlist has 104 flops more, the 128 added to the pool and the 24 taken from the merge after freeze.
 
@@ -535,7 +537,9 @@ project's synthesis script at the 1,250 ps clock, with the parameters that its e
 uncertainty, the input driver and the output load of the level, and no port delays. Each level is synthesized
 once more under its flow constraints with all of its units as black boxes, which gives the logic of the level's
 own module. Flops are counted in the flat netlists by name, since each register keeps the instance path of its
-unit, and each unit alone has the same count.
+unit, and each unit alone has the same count. The figures by unit come from the netlist of release 1.0, whose
+partition has 28,087 cells, and the present synthesis gives 28,002 after the port budgets changed the
+constraints that it reads.
 
 .. list-table:: Partition, synthesis of each unit alone
    :header-rows: 1
@@ -721,11 +725,12 @@ than each has alone.
 The queues take 15,392 cells (78%) and 5,330 of the 6,269 flops. The nine receive queues of the egress alone
 take 8,165 cells, more than the 4,834 by which the top exceeds its plan.
 
-The layout adds cells that synthesis does not see. In the final database of the top's layout flow the top has
-28,773 cells without taps and fill, as the whole sign-off of ``rte_top`` counts too, and the broadcast to both
-columns (see Crossing buses) takes 1,888 of them.
+The layout adds cells that synthesis does not see. In the final database of the top's layout flow of release
+1.0 (commit 9f7a5a7) the top had 28,773 cells without taps and fill, and the broadcast to both columns (see
+Crossing buses) took 1,888 of them; the table below is from that database. On commit 7042202 the whole sign-off
+of ``rte_top`` counts 28,471 cells, of which 1,128 are column drivers and 760 repeaters and receivers.
 
-.. list-table:: Top, final database of the layout flow, taps and fill left out
+.. list-table:: Top, final database of the layout flow of release 1.0, taps and fill left out
    :header-rows: 1
 
    * - Cells
@@ -747,9 +752,10 @@ columns (see Crossing buses) takes 1,888 of them.
    * - total
      - 28,773
 
-The routed partition has 33,470 cells without taps and fill in the whole sign-off of ``rte_engine``. Of these,
-27,428 are cells of the synthesized netlist, 2,764 hold buffers, 2,180 other repair buffers with the scan enable
-tree among them, 829 port buffers and 269 clock buffers, by the names in the partition's final database.
+The routed partition has 33,651 cells without taps and fill in the whole sign-off of ``rte_engine`` in the
+closure run on commit 7042202. Of these, 26,917 are cells of the synthesized netlist, 721 gates that the timing
+repair remapped, 3,083 hold buffers, 1,890 other repair buffers with the scan enable tree among them, 829 port
+buffers and 211 clock buffers, by the names in the partition's final database.
 
 Hand-off views
 ~~~~~~~~~~~~~~
