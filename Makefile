@@ -13,7 +13,7 @@ include tools/tools.mk
 include ci.mk
 include flow/handoff.mk
 
-.PHONY: FORCE signoff mbist-table check-mbist-table-fault check-vt-engine synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
+.PHONY: FORCE budget-views-engine check-budget-view-fault signoff mbist-table check-mbist-table-fault check-vt-engine synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
 .DELETE_ON_ERROR:
 
 
@@ -196,8 +196,8 @@ views-engine: $(ENGINE_VIEWS)/rte_engine.lef
 $(eval $(call content,$(ENGINE_STAMPS)/views.sha256,$(ENGINE)/final/final.gds \
   $(addprefix flow/rte_engine/,write_corner_view.tcl write_final_views.tcl)))
 
-$(addprefix $(ENGINE_VIEWS)/,rte_engine_ss.lib rte_engine_tt.lib rte_engine_ff.lib rte_engine.gds rte_engine.v \
-  rte_engine.spef): $(ENGINE_VIEWS)/rte_engine.lef ;
+$(addprefix $(ENGINE_VIEWS)/,rte_engine_ss.lib rte_engine_tt.lib rte_engine_ff.lib rte_engine_ss.mean \
+  rte_engine_ff.mean rte_engine.gds rte_engine.v rte_engine.spef): $(ENGINE_VIEWS)/rte_engine.lef ;
 
 $(ENGINE_VIEWS)/rte_engine.lef: $(ENGINE_STAMPS)/views.sha256
 	rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS)
@@ -214,6 +214,40 @@ $(ENGINE_VIEWS)/rte_engine.lef: $(ENGINE_STAMPS)/views.sha256
 	  $(call router,flow/rte_engine/write_final_views.tcl,$(ENGINE_VIEWS)/write_final_views.log)
 	mv $(ENGINE_VIEWS)/rte_engine.new.v $(ENGINE_VIEWS)/rte_engine.v
 	mv $(ENGINE_VIEWS)/rte_engine.new.lef $@
+
+# budget views of the partition for the top's layout flow: the timing views with each port's boundary timing set
+# to its budget in the partition's constraints, so that the top closes its own part of every interface to the
+# budget; the slow view holds the setup budgets of the outputs, the fast view their hold budgets
+ENGINE_BUDGET_VIEWS := $(ENGINE)/budget_views
+
+budget-views-engine: $(ENGINE_BUDGET_VIEWS)/rte_engine_ss.lib $(ENGINE_BUDGET_VIEWS)/rte_engine_ff.lib
+
+$(foreach suffix,ss ff,$(eval $(call content,$(ENGINE_STAMPS)/budget_view_$(suffix).sha256,\
+  $(ENGINE_VIEWS)/rte_engine_$(suffix).lib $(ENGINE_VIEWS)/rte_engine_$(suffix).mean flow/rte_engine/budget_view.py \
+  constraints/rte_engine/flow.sdc constraints/rte_engine/func.sdc constraints/rte_top/flow.sdc)))
+
+$(ENGINE_BUDGET_VIEWS)/rte_engine_%.lib: $(ENGINE_STAMPS)/budget_view_%.sha256
+	@mkdir -p $(@D)
+	python3 flow/rte_engine/budget_view.py $(if $(filter ss,$*),slow,fast) $(ENGINE_VIEWS)/rte_engine_$*.lib \
+	  $(ENGINE_VIEWS)/rte_engine_$*.mean constraints/rte_engine/flow.sdc constraints/rte_engine/func.sdc \
+	  constraints/rte_top/flow.sdc $@.new \
+	  $(ENGINE_BUDGET_VIEWS)/rte_engine_$*.rpt
+	mv $@.new $@
+
+# the generator on a copy of the constraints that gives the credit inputs no hold budget, which it must refuse
+# rather than leave those pins' tables as they are
+check-budget-view-fault: $(ENGINE_VIEWS)/rte_engine.lef
+	rm -rf $(ENGINE)/budget_view_fault && mkdir -p $(ENGINE)/budget_view_fault
+	grep -v -- '-min 0 \[get_ports {desc_credit cpl_credit}\]' constraints/rte_engine/flow.sdc \
+	  > $(ENGINE)/budget_view_fault/flow.sdc
+	test "$$(diff constraints/rte_engine/flow.sdc $(ENGINE)/budget_view_fault/flow.sdc | grep -c '^<')" = 1
+	! python3 flow/rte_engine/budget_view.py slow $(ENGINE_VIEWS)/rte_engine_ss.lib $(ENGINE_VIEWS)/rte_engine_ss.mean \
+	  $(ENGINE)/budget_view_fault/flow.sdc constraints/rte_engine/func.sdc constraints/rte_top/flow.sdc \
+	  $(ENGINE)/budget_view_fault/view.lib \
+	  $(ENGINE)/budget_view_fault/view.rpt > $(ENGINE)/budget_view_fault/view.log 2>&1
+	cat $(ENGINE)/budget_view_fault/view.log
+	grep -Eq "^budget view: FAIL .* gives pin (desc|cpl)_credit no min delay$$" $(ENGINE)/budget_view_fault/view.log
+	test ! -e $(ENGINE)/budget_view_fault/view.lib
 
 picture-engine-final: $(ENGINE)/final/final.gds
 	klayout -zz -r flow/rte_engine/picture.py -rd def_file=$(ENGINE)/final/final.def -rd out=$(ENGINE)/final/layout.png

@@ -29,6 +29,7 @@ signoff_whole() {
 }
 
 item engine_gds make final-engine views-engine
+item budget_view_fault make check-budget-view-fault
 item top_gds make gds-top
 item engine_signoff signoff_whole signoff/rte_engine.toml build/signoff/rte_engine
 item top_signoff signoff_whole signoff/rte_top.toml build/signoff/rte_top

@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-puts [format "insertion %s: mean %.1f ps" $corners [mean_clock_arrival clk]]
+# the mean clock arrival at the registers, from which the port budgets count, for the budget views of the top's flow
+set mean [mean_clock_arrival clk]
+puts [format "insertion %s: mean %.1f ps" $corners $mean]
+set file [open [file rootname $::env(OUT)].mean w]
+puts $file [format %.3f $mean]
+close $file
 report_clock_latency -digits 1
 write_timing_model -library_name $::env(LIBRARY) $::env(OUT)

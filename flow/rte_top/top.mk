@@ -16,8 +16,10 @@ TOP_NETLIST ?= build/flow/rte_top/synth/netlist.v
 TOP_FLOW_SDC ?= constraints/rte_top/flow.sdc
 ENGINE_VIEWS ?= build/flow/rte_engine/views
 ENGINE_LEF ?= $(ENGINE_VIEWS)/rte_engine.lef
-ENGINE_LIB ?= $(ENGINE_VIEWS)/rte_engine_ss.lib
-ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/rte_engine_ff.lib
+# the layout flow times the partitions by their budget views, so that the top closes its own part of each
+# interface to the partition's port budgets; sign-off and flat timing read the real views and netlists
+ENGINE_LIB ?= build/flow/rte_engine/budget_views/rte_engine_ss.lib
+ENGINE_LIB_FAST ?= build/flow/rte_engine/budget_views/rte_engine_ff.lib
 ENGINE_GDS ?= $(ENGINE_VIEWS)/rte_engine.gds
 ENGINE_NETLIST ?= $(ENGINE_VIEWS)/rte_engine.v
 ENGINE_SPEF ?= $(ENGINE_VIEWS)/rte_engine.spef
