@@ -16,8 +16,10 @@ pin's own capacitance) becomes the budget; its dependence on transition and load
   input, hold arc:    hold >= MEAN + input min delay - top's hold uncertainty
 
 so that a top path that meets its constraints with this view leaves the partition exactly its budget. A table
-that already lies beyond its budget keeps its own values: the view is never more optimistic than the real one
-(the fast view's outputs, which the top times for hold, get earlier, never later).
+that already lies beyond its budget keeps its own values, so for the check that each table serves (setup in the
+slow view, hold in the fast one) the view is never more optimistic than the real one. The one table of an
+output serves both: the slow view's later outputs make the flow's hold at SS, and the fast view's earlier
+outputs its setup at FF, more optimistic than the real views; sign-off times the top with those.
 
 A port that the partition's functional constraints (FUNC_SDC) hold constant, such as scan_en and test_mode, is
 timed only in scan shift, whose period is four times the flow's; its budget in the flow's constraints is never
