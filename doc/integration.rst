@@ -12,12 +12,13 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases, one folder for each level
 (``build/handoff/rte_engine`` and ``build/handoff/rte_top``), with a list of checksums of every view. Nothing that
 it writes is committed. The views of ``rte_top`` are those that the chip reads for each of its two blocks, and the
-views of ``rte_engine`` are those that ``rte_top`` itself was built and signed off with. Each Liberty view is
+views of ``rte_engine`` are those that ``rte_top`` itself was signed off with (its layout flow read the budget
+views made from them, see Port budgets of rte_engine). Each Liberty view is
 written in a session that loads its corner alone, from constraints without driving cells, so that the chip's
 own drivers time the inputs. The constraints of each mode are written by the timer after it has read the mode's
 constraints on the final database, so that every budget is a number and no file outside the views is sourced.
 
-.. list-table:: Views of ``make handoff`` on the databases of commit 7042202, equal to those of its closure run
+.. list-table:: Views of ``make handoff`` on the databases of commit 4b5df7c
    :header-rows: 1
 
    * - View
@@ -167,9 +168,9 @@ Clock and reset
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
-timing view states. In the whole sign-off of ``rte_top`` in the closure run on commit 7042202 that mean arrival
-is 359.8 ps after the pin at SS, 271.1 ps at TT and 220.6 ps at FF, and the skew that sign-off reports at the
-port registers is 5.8 ps.
+timing view states. In the whole sign-off of ``rte_top`` in the closure run on commit 4b5df7c that mean arrival
+is 377.0 ps after the pin at SS, 284.2 ps at TT and 231.2 ps at FF, and the skew that sign-off reports at the
+port registers is 5.5 ps.
 
 ``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
 clocked by ``clk``, within the input budget of 625 ps, and must be held low for at least 16 cycles. The
@@ -268,8 +269,9 @@ The inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and the outputs with a
 drives harder or loads more must time the pins again. In ``func`` and ``mbist`` the block takes ``scan_en`` and
 ``test_mode`` as constant 0, so both must be settled before operation starts.
 
-The partitions are timed at the top by their Liberty views. The timing of both levels as one design is
-described in the specification (Bowenite-RTE specification, Flat timing).
+The top's sign-off times the partitions by their Liberty views; its layout flow times them by their budget
+views (Port budgets of rte_engine, below). The timing of both levels as one design is described in the
+specification (Bowenite-RTE specification, Flat timing).
 
 Port budgets of rte_engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,8 +345,8 @@ derivation is in the specification (Bowenite-RTE specification, Constraints). Ev
 
 ``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
 extracted parasitics of both levels' sign-off runs, against the mean clock arrival at that placement's own
-registers (``runs/port_budgets.rst``, commit 7042202). Of its 192 lines, 188 pass. The table gives the worst
-margin of each group in ``func``; ``mbist`` gives the same, and ``shift`` passes every line with at least 6.9 ps.
+registers (``runs/port_budgets.rst``, commit 4b5df7c). All 192 lines pass. The table gives the worst margin of
+each group in ``func``; ``mbist`` gives the same, and ``shift`` passes every line with at least 23.7 ps.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
    :header-rows: 1
@@ -355,53 +357,53 @@ margin of each group in ``func``; ``mbist`` gives the same, and ``shift`` passes
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +58.1 / +67.9
-     - +36.4 / +66.7
-     - +36.3 / +76.6
-     - +17.9 / +71.7
+     - +197.0 / +80.9
+     - +190.7 / +79.5
+     - +199.3 / +73.4
+     - +193.1 / +66.6
    * - north, out
-     - -43.6 / +84.1
-     - -3.7 / +72.6
-     - +7.4 / +32.0
-     - +29.8 / +30.4
+     - +138.4 / +78.2
+     - +143.4 / +73.3
+     - +178.5 / +37.5
+     - +174.2 / +36.9
    * - east, in
-     - +226.2 / +158.0
-     - +223.0 / +137.5
-     - +302.2 / +66.9
-     - +298.2 / +78.3
+     - +231.0 / +155.0
+     - +253.4 / +151.4
+     - +332.7 / +69.1
+     - +315.3 / +74.9
    * - east, out
-     - +186.7 / +54.5
-     - +192.8 / +55.8
-     - +263.3 / +42.0
-     - +296.0 / +41.5
+     - +219.7 / +77.6
+     - +205.8 / +44.6
+     - +257.8 / +61.0
+     - +229.5 / +64.0
    * - BIST, in
-     - +110.7 / +114.0
-     - +108.3 / +114.0
-     - +266.9 / +32.2
-     - +263.9 / +31.8
+     - +201.5 / +126.7
+     - +202.7 / +126.9
+     - +359.9 / +32.1
+     - +374.5 / +31.6
    * - BIST, out
-     - +287.5 / +82.6
-     - +317.4 / +50.7
-     - +465.6 / +28.0
-     - +477.0 / +26.7
+     - +296.0 / +71.3
+     - +340.5 / +51.5
+     - +404.8 / +34.7
+     - +390.8 / +60.5
    * - reset, test and scan in
-     - +31.1 / +42.5
-     - +33.7 / +50.6
-     - +72.5 / +6.9
-     - +43.9 / +12.6
+     - +105.5 / +50.5
+     - +95.4 / +56.7
+     - +122.5 / +27.9
+     - +118.9 / +23.7
    * - scan out
-     - +154.2 / +45.8
-     - +134.0 / +58.9
-     - +151.4 / +47.0
-     - +155.0 / +50.4
+     - +138.4 / +65.9
+     - +132.0 / +81.0
+     - +187.2 / +48.5
+     - +182.5 / +54.1
 
-The north outputs of ``u_engine0`` and ``u_engine1`` miss by 43.6 and 3.7 ps at SS. The partition's part of
-those paths takes about 200 ps of its 350, but the top's merge logic behind the north pins takes up to 944 ps
-of its 900, since the top's layout flow times the partition by its real views rather than its budgets, and
-spent the time that the faster partition left. Flat timing, which times both levels as one design, meets every
-one of these paths with the slack given under Timing and in the flat timing record. A chip team that reuses the
-partition may rely on its side of every budget, which its sign-off checks; the top's side holds on every group
-but those two lines.
+The top's layout flow reads budget views of the partition (``make budget-views-engine``): its slow and fast
+timing views with every boundary table moved so that it gives the port's budget, setup at SS and hold at FF, so
+that the top closes its own part of each interface to the budget and not to what the partition happens to leave
+(``runs/top_budget_views.rst``). ``scan_en`` and ``test_mode``, which the functional constraints hold at 0, keep
+the partition's own timing. The views handed to the chip team are the real ones. A chip team that reuses the
+partition may rely on its side of every budget, which its sign-off checks, and the top's side holds on every
+group of every placement.
 
 Scan
 ----
@@ -505,9 +507,9 @@ The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the b
 analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` in the closure run on commit 7042202 finds 1.81% on VDD and 1.60% on VSS,
+3%. The whole sign-off of ``rte_top`` in the closure run on commit 4b5df7c finds 1.81% on VDD and 1.60% on VSS,
 both worst in ``u_engine3`` under the notch, with ideal supplies at the feed points of the assumed bumps. The
-whole sign-off of ``rte_engine`` in the same run finds 0.76% on VDD and 0.70% on VSS in the partition, both worst
+whole sign-off of ``rte_engine`` in the closure run on commit 7042202 finds 0.76% on VDD and 0.70% on VSS in the partition, both worst
 at macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come to at
 most 2.58% on VDD and 2.30% on VSS.
 
@@ -532,18 +534,18 @@ cell delays, so glitch power is left out.
      - 0.66
      - 28.20
    * - ``rte_top``
-     - whole sign-off of ``rte_top``, closure run on commit 7042202
-     - 153.53
-     - 7.63
+     - whole sign-off of ``rte_top``, closure run on commit 4b5df7c
+     - 153.49
+     - 7.59
      - 3.03
-     - 0.04
+     - 0.05
      - 142.82
 
 In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
 28.20 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
 128-word macro and 0.9 mW for each 64-word one), which is not split by kind. At the top, the macros are the four
 partitions, each counted with the 35.71 mW of the partition's run and not split by kind, so the top's own logic
-takes the 10.70 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
+takes the 10.67 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
 
 Not checked
 -----------

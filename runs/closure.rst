@@ -1,34 +1,35 @@
 Closure run
 ===========
 
-``make signoff`` ran once on commit 7042202, in a fresh clone with an empty build folder. It rebuilt both levels
-from RTL to GDS, ECO stages included, ran the whole sign-off of ``rte_engine`` and of ``rte_top``, and then the
-project's own checks, in 59 minutes. Every item passed but the port budget check.
+``make signoff`` ran once on commit 4b5df7c, in a fresh clone with an empty build folder. It rebuilt both levels
+from RTL to GDS, ECO stages included, the partition's budget views for the top's flow among them, ran the whole
+sign-off of ``rte_engine`` and of ``rte_top``, and then the project's own checks, in 89 minutes. Every item
+passed.
 
 ::
 
-   PASS engine_gds (125 s)
-   PASS top_gds (139 s)
-   PASS engine_signoff (448 s)
-   PASS top_signoff (872 s)
-   PASS flat_timing (629 s)
-   FAIL port_budgets (1309 s), see build/closure/port_budgets.log
+   PASS engine_gds (156 s)
+   PASS budget_view_fault (1 s)
+   PASS top_gds (179 s)
+   PASS engine_signoff (555 s)
+   PASS top_signoff (1166 s)
+   PASS flat_timing (907 s)
+   PASS port_budgets (2341 s)
    PASS engine_scan_shift (3 s)
    PASS top_scan_shift (6 s)
    PASS engine_layout_targets (9 s)
-   PASS top_layout_targets (11 s)
+   PASS top_layout_targets (12 s)
    PASS engine_slvt (1 s)
    PASS top_slvt (1 s)
-   PASS engine_sram_setup (3 s)
-   PASS mbist_per_macro (0 s)
+   PASS engine_sram_setup (2 s)
+   PASS mbist_per_macro (1 s)
 
 The two whole sign-off runs ended ``SIGNOFF PASS rte_engine: 29 passed`` and ``SIGNOFF PASS rte_top: 30
 passed``, each with frozen, antenna, rebuilt and faults not applicable (the partition also levels). The port
-budget check failed 2 of 32 lines in ``func`` and in ``mbist`` at SS, the north outputs of ``u_engine0`` and
-``u_engine1`` (``runs/port_budgets.rst``), and passed both at FF. The step called make without ``-k``, so the
-two ``shift`` sessions were not run after the first failure; they had passed on the working build, whose DEF
-files of both levels equal those of this run byte for byte, and ``make signoff`` now runs every session. The
-layouts and every figure below equal those of the working build's runs.
+budget check passed all 192 lines (``runs/port_budgets.rst``). The DEF files of both levels equal those of the
+working build byte for byte, and so do the port budget check's logs; the partition's equal those of commit
+7042202. The items took longer than on commit 7042202 because a run of the test command shared the machine
+during the port budget step.
 
 .. list-table:: Main figures of the closure run
    :header-rows: 1
@@ -38,10 +39,10 @@ layouts and every figure below equal those of the working build's runs.
      - ``rte_top``
    * - setup slack, SS (ps)
      - 32.3
-     - 62.4
+     - 71.0
    * - hold slack, FF (ps)
      - 7.3
-     - 13.5
+     - 13.4
    * - static drop, VDD and VSS
      - 0.76% and 0.70%
      - 1.81% and 1.60%
@@ -50,10 +51,10 @@ layouts and every figure below equal those of the working build's runs.
      - 60.0% of the top's core
    * - cells, synthesized and routed
      - 28,002 and 33,651
-     - 19,834 and 28,471
+     - 19,834 and 28,926
    * - SLVT share of the routed cells
      - 2.3%
-     - 6.7%
+     - 7.9%
    * - power at the workload, TT
      - 35.7 mW
      - 153.5 mW
@@ -66,6 +67,18 @@ layouts and every figure below equal those of the working build's runs.
    * - flat timing, worst setup at SS and hold at FF (ps)
      - 32.3 and 7.3, all three modes
      -
+   * - port budget check
+     - 192 of 192 lines
+     -
+
+Release 1.1
+-----------
+
+The closure run of release 1.1, on commit 7042202, took 59 minutes and passed every item but the port budget
+check, which failed 2 of 32 lines in ``func`` and in ``mbist`` at SS, the north outputs of ``u_engine0`` and
+``u_engine1``. The step then called make without ``-k``, so the two ``shift`` sessions were not run after the
+first failure; ``make signoff`` has run every session since. Its top had setup +62.4 ps and hold +13.5 ps, with
+28,471 routed cells, 6.7% of them SLVT; the partition's figures are those above.
 
 Release 1.0
 -----------

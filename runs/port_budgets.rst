@@ -14,25 +14,25 @@ negative: with ``-min -35`` the top may require the old value to stay for 35 ps 
 a constrained path fails, and so does a session in which the clock does not reach every register.
 ``python3 flow/budget_table.py MODE LOG...`` turns the lines into the tables below and fails on a missing line.
 
-Budgets drawn from the floorplan
---------------------------------
+Budgets drawn from the floorplan, the top on budget views
+---------------------------------------------------------
 
 The budgets now in the partition's constraints (Bowenite-RTE specification, Constraints) give the top 875 ps
 on the south inputs, 900 ps on the north outputs and 925 ps on ``scan_in`` in ``func`` and ``mbist``, 5,000 ps on
 the chain ports in ``shift``, and hold every output but the chains' 35 ps after the mean. They were drawn from
-the top's measured parts on the release 1.0 databases (below). The partition was then laid out again under them
-and signed off (setup +32.3 ps, hold +7.3 ps), and the top was laid out again on its new views.
+the top's measured parts on the release 1.0 databases (below). The partition was laid out again under them
+and signed off (setup +32.3 ps, hold +7.3 ps). The top's layout flow now times the partitions by budget views,
+whose boundary timing is the budget rather than the partition's real timing, so that its repair closes the
+top's own part of each interface to the budget (``runs/top_budget_views.rst``).
 
-The check was run on the databases of commits 7042202 (both levels' whole sign-off runs in the working build;
-the closure run of ``make signoff`` on the same commit rebuilt both levels from an empty build folder and
-repeated it, see the closure record). Of the 192 lines (six sessions of 32), 188 pass and 4 fail: the north
-outputs of ``u_engine0`` and ``u_engine1`` at SS in ``func`` and in ``mbist``, which are timed alike.
+The check was run on the databases of commit 4b5df7c (both levels' whole sign-off runs in the working build; the
+partition's database is that of commit 7042202). All 192 lines (six sessions of 32) pass:
 
 ::
 
-   budget: FAIL func SS, 2 of 32 lines, 2 misses: u_engine0 north setup -43.6 ps; u_engine1 north setup -3.7 ps
+   budget: PASS func SS, 32 lines
    budget: PASS func FF, 32 lines
-   budget: FAIL mbist SS, 2 of 32 lines, 2 misses: u_engine0 north setup -43.6 ps; u_engine1 north setup -3.7 ps
+   budget: PASS mbist SS, 32 lines
    budget: PASS mbist FF, 32 lines
    budget: PASS shift SS, 32 lines
    budget: PASS shift FF, 32 lines
@@ -46,47 +46,49 @@ outputs of ``u_engine0`` and ``u_engine1`` at SS in ``func`` and in ``mbist``, w
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +58.1 / +67.9
-     - +36.4 / +66.7
-     - +36.3 / +76.6
-     - +17.9 / +71.7
+     - +197.0 / +80.9
+     - +190.7 / +79.5
+     - +199.3 / +73.4
+     - +193.1 / +66.6
    * - north, out
-     - -43.6 / +84.1
-     - -3.7 / +72.6
-     - +7.4 / +32.0
-     - +29.8 / +30.4
+     - +138.4 / +78.2
+     - +143.4 / +73.3
+     - +178.5 / +37.5
+     - +174.2 / +36.9
    * - east, in
-     - +226.2 / +158.0
-     - +223.0 / +137.5
-     - +302.2 / +66.9
-     - +298.2 / +78.3
+     - +231.0 / +155.0
+     - +253.4 / +151.4
+     - +332.7 / +69.1
+     - +315.3 / +74.9
    * - east, out
-     - +186.7 / +54.5
-     - +192.8 / +55.8
-     - +263.3 / +42.0
-     - +296.0 / +41.5
+     - +219.7 / +77.6
+     - +205.8 / +44.6
+     - +257.8 / +61.0
+     - +229.5 / +64.0
    * - BIST, in
-     - +110.7 / +114.0
-     - +108.3 / +114.0
-     - +266.9 / +32.2
-     - +263.9 / +31.8
+     - +201.5 / +126.7
+     - +202.7 / +126.9
+     - +359.9 / +32.1
+     - +374.5 / +31.6
    * - BIST, out
-     - +287.5 / +82.6
-     - +317.4 / +50.7
-     - +465.6 / +28.0
-     - +477.0 / +26.7
+     - +296.0 / +71.3
+     - +340.5 / +51.5
+     - +404.8 / +34.7
+     - +390.8 / +60.5
    * - reset, test and scan in
-     - +31.1 / +42.5
-     - +33.7 / +50.6
-     - +72.5 / +6.9
-     - +43.9 / +12.6
+     - +105.5 / +50.5
+     - +95.4 / +56.7
+     - +122.5 / +27.9
+     - +118.9 / +23.7
    * - scan out
-     - +154.2 / +45.8
-     - +134.0 / +58.9
-     - +151.4 / +47.0
-     - +155.0 / +50.4
+     - +138.4 / +65.9
+     - +132.0 / +81.0
+     - +187.2 / +48.5
+     - +182.5 / +54.1
 
-``mbist`` gives the same lines as ``func`` but for the hold figure of two BIST outputs, by less than 1 ps.
+``mbist`` gives the same lines as ``func`` but for the hold figure of one BIST output, by less than 1 ps. Four
+north outputs of each placement (``desc_data[94:93]`` and ``cpl_data[33:32]``) have no timed path in the top,
+since the egress puts the engine's number in those bits; the check lists them as untimed.
 
 .. list-table:: Margin of each placement against the budget, ``shift`` (ps; setup at SS / hold at FF, negative is a miss)
    :header-rows: 1
@@ -97,56 +99,67 @@ outputs of ``u_engine0`` and ``u_engine1`` at SS in ``func`` and in ``mbist``, w
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +1683.1 / +67.9
-     - +1661.4 / +66.7
-     - +1661.3 / +76.6
-     - +1642.9 / +71.7
+     - +1822.0 / +80.9
+     - +1815.7 / +79.5
+     - +1824.3 / +73.4
+     - +1818.1 / +66.6
    * - north, out
-     - +1556.4 / +84.1
-     - +1596.3 / +72.6
-     - +1607.4 / +32.0
-     - +1629.8 / +30.4
+     - +1738.4 / +78.2
+     - +1743.4 / +73.3
+     - +1778.5 / +37.5
+     - +1774.2 / +36.9
    * - east, in
-     - +2101.2 / +158.0
-     - +2098.0 / +137.5
-     - +2177.2 / +66.9
-     - +2173.2 / +78.3
+     - +2106.0 / +155.0
+     - +2128.4 / +151.4
+     - +2207.7 / +69.1
+     - +2190.3 / +74.9
    * - east, out
-     - +2061.7 / +54.5
-     - +2067.8 / +55.8
-     - +2138.3 / +42.0
-     - +2171.0 / +41.5
+     - +2094.7 / +77.6
+     - +2080.8 / +44.6
+     - +2132.8 / +61.0
+     - +2104.5 / +64.0
    * - BIST, in
-     - +1985.7 / +114.0
-     - +1983.3 / +114.0
-     - +2141.9 / +32.2
-     - +2138.9 / +31.8
+     - +2076.5 / +126.7
+     - +2077.7 / +126.9
+     - +2234.9 / +32.1
+     - +2249.5 / +31.6
    * - BIST, out
-     - +2162.5 / +81.9
-     - +2192.4 / +50.7
-     - +2340.6 / +28.0
-     - +2352.0 / +26.7
+     - +2171.0 / +70.6
+     - +2215.5 / +51.5
+     - +2279.8 / +34.7
+     - +2265.8 / +60.5
    * - reset, test and scan in
-     - +2231.1 / +42.5
-     - +2233.7 / +50.6
-     - +2168.5 / +6.9
-     - +2226.6 / +12.6
+     - +2305.5 / +50.5
+     - +2295.4 / +56.7
+     - +2165.2 / +27.9
+     - +2215.1 / +23.7
    * - scan out
-     - +2279.2 / +45.8
-     - +2259.0 / +58.9
-     - +2276.4 / +47.0
-     - +2280.0 / +50.4
+     - +2263.4 / +65.9
+     - +2257.0 / +81.0
+     - +2312.2 / +48.5
+     - +2307.5 / +54.1
 
-The remaining miss has one cause, seen in the worst path (``u_engine0/desc_valid`` at SS). The partition's part
-of it now takes 201 ps from the mean clock arrival to its pin, well inside the 350 ps that the budget leaves it,
-but the top's part, through its merge logic to the descriptor output register, takes 944 ps where the budget
-gives it 900. On the release 1.0 databases the same part took 834 ps. The top's layout flow times the
-partition by its real timing views, not by its budgets, so when the partition became faster at its north pins
-the top's repair left its own part slower, as long as the whole path met. The south inputs show the same drift
-(the top's part from 765 ps at worst to 857 ps, which still fits 875). Flat timing meets every one of these paths
-(setup +32.3 ps and hold +7.3 ps at worst; across partition edges +105.8 ps and +29.9 ps). A top that keeps
-the budgets on its own needs its flow to read views of the partition whose boundary timing is the budget, not
-the partition's real timing, so that its repair closes its own part to the budget; that is not built.
+Release 1.1: the top on the partition's real views
+--------------------------------------------------
+
+On the databases of commit 7042202 (release 1.1), whose top flow read the partition's real views, 188 of the
+192 lines passed. The 4 misses were the north outputs of ``u_engine0`` and ``u_engine1`` at SS in ``func`` and
+in ``mbist``, which are timed alike:
+
+::
+
+   budget: FAIL func SS, 2 of 32 lines, 2 misses: u_engine0 north setup -43.6 ps; u_engine1 north setup -3.7 ps
+   budget: FAIL mbist SS, 2 of 32 lines, 2 misses: u_engine0 north setup -43.6 ps; u_engine1 north setup -3.7 ps
+
+The other four sessions passed. The worst setup margins were -43.6, -3.7, +7.4 and +29.8 ps on the north
+outputs of the four placements and +58.1, +36.4, +36.3 and +17.9 ps on their south inputs; every hold margin at
+FF was at least +6.9 ps. The cause was seen in the worst path (``u_engine0/desc_valid`` at SS). The partition's part
+of it took 201 ps from the mean clock arrival to its pin, well inside the 350 ps that the budget leaves it, but
+the top's part, through its merge logic to the descriptor output register, took 944 ps where the budget gives
+it 900. On the release 1.0 databases the same part took 834 ps. The top's layout flow timed the partition by
+its real timing views, so when the partition became faster at its north pins the top's repair left its own part
+slower, as long as the whole path met. The south inputs showed the same drift (the top's part from 765 ps at
+worst to 857 ps, which still fit 875). Flat timing met every one of these paths.
 
 Faults
 ------
@@ -154,7 +167,13 @@ Faults
 ``make check-budget-fault`` gives the check a copy of the ``func`` constraints whose credit inputs keep 200 ps
 instead of 625 ps; the check must fail at ``u_engine0``. ``make check-budget-hold-fault`` gives it a copy whose
 BIST results promise to change no earlier than 35 ps before the mean instead of 35 ps after it; the check must
-fail on a placement's ``bist_out`` at FF. Both were run on the databases above (results in the table of runs).
+fail on a placement's ``bist_out`` at FF. Both were run on the databases of commit 7042202 and again on those of commit 4b5df7c, and the check
+rejected both each time (results in the table of runs):
+
+::
+
+   budget func SS u_engine0 east_in (2 inputs) mean 380.1, setup latest +394.0 (max 200.0, margin -194.0 at desc_credit), ...: FAIL
+   budget func FF u_engine3 bist_out (5 outputs) mean 246.2, ..., hold requires -25.5 (at most -35.0, margin -9.5 at bist_fail[3]): FAIL
 
 Release 1.0: the even split
 ---------------------------

@@ -53,3 +53,13 @@ closure_1_1_top,2026-12-23,rte_top,sign-off (make signoff from an empty build),6
 closure_1_1_flat,2026-12-23,both levels,flat timing,32.3,0,7.3,,,,
 release_1_1_engine,2026-12-23,rte_engine,sign-off --release,32.3,0,7.3,,0,5436.8,33651
 release_1_1_top,2026-12-23,rte_top,sign-off --release,62.4,0,13.5,,0,4599.6,28471
+top_budget_views,2026-12-23,rte_top,sign-off (flow on budget views),71.0,0,13.4,,0,4652.4,28926
+port_budgets_budget_views,2026-12-23,both levels,port budget check (192 of 192 lines),95.4,,23.7,,,,
+flat_budget_views,2026-12-23,both levels,flat timing,32.3,0,7.3,,,,
+closure_1_2_engine,2026-12-23,rte_engine,sign-off (make signoff from an empty build),32.3,0,7.3,,0,5436.8,33651
+closure_1_2_top,2026-12-23,rte_top,sign-off (make signoff from an empty build),71.0,0,13.4,,0,4652.4,28926
+closure_1_2_flat,2026-12-23,both levels,flat timing,32.3,0,7.3,,,,
+closure_1_2_budgets,2026-12-23,both levels,port budget check (192 of 192 lines),95.4,,23.7,,,,
+release_1_2_engine,2026-12-23,rte_engine,sign-off --release,32.3,0,7.3,,0,5436.8,33651
+release_1_2_top,2026-12-23,rte_top,sign-off --release,71.0,0,13.4,,0,4652.4,28926
+budget_faults_budget_views,2026-12-23,both levels,port budget check on two faults (both rejected),,,,,,,

@@ -23,15 +23,15 @@ rte_top,bench_descriptors_per_kcycle,1000
 rte_top,bench_engine_descriptors_per_kcycle,999
 rte_top,bench_mbist_cycles,3144
 rte_top,bench_pool_extents_without_ack,254
-rte_top,cell_area_um2,4599.63
+rte_top,cell_area_um2,4652.45
 rte_top,core_area_um2,96224.5
 rte_top,die_area_um2,96344.4
 rte_top,excepted_endpoints,0
 rte_top,exceptions,8
-rte_top,hold_slack_ns,0.013504
+rte_top,hold_slack_ns,0.013408
 rte_top,period_ns,1.25
-rte_top,power_mw,153.527
-rte_top,setup_slack_ns,0.062424
+rte_top,power_mw,153.492
+rte_top,setup_slack_ns,0.071039
 rte_top,synth_cells,19834
 rte_top,timed_endpoints,45686
-rte_top,wire_length_um,678294
+rte_top,wire_length_um,679204

@@ -269,7 +269,7 @@ The M8 and M9 straps are 2.0 um wide, the most that the technology allows, with 
 Most of the drop lies in the partitions, each of which draws about 36 mW, and the worst point is the middle of
 ``u_engine3``, which the notch leaves without bumps to its north and east. With 1.6 um straps at a 10 um pitch
 the drop there was 2.08% of the supply, with 2.0 um straps 1.96%, and at the 8 um pitch it is 1.81% in the
-closure run on commit 7042202, against the top's 2%.
+closure runs on commits 7042202 and 4b5df7c, against the top's 2%.
 
 The assumed bumps form an array of 40 um pitch for each net, each bump a 16 um pad on an M9 strap of its own
 net: VDD at x = 30 + 40i, y = 20 + 40j and VSS at x = 42 + 40i, y = 40 + 40j (um), for every point whose pad
@@ -426,8 +426,11 @@ Routed top
 
 The flow saves a database after the clock tree, global routing, detailed routing, the repair stage and the final
 report, and a change restarts it at the stage that it touches. New views of the partition, told apart by their
-content, restart it from the floorplan. These are the figures of the final database of the layout flow on commit
-7042202, with the routed partition's views (105.03 x 126.09 um) and the flow's own extraction.
+content, restart it from the floorplan. The flow times the partitions by their budget views, the partition's
+timing views with every boundary table moved to the port's budget (Bowenite-RTE integration notes, Port budgets
+of rte_engine), so that the top closes its own part of each interface to the budget. These are the figures of
+the final database of the layout flow on commit 4b5df7c, with the routed partition's views (105.03 x 126.09 um)
+and the flow's own extraction; its timing is on the budget views.
 
 .. list-table::
    :header-rows: 1
@@ -435,38 +438,36 @@ content, restart it from the floorplan. These are the figures of the final datab
    * - Quantity
      - Value
    * - cells of the top, taps and fill left out
-     - 28,471 (4,600 um²), 6.7% SLVT (1,909) and 3.8% LVT (1,068)
-   * - worst setup slack at SS, ``func`` and ``mbist``
-     - 61.8 ps
-   * - worst setup slack at SS, the flow's constraints
-     - 52.0 ps
+     - 28,926 (4,652 um²), 7.9% SLVT (2,271) and 8.0% LVT (2,320)
+   * - worst setup slack at SS, ``func``, ``mbist`` and the flow's constraints
+     - 43.7 ps
    * - worst hold slack, SS and FF
-     - 37.3 and 13.7 ps
+     - 28.1 and 12.1 ps
    * - global route overflow
-     - 3 tracks
+     - 7 tracks on 7 gcell edges, each with free tracks beside it
    * - detailed route violations
      - 0
 
-The worst setup path runs from ``cts_data`` into the ingress's ``ack_ready`` register. It also carries three
-hold buffers at the input, since the input's shortest delay of 0 counts from the mean clock arrival. Under the
-flow's constraints the worst paths are those of ``scan_en`` to the north row's partitions. The hold figures
+The worst setup path runs from a partition's chain output through the spine to the top's ``scan_out`` pin,
+where the budget leaves the spine 375 ps: the partition's output delay of 1,000 ps less the top's own 625 ps
+at its pin. The hold figures
 keep the repair stage's margin of 12 ps at FF.
 
-Sign-off times the same layout with its own extraction, each mode and corner in a session of its own. The
-table gives the whole sign-off of the closure run on commit 7042202, whose layout the flow figures above
-describe too.
+Sign-off times the same layout with its own extraction and the partition's real views, each mode and corner in
+a session of its own. The table gives the whole sign-off of the closure run on commit 4b5df7c, whose layout the
+flow figures above describe too.
 
-.. list-table:: Sign-off figures of the routed top, closure run on commit 7042202
+.. list-table:: Sign-off figures of the routed top, closure run on commit 4b5df7c
    :header-rows: 1
 
    * - Quantity
      - Value
    * - worst setup slack, SS, and hold slack, FF
-     - 62.4 and 13.5 ps
+     - 71.0 and 13.4 ps
    * - clock latency, SS, and skew
-     - 359.8 and 11.3 ps
+     - 377.0 and 10.0 ps
    * - skew of the port registers (SS), clock slew at the registers (TT)
-     - 5.8 and 24.2 ps
+     - 5.5 and 26.9 ps
    * - power at the workload, of which the four partitions
      - 153.5 and 142.8 mW
    * - static drop, VDD and VSS
@@ -486,7 +487,7 @@ read, the netlist does not link, a cell has no library or a loaded net has no pa
 setup and hold slack of each mode and corner, the failing endpoints and where they lie, and the worst slack of
 the paths that cross a partition's edge. ``make flat-timing`` runs it with OpenSTA.
 
-.. list-table:: Flat timing of the routed levels, worst slack (ps), closure run on commit 7042202
+.. list-table:: Flat timing of the routed levels, worst slack (ps), closure run on commit 4b5df7c
    :header-rows: 1
 
    * - Mode
@@ -496,15 +497,15 @@ the paths that cross a partition's edge. ``make flat-timing`` runs it with OpenS
    * - ``func``
      - 32.3
      - 7.3
-     - 29.9
+     - 39.6
    * - ``mbist``
      - 32.3
      - 7.3
-     - 29.9
+     - 39.6
    * - ``shift``
-     - 6,793.1
+     - 6,812.2
      - 7.3
-     - 29.9
+     - 39.6
 
 Every path meets setup and hold in every mode at both corners. The worst setup and hold paths lie inside the
 partitions and keep the same slack as the partition's own sign-off, 32.3 ps and 7.3 ps (see the run record Flat

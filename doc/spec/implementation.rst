@@ -290,6 +290,14 @@ partition's own hold margin on those outputs for each side. In ``shift`` every p
 of the period as at the top, the outputs but the chains' keep the same 35 ps of hold, and ``scan_in`` and
 ``scan_out`` get 5,000 ps, since the top's own scan pins take a quarter of the period and the spine lies between.
 
+The top keeps its side of these budgets by construction: its layout flow times the partitions by budget views,
+the partition's slow and fast timing views with every boundary table moved so that it gives the port's budget
+(setup in the slow view, hold in the fast one), and not by the partition's real timing, which would let the
+top spend whatever a faster partition leaves. ``scan_en`` and ``test_mode``, held at 0 by the functional
+constraints, keep their own timing, since their budgets apply in ``shift`` only. Sign-off, flat timing and the
+port budget check read the real views and netlists (Bowenite-RTE integration notes, Port budgets of
+rte_engine).
+
 Flow
 ~~~~
 
@@ -728,7 +736,8 @@ take 8,165 cells, more than the 4,834 by which the top exceeds its plan.
 The layout adds cells that synthesis does not see. In the final database of the top's layout flow of release
 1.0 (commit 9f7a5a7) the top had 28,773 cells without taps and fill, and the broadcast to both columns (see
 Crossing buses) took 1,888 of them; the table below is from that database. On commit 7042202 the whole sign-off
-of ``rte_top`` counts 28,471 cells, of which 1,128 are column drivers and 760 repeaters and receivers.
+of ``rte_top`` counts 28,471 cells, of which 1,128 are column drivers and 760 repeaters and receivers; on commit
+4b5df7c, whose layout flow times the partitions by their budget views, it counts 28,926.
 
 .. list-table:: Top, final database of the layout flow of release 1.0, taps and fill left out
    :header-rows: 1
