@@ -18,10 +18,11 @@ command -v poppy > /dev/null || fail "poppy not found"
 [ -f "$rtl/rte_pkg.sv" ] && [ -d "$rtl/macro" ] || fail "no package or macro models in $rtl"
 mkdir -p "$out"
 
-# package first, the clock-gate cell model of the unit bench, the RTL and macro models, then the bench
+# package first, the models of the clock gate and tie cells, the RTL and macro models, then the bench
 {
   echo "$rtl/rte_pkg.sv"
   echo tests/unit/engine/ICGx1_ASAP7_75t_R.sv
+  ls tests/cells/*.sv
   ls "$rtl"/*.sv | grep -v '/rte_pkg\.sv$'
   ls "$rtl"/macro/*.sv
   echo model/rte_model.sv
