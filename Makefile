@@ -30,7 +30,8 @@ ENGINE_CORES := 8
 $(ENGINE)/%: NUM_CORES := $(ENGINE_CORES)
 ENGINE_CONFIG := flow/rte_engine/config.mk
 ENGINE_RESULTS := $(ENGINE)/orfs/results/asap7/rte_engine/base
-ENGINE_FLOORPLAN := $(ENGINE_CONFIG) $(addprefix flow/rte_engine/,floorplan.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl)
+ENGINE_FLOORPLAN := $(ENGINE_CONFIG) $(addprefix flow/rte_engine/,floorplan.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl spares.tcl) \
+  flow/spare_cells.tcl
 ENGINE_PLACE := $(addprefix flow/rte_engine/,scan_stitch.tcl write_views.tcl write_abstract.tcl report_timing.tcl report_place.tcl libraries.tcl)
 ENGINE_MODES := func mbist shift
 

@@ -16,6 +16,7 @@
     "rtl/rte_flit_buffer.sv",
     "rtl/rte_ingress.sv",
     "rtl/rte_mbist.sv",
+    "rtl/rte_revision.sv",
     "rtl/rte_sram_128x64.sv",
     "rtl/rte_sram_64x64.sv",
     "rtl/rte_table_writer.sv",

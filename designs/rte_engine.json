@@ -37,6 +37,7 @@
       "rtl/rte_egress.sv",
       "rtl/rte_ingress.sv",
       "rtl/rte_mbist.sv",
+      "rtl/rte_revision.sv",
       "rtl/rte_top.sv",
       "rtl/rte_top_arbiter.sv",
       "rtl/rte_top_fifo.sv",

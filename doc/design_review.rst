@@ -211,3 +211,83 @@ answered in the specification and then in the RTL.
      - low
      - The forwarding registers capture every write with a valid bit, reset sets every flag, and the hold
        reaches no read pin of C or B.
+
+Review of the spare and revision cells
+--------------------------------------
+
+The plan of the spare and revision cells (specification, Spare and revision cells) was read against the
+requirements by a reviewer who had not seen the design, before either level was laid out with them. The plan
+was changed for every finding, and the last column names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare flop in the top's channel or spine has no leaf net of the register tree within 63 to 127 um. The
+       partitions' trunk there arrives 168 ps early at SS, so a flop clocked from it misses hold by about 150 ps
+       into any register of the top.
+     - high
+     - The 12 groups of the channel and the spine hold buffers and gates in place of flops. A used flop takes an
+       ungated leaf of the register tree, never a clock gate's output, the macros' clock or the trunk.
+     - floorplan log of the top (group kinds)
+   * - M2
+     - The scan flop has only ``QN``, so "a reset through a spare gate on the data input" does not give a stage
+       that resets to 0 with its own polarity, and the AOI22 alone is an inverting multiplexer.
+     - medium
+     - The recipes are stated: ``NAND2`` of the data and the inverted reset on ``D``, the bit on ``QN``, one
+       inverter for the group's reset; the multiplexer takes the AOI22 and two inverters.
+     - specification, Spare groups
+   * - M3
+     - Nothing shows that a revision bit can be changed: a tie whose constant synthesis folded into the read
+       logic would keep its cell and lose its loads, and every test would still pass.
+     - medium
+     - A check of the routed top finds, for each bit, exactly one tie of the pair driving loads, both fixed side
+       by side, and compares the revision with the package's; it rejects the base layout against the next
+       revision.
+     - ``make check-revision-top``, ``make check-revision-fault``
+   * - M4
+     - The interface gives ``ID`` as one fixed value, so software that compares all 32 bits fails after the first
+       metal revision.
+     - medium
+     - The interface gives bits 31 to 8 as fixed and bits 7 to 0 as the revision, set by a metal-only change.
+       The bench takes the expected value from the package.
+     - interface, Configuration; bench ``config``
+   * - M5
+     - No rule or check keeps a metal-only change from adding, moving or resizing a cell, or from touching fill.
+     - medium
+     - The metal-only stage refuses any edit but cuts and connections, compares every cell with the base, and
+       the change's sign-off has a frozen table over the base layers.
+     - ``make check-metal-fault``, sign-off ``frozen``
+   * - M6
+     - A used spare flop has no stated scan treatment.
+     - low
+     - It stays out of the chains with its scan pins on the tie, and the change's record lists it.
+     - specification, Spare groups
+   * - M7
+     - A used spare flop keeps its spare name, which the RTL's register does not have, and the unused spares'
+       treatment in equivalence and sign-off is not stated.
+     - low
+     - Left open for a change that uses a flop: such a change lists the flop's register as moved for the
+       equivalence check. The unused spares' treatment is stated from the sign-off runs of the base.
+     - integration notes, Metal-only changes
+   * - M8
+     - The area share was given against the cell area at the floorplan under the name of the synthesized area.
+     - low
+     - The share names its denominator.
+     - specification, Spare groups
+   * - M9
+     - The routed figures of the partition predate the spares: with them its utilization is about 53.9%.
+     - low
+     - The figures are restated from the base release's routed run.
+     - closure run of release 1.3
+   * - M10
+     - The region tables of the top say that the spine and the channel hold repeaters only.
+     - low
+     - The top floorplan's region table names the spare groups.
+     - specification, Top floorplan

@@ -547,6 +547,48 @@ In the partition, internal, switching and leakage power are those of the Liberty
 partitions, each counted with the 35.71 mW of the partition's run and not split by kind, so the top's own logic
 takes the 10.67 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
 
+Metal-only changes
+------------------
+
+Both levels hold spare cells in their base layers, and the top holds the revision cells of ``ID``, so that a
+fault found after the base masks are made can be mended in the metal and via layers alone. The specification
+(Spare and revision cells) gives the groups' contents and the reasons for them.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Contents of a group
+   * - ``rte_engine``
+     - 16, ``g00`` to ``g33``
+     - a 4 x 4 grid over the core, each group in one row, every point of the rows within 20.1 um of a group
+     - 2 scan flops, 3 NAND2, 3 NOR2, 4 inverters, 2 buffers of each of two drives, 2 AOI21, 2 OAI21, an
+       AOI22, an XOR2 and a tie-high cell
+   * - ``rte_top``
+     - 26, ``s00`` to ``s05`` and ``n00`` to ``n34``
+     - six along the south strip, a 5 x 4 grid over the north region
+     - 2 scan flops, 2 NAND2, 2 NOR2, 2 inverters, a buffer of each of two drives, an AOI21, an OAI21, an AOI22,
+       an XOR2 and a tie-high cell
+   * - ``rte_top``
+     - 12, ``c00`` to ``c05``, ``l00`` to ``l20`` and ``u00`` to ``u20``
+     - six along the channel, three in the spine below it and three above it; every point of the top's rows
+       within 25.0 um of a group
+     - as above, with two buffers of each drive in place of the flops
+
+Every input of a spare cell is held low by the tie-low cell that leads its row (``spare_GROUP_tie_R``, net
+``spare_GROUP_low_R``), and every output is open. A spare flop's clock pin is on that tie too, and a change
+that uses the flop connects it to an ungated leaf net of the register tree near the group. Spare cells are
+fixed in place and left out of the scan chains. The floorplan logs list each group's place
+(``spare LEVEL: group NAME``).
+
+The revision is the low byte of ``ID``. Bit *K* comes from ``u_config.u_revision.g_bit[K].u_high`` (1) or
+``.u_low`` (0), the two tie cells of a pair that stand side by side in one row of the north region, beside the
+configuration unit. The loads of bit *K* sit on the net of the tie of its value, and the other tie's output is
+open. A metal-only change sets bit *K* by moving those loads to the other tie's net. ``make check-revision-top``
+reads the revision from the routed layout and compares it with the package's.
+
 Not checked
 -----------
 

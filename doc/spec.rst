@@ -233,6 +233,8 @@ model returns the old word inverted, so that logic which relies on it fails its 
 
 .. include:: spec/floorplan_top.rst
 
+.. include:: spec/spares.rst
+
 .. include:: spec/models.rst
 
 RTL freeze

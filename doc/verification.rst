@@ -223,6 +223,24 @@ completion word follow in hexadecimal.
        20 cycles before each seed after the first, and the random stream is seeded again
      - model only, fails for ``+seeds`` below 1
      - general
+   * - ``config``, counters
+     - After a reset that clears both counters, headers with no extents and acknowledgments of contexts that never open, back to back on both ports and
+       spread over the engines, until each counter has counted 65,534 errors. Then one more error of each kind,
+       and 300 more with a read of each counter among them. Last, for each counter, a clear accepted at the edge
+       at which a single held error completion of that counter leaves, from 0xFFFF and from 1, and the same with
+       the completion let go one edge later and one edge earlier
+     - ``CTS_ERRORS`` and ``ACK_ERRORS`` read exactly 0xFFFE, then 0xFFFF after the next error and after 300
+       more. A clear that met a count reads 0, and 1 when the completion left one edge after it. The other
+       counter is unchanged, and each completion left at the edge that the run aimed at
+     - error counters, their saturation and a clear that meets a count
+   * - ``config``, generation wrap
+     - Then 260 opens of one tag, of 1 to 4 extents each, with every acknowledgment held until the open's
+       descriptors have left. While each open waits, an acknowledgment of the open before it arrives, and after
+       its completion one of its own. At the last open an acknowledgment of the open 255 opens back follows
+     - each open's generation, read from its descriptors, is the previous one plus one. Every stale
+       acknowledgment is answered once, ``STALE_GENERATION`` while the tag is open and ``CONTEXT_FREE`` while it
+       is free. The run fails unless the opens of generations 0x00 and 0x01 were among those checked
+     - R9, generations across their wrap
    * - ``xcheck``
      - one small transfer and a register read, no acknowledgment
      - ``cts_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are never unknown after reset
@@ -234,6 +252,14 @@ that wait for them, because a ``ready`` output may wait for ``valid``. The clear
 has taken in order until their engine has room, so a start sent while flits of engine 0 wait there for free
 slots is not taken while every acknowledgment is held. The answer to the read behind the second transfer shows
 that no such flit is left.
+
+The ``config`` run goes on from its register part to the counters and the generation wrap in one simulation,
+since sign-off takes at most 12 runs of the bench. The interface does not say in which cycle a configuration
+packet executes, so the counters part takes that from the design. A packet that finds the configuration unit idle executes in the cycle after the edge that accepts it, and
+a counter takes an error completion one edge after the edge at which it leaves. The run holds one error completion
+at the port and lets it go at the edge that accepts the clear, so that the two meet in one cycle. The read after
+the completion that leaves one edge later shows that the clear takes effect at that edge. The completion port
+passes one completion a cycle, so the 131,070 errors that saturate both counters take at least as many cycles.
 
 The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. It sends no
 acknowledgment, because the generation registers hold unknown data until their first open. The sign-off entries
@@ -285,8 +311,6 @@ Not checked
   no run measures how fairly the engines share the descriptor port.
 * The rate of 16-code flits through decode (R4) is seen only through the descriptor rate of ``workload``, since
   the cycles a flit spends in the lanes are not visible at the ports.
-* Counters are not driven to their saturation at 0xFFFF.
-* Generations are not wrapped through 256 opens of one tag.
 * ``long`` prints the number of extents that a 300-extent transfer issues with every acknowledgment held, and
   does not check it. The count is checked in ``mbist_busy``, on the first fill of the extent slots of engine 0
   after reset.
@@ -332,7 +356,7 @@ interface gave the pool's capacity, now fail ``mbist_busy`` at both levels.
        ``2'b11`` long before the engines leave reset. The table writer writes E0 with a full mask, so every write is
        unchanged.
    * - top
-     - ``rte_config.sv`` line 193, ``start`` stuck at 1 in the load of ``start_tag``
+     - ``rte_config.sv`` line 200, ``start`` stuck at 1 in the load of ``start_tag``
      - The tag of the memory test response then loads at every executed packet. No packet executes between a start
        and its response, so the response still carries the tag of the start.
    * - engine

@@ -213,7 +213,7 @@ foreach name $chained {
 }
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF)} $master_name]} {
+  if {[regexp {^(SDF|DFF)} $master_name] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![info exists in_chain([$inst getName])]} {
       incr unchained

@@ -39,6 +39,8 @@ item engine_scan_shift make scan-engine
 item top_scan_shift make scan-top
 item engine_layout_targets make check-layout-engine-final
 item top_layout_targets make check-layout-top-final
+item top_revision make check-revision-top
+item revision_fault make check-revision-fault
 item engine_slvt make check-vt-engine
 item top_slvt make check-vt-top
 item engine_sram_setup make check-macro-slack-engine

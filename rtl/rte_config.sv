@@ -130,6 +130,13 @@ module rte_config
     end
   end
 
+  // revision cells
+  logic [7:0] revision;
+
+  rte_revision u_revision (
+    .revision(revision)
+  );
+
   // decode
   logic [7:0] status;
   logic [SLOT_BITS-1:0] read_data;
@@ -141,7 +148,7 @@ module rte_config
     read_data = '0;
     if (is_read) begin
       case (address)
-        REG_ID: read_data = ID_VALUE;
+        REG_ID: read_data = {ID_BASE, revision};
         REG_SCRATCH: read_data = scratch;
         REG_CTS_ERRORS: read_data = {16'h0000, cts_errors};
         REG_ACK_ERRORS: read_data = {16'h0000, ack_errors};

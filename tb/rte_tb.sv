@@ -133,12 +133,19 @@ module rte_tb;
   int backlog_lowest;
   int offer_idle_cycles;
 
+  // error counters, 0 for CTS_ERRORS and 1 for ACK_ERRORS
+  longint counted_errors[2];
+  longint counted_leave_cycle[2];
+  longint clear_accept_cycle[2];
+  completion_t last_error;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_AFTER_VALID = 2;
   localparam int READY_HELD_LOW = 3;
 
   localparam int EXTENTS_WITHOUT_ACK = 254;
+  localparam int GENERATION_OPENS = 260;
 
   // clock
   initial begin
@@ -317,6 +324,15 @@ module rte_tb;
       transmit(seen);
   endfunction
 
+  // the counter that an error cause advances, or -1
+  function int error_counter(logic [7:0] cause);
+    if (cause inside {[CAUSE_NO_EXTENTS:CAUSE_BAD_KIND]})
+      return 0;
+    if (cause inside {[CAUSE_STALE_GENERATION:CAUSE_BAD_ACK_LENGTH]})
+      return 1;
+    return -1;
+  endfunction
+
   function void take_completion(logic [CPL_BITS-1:0] data);
     completion_t seen;
     seen = data;
@@ -329,6 +345,13 @@ module rte_tb;
     end
     if (seen.kind == CPL_TRANSFER || seen.kind == CPL_ERROR && seen.status == CAUSE_ZERO_LENGTH_EXTENT)
       transfer_cpl_cycle[seen.tag] = cycle;
+    if (seen.kind == CPL_ERROR) begin
+      last_error = seen;
+      if (error_counter(seen.status) >= 0) begin
+        counted_errors[error_counter(seen.status)]++;
+        counted_leave_cycle[error_counter(seen.status)] = cycle;
+      end
+    end
     if (mbist_watch && !model.mbist_waiting) begin
       $display("MBIST response cycles %0d status %02h data %08h cpl_data %016h", cycle - mbist_edge, seen.status, seen.data, data);
       if (mbist_ready_last >= mbist_edge + 1 && mbist_ready_last < cycle - 4)
@@ -355,6 +378,8 @@ module rte_tb;
       tag_queued[cts_offer_tag]--;
       header_cycle[cts_offer_tag] = cycle;
     end
+    if (cts_offer_first && cts_data[31:28] == KIND_CONFIG_WRITE && cts_data[7:0] inside {REG_CTS_ERRORS, REG_ACK_ERRORS})
+      clear_accept_cycle[cts_data[7:0] == REG_CTS_ERRORS ? 0 : 1] = cycle;
     if (model.mbist_waiting && !mbist_watch) begin
       mbist_watch = 1;
       mbist_runs = model.mbist_runs;
@@ -831,7 +856,7 @@ module rte_tb;
     finish_run();
   endtask
 
-  task automatic test_config();
+  task automatic run_config();
     logic [7:0] address;
     logic [31:0] value;
     rte_message message;
@@ -877,7 +902,6 @@ module rte_tb;
     wait_quiet(4000);
     send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
     send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
-    finish_run();
   endtask
 
   task automatic test_backpressure();
@@ -2030,6 +2054,254 @@ module rte_tb;
     finish_run();
   endtask
 
+  // a register read on a quiet block
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    int responses;
+    responses = config_responses;
+    send_config(KIND_CONFIG_READ, address, 0);
+    wait_quiet(500);
+    if (config_responses != responses + 1)
+      fail($sformatf("no response to the read of register %02h", address));
+    value = config_data;
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string when);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value != expected)
+      fail($sformatf("register %02h read %08h %s, expected %08h", address, value, when, expected));
+  endtask
+
+  function logic [7:0] counter_register(int counter);
+    return (counter == 0) ? REG_CTS_ERRORS : REG_ACK_ERRORS;
+  endfunction
+
+  // the last context of each engine, which never opens in the counters run
+  function int spare_tag(int engine);
+    return (CONTEXTS - 1) * ENGINES + engine;
+  endfunction
+
+  // one input answered by one error completion of the counter's causes
+  task automatic cause_error(int counter, int engine);
+    rte_message message;
+    if (counter == 0) begin
+      message = new();
+      message.tag = 8'(spare_tag(engine));
+      message.cookie = next_cookie();
+      message.count = 0;
+      send(message);
+    end else begin
+      send_ack(8'(spare_tag(engine)), 8'($urandom), 8'($urandom), random_range(0, 511), random_range(1, 4096), 0, 0);
+    end
+  endtask
+
+  // Headers with no extents and acknowledgments of contexts that never open, one of each on offer in every cycle.
+  // The engines take turns, so that no engine's credits hold a port back.
+  task automatic error_stream(int headers, int acks);
+    int headers_sent;
+    int acks_sent;
+    headers_sent = 0;
+    acks_sent = 0;
+    while (headers_sent < headers || acks_sent < acks) begin
+      if (headers_sent < headers && cts_flits.size() < 2) begin
+        cause_error(0, headers_sent % ENGINES);
+        headers_sent++;
+      end
+      if (acks_sent < acks && ack_pool.size() < 2) begin
+        cause_error(1, acks_sent % ENGINES);
+        acks_sent++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // The configuration unit executes a packet in the cycle after the edge that accepts it when nothing waits ahead of
+  // it, and a counter takes an error completion at the edge after the one at which it leaves. An error completion
+  // held at the port and let go at the edge that accepts the clear therefore meets it in one cycle. offset moves the
+  // completion's edge against the clear's, so that a positive offset shows the clear's own edge.
+  task automatic clear_meets_count(int counter, int offset);
+    longint count;
+    int waited;
+    set_receivers(READY_ALWAYS, 100, READY_HELD_LOW, 0);
+    count = counted_errors[counter];
+    cause_error(counter, $urandom % ENGINES);
+    waited = 0;
+    while (cpl_valid !== 1'b1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (cpl_valid !== 1'b1 || cts_ready !== 1'b1) begin
+      fail($sformatf("counters: cpl_valid %b cts_ready %b before the clear of register %02h", cpl_valid, cts_ready,
+                     counter_register(counter)));
+      set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+      return;
+    end
+
+    // completion let go, clear offered
+    if (offset < 0) begin
+      set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+      wait_cycles(-offset);
+    end
+    send_config(KIND_CONFIG_WRITE, counter_register(counter), $urandom);
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    end
+    wait_quiet(300);
+
+    if (counted_errors[counter] != count + 1 || counted_leave_cycle[counter] - clear_accept_cycle[counter] != offset)
+      fail($sformatf("counters: %0d error completions left, the last at cycle %0d, and the clear of register %02h was accepted at cycle %0d, expected one completion %0d cycles from the clear",
+                     counted_errors[counter] - count, counted_leave_cycle[counter], counter_register(counter),
+                     clear_accept_cycle[counter], offset));
+    expect_register(counter_register(counter), (offset > 0) ? 1 : 0,
+                    $sformatf("after a clear %0d cycles from a count", offset));
+  endtask
+
+  task automatic run_counters();
+    longint start;
+    watchdog = cycle + 150000;
+    set_transmit(0, 0, 0, 0, 0);
+    ack_in_order = 1;
+    for (int engine = 0; engine < ENGINES; engine++)
+      tag_reserved[spare_tag(engine)] = 1;
+
+    // both counters one short of saturation
+    start = cycle;
+    error_stream(16'hFFFE, 16'hFFFE);
+    wait_quiet(1000);
+    $display("counters: %0d and %0d error completions in %0d cycles", counted_errors[0], counted_errors[1], cycle - start);
+    expect_register(REG_CTS_ERRORS, 32'h0000_FFFE, "after 65534 errors");
+    expect_register(REG_ACK_ERRORS, 32'h0000_FFFE, "after 65534 errors");
+
+    // the next error saturates, and later ones hold, also for reads among them
+    error_stream(1, 1);
+    wait_quiet(200);
+    expect_register(REG_CTS_ERRORS, 32'h0000_FFFF, "after 65535 errors");
+    expect_register(REG_ACK_ERRORS, 32'h0000_FFFF, "after 65535 errors");
+    error_stream(150, 150);
+    send_config(KIND_CONFIG_READ, REG_CTS_ERRORS, 0);
+    send_config(KIND_CONFIG_READ, REG_ACK_ERRORS, 0);
+    error_stream(150, 150);
+    wait_quiet(1000);
+    expect_register(REG_CTS_ERRORS, 32'h0000_FFFF, "after 65835 errors");
+    expect_register(REG_ACK_ERRORS, 32'h0000_FFFF, "after 65835 errors");
+
+    // a clear that meets a count, from saturation and from a count of one, with the neighbouring edges
+    for (int counter = 0; counter < 2; counter++) begin
+      clear_meets_count(counter, 0);
+      expect_register(counter_register(1 - counter), (counter == 0) ? 32'h0000_FFFF : 32'h0000_0000,
+                      "after a clear of the other counter");
+      clear_meets_count(counter, 1);
+      clear_meets_count(counter, 0);
+      clear_meets_count(counter, -1);
+    end
+    $display("counters: %0d and %0d error completions by cycle %0d", counted_errors[0], counted_errors[1], cycle);
+    for (int engine = 0; engine < ENGINES; engine++)
+      tag_reserved[spare_tag(engine)] = 0;
+    ack_in_order = 0;
+  endtask
+
+  // a stale acknowledgment alone in the block, answered with exactly one cause
+  task automatic expect_stale(ack_t stale, logic [7:0] cause, string when);
+    longint count;
+    int waited;
+    count = counted_errors[1];
+    schedule_ack(stale, 1);
+    waited = 0;
+    while (counted_errors[1] == count && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (counted_errors[1] != count + 1 || last_error.tag != stale.tag || last_error.data != stale[47:16]
+        || last_error.status != cause)
+      fail($sformatf("generation_wrap: acknowledgment %012h %s answered %0d times, last with tag %02h cause %02h data %08h, expected once with cause %02h",
+                     stale, when, counted_errors[1] - count, last_error.tag, last_error.status, last_error.data, cause));
+  endtask
+
+  // One tag opens GENERATION_OPENS times, so that its generation passes every value and wraps. While each open waits
+  // for its acknowledgments, an acknowledgment of the open before it arrives, and once the open has completed, one of
+  // its own follows on the free context.
+  task automatic run_generation_wrap();
+    rte_message message;
+    ack_t first[GENERATION_OPENS];
+    ack_t current;
+    int tag;
+    int pieces;
+    int waited;
+    int wrap_checks[2];
+    watchdog = cycle + 40000;
+    set_transmit(2, 6, 0, 0, 0);
+    tag = pick_tag($urandom % ENGINES);
+    tag_reserved[tag] = 1;
+    wrap_checks = '{0, 0};
+    for (int open = 0; open < GENERATION_OPENS; open++) begin
+      hold_all_acks = 1;
+      message = random_transfer(tag, random_range(1, 4), 0);
+      pieces = 0;
+      foreach (message.codes[k])
+        pieces += (int'(message.codes[k][15:0]) + MAX_PAYLOAD - 1) / MAX_PAYLOAD;
+      send(message);
+      waited = 0;
+      while (held_acks.size() < pieces && waited < 300) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (held_acks.size() < pieces) begin
+        fail($sformatf("generation_wrap: open %0d of tag %02h issued %0d of %0d descriptors", open, tag, held_acks.size(), pieces));
+        finish_now();
+      end
+
+      // generation of this open, from its descriptors
+      current = held_acks[held_index(tag, 0)];
+      first[open] = current;
+      if (open > 0 && current.generation != first[open - 1].generation + 8'd1)
+        fail($sformatf("generation_wrap: open %0d of tag %02h has generation %02h after %02h", open, tag, current.generation,
+                       first[open - 1].generation));
+
+      // the open before, and at the last open the oldest one that the rule still covers
+      if (open > 0) begin
+        expect_stale(first[open - 1], CAUSE_STALE_GENERATION, $sformatf("of the open before, at generation %02h", current.generation));
+        if (current.generation inside {8'h00, 8'h01})
+          wrap_checks[current.generation]++;
+      end
+      if (open == GENERATION_OPENS - 1 && open >= 255)
+        expect_stale(first[open - 255], CAUSE_STALE_GENERATION, "of the open 255 opens back");
+
+      hold_all_acks = 0;
+      void'(release_acks(tag, -1, -1));
+      wait_quiet(500);
+
+      // the open that just completed, on the free context
+      expect_stale(current, CAUSE_CONTEXT_FREE, "after its completion");
+    end
+    $display("generation_wrap: tag %02h opened %0d times, generations %02h to %02h, stale acknowledgments at generation 00 %0d and 01 %0d times",
+             tag, GENERATION_OPENS, first[0].generation, first[GENERATION_OPENS - 1].generation, wrap_checks[0], wrap_checks[1]);
+    if (wrap_checks[0] == 0 || wrap_checks[1] == 0)
+      fail("generation_wrap: no stale acknowledgment at the opens of generations 00 and 01");
+    tag_reserved[tag] = 0;
+  endtask
+
+  // the registers, then the error counters from a reset that clears them, then the wrap of a generation, in one
+  // run, since the bench's list of runs is full
+  task automatic test_config();
+    run_config();
+    wait_quiet(1000);
+    apply_reset(20);
+    wait_ready(20);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    foreach (counted_errors[counter]) begin
+      counted_errors[counter] = 0;
+      counted_leave_cycle[counter] = 0;
+      clear_accept_cycle[counter] = 0;
+    end
+    run_counters();
+    wait_quiet(1000);
+    run_generation_wrap();
+    finish_run();
+  endtask
+
   task automatic test_xcheck();
     int tag;
     xcheck = 1;
@@ -2125,6 +2397,12 @@ module rte_tb;
     engine_extents = 0;
     backlog_lowest = 0;
     offer_idle_cycles = 0;
+    foreach (counted_errors[counter]) begin
+      counted_errors[counter] = 0;
+      counted_leave_cycle[counter] = 0;
+      clear_accept_cycle[counter] = 0;
+    end
+    last_error = '0;
     ack_stall = 0;
     ack_stall_longest = 0;
     alternate_start = 0;

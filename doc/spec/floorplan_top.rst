@@ -59,16 +59,17 @@ figure, the global route of the placed top overflowed by 19,143 tracks in the st
      - Holds
    * - south strip
      - (0, 0) to (222.048, 24.960)
-     - ``u_ingress``, the south pins, the column drivers
+     - ``u_ingress``, the south pins, the column drivers, six spare groups
    * - spine
      - (105.030, 24.960) to (117.018, 289.098)
-     - credits, BIST bus, scan, reset, the clock trunk, and repeaters only
+     - credits, BIST bus, scan, reset, the clock trunk, repeaters and six spare groups
    * - channel
      - (0, 151.050) to (222.048, 163.008)
-     - the repeaters of the south row's outputs
+     - the repeaters of the south row's outputs and six spare groups
    * - north region
      - (0, 289.098) to (166.536, 433.890)
-     - ``u_egress``, ``u_config``, ``u_mbist``, the receivers, the north pins
+     - ``u_egress``, ``u_config`` with the revision cells, ``u_mbist``, the receivers, the north pins, 20 spare
+       groups
 
 The north region is as large as the notch makes it, 24,113 um², and its logic takes about 2,800 um² of it.
 

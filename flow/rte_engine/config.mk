@@ -37,6 +37,8 @@ export MACRO_ROWS_HALO_Y = 1.1
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# spare cells at fixed sites, before global placement
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

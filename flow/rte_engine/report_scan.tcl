@@ -73,7 +73,7 @@ while {[set start [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![info exists chained([$inst getName])]} {
       incr failed

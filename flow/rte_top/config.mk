@@ -31,11 +31,14 @@ $(error no outline: the partition's LEF $(ENGINE_LEF) is missing or has no size)
 endif
 # one row in from the south and north edges, so that the rails there stay inside the die
 export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)outline.tcl core $(ENGINE_LEF))
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)partitions.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
+# spare cells at fixed sites, before global placement
+export POST_PDN_TCL = $(TOP_FLOW_DIR)spares.tcl
 
 # routing layers: the partitions leave M7 to the top, M8 and M9 carry the supply
 export MIN_ROUTING_LAYER = M2

@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] drivers.tcl]
+source [file join [file dirname [info script]] revision.tcl]
 source [file join [file dirname [info script]] unfence.tcl]

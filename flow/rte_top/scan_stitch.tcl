@@ -10,7 +10,7 @@ set max_length 400
 # scan flops by region
 set by_region {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set group [$inst getGroup]
   set place [expr {$group eq "NULL" ? "other" : [$group getName]}]
   lassign [$inst getLocation] x y

@@ -4,7 +4,8 @@
 TOP_FLOW_DIR := flow/rte_top
 TOP_FLOW_FILES := $(TOP_FLOW_DIR)/config.mk flow/rte_engine/scan_swap.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,outline.tcl floorplan_post.tcl crossing.tcl regions.tcl partitions.tcl pdn.tcl \
-  fastroute.tcl scan_stitch.tcl pins.tcl global_place_post.tcl drivers.tcl unfence.tcl)
+  fastroute.tcl scan_stitch.tcl pins.tcl global_place_post.tcl drivers.tcl unfence.tcl floorplan_pre.tcl spares.tcl \
+  revision.tcl) flow/spare_cells.tcl
 TOP_BUILD := build/topflow
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rte_top/base
@@ -58,8 +59,9 @@ $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 # placement, then timing repair of the placed design, then its timing, regions and DEF
+# placement and the tree time the partitions by their views, which the floorplan's database does not hold
 $(eval $(call content,$(TOP_STAMPS)/place.sha256,$(TOP_BUILD)/floorplan/floorplan.odb $(TOP_FLOW_DIR)/place_report.tcl \
-  $(TOP_FLOW_DIR)/libraries.tcl))
+  $(TOP_FLOW_DIR)/libraries.tcl $(TOP_VIEW_FILES)))
 
 $(TOP_BUILD)/place/rte_top.def: $(TOP_STAMPS)/place.sha256
 	rm -rf $(TOP_BUILD)/place $(TOP_REPORTS) && mkdir -p $(TOP_BUILD)/place $(TOP_REPORTS)
@@ -104,7 +106,7 @@ endef
 cts-top: $(TOP_BUILD)/cts/rte_top.odb
 
 $(eval $(call content,$(TOP_STAMPS)/cts.sha256,$(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES) \
-  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)))
+  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl) $(TOP_VIEW_FILES)))
 
 $(TOP_BUILD)/cts/rte_top.odb: $(TOP_STAMPS)/cts.sha256
 	rm -rf $(TOP_BUILD)/cts && mkdir -p $(TOP_BUILD)/cts
@@ -343,3 +345,21 @@ check-budget-hold-fault: $(TOP_STAMPS)/budgets.sha256
 	  sta -no_init -no_splash -threads 4 -exit flow/port_budgets.tcl > $(TOP_BUILD)/budget_hold_fault/func_FF.log 2>&1
 	grep "^budget func FF u_engine[0-3] bist_out .*(at most -35.0, margin -.*: FAIL$$" \
 	  $(TOP_BUILD)/budget_hold_fault/func_FF.log
+
+# the revision that the routed top's revision cells give, against the package's; and the same check against one
+# revision more, which it must reject
+TOP_REVISION = $(shell sed -n "s/^ *localparam logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/\1/p" rtl/rte_pkg.sv)
+check_revision = CHECK_DEF=$1 CHECK_LEFS="$(TOP_LEFS)" EXPECTED=$2 openroad -no_init -no_splash -exit \
+  $(TOP_FLOW_DIR)/check_revision.tcl > $3 2>&1
+
+.PHONY: check-revision-top check-revision-fault
+
+check-revision-top: $(TOP_BUILD)/final/rte_top.def
+	test -n "$(TOP_REVISION)"
+	$(call check_revision,$<,$(TOP_REVISION),$(TOP_BUILD)/final/revision.log) || { cat $(TOP_BUILD)/final/revision.log; exit 1; }
+	tail -1 $(TOP_BUILD)/final/revision.log
+
+check-revision-fault: $(TOP_BUILD)/final/rte_top.def
+	test -n "$(TOP_REVISION)"
+	! $(call check_revision,$<,$(shell printf %02X $$((0x$(TOP_REVISION) + 1))),$(TOP_BUILD)/final/revision_fault.log)
+	grep "^FAIL revision: the cells give 0x$(TOP_REVISION), 0x.. expected" $(TOP_BUILD)/final/revision_fault.log

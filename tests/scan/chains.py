@@ -231,7 +231,9 @@ def trace_command(arguments):
 
     netlist = Netlist(netlist_path)
     tracer = Tracer(netlist, partitions)
-    flop_count = sum(1 for master, _, _ in netlist.instances if SCAN_FLOP.match(master))
+    # spare flops stay out of the chains until a metal-only change puts them to use
+    flop_count = sum(1 for master, name, _ in netlist.instances
+                     if SCAN_FLOP.match(master) and not name.lstrip("\\").startswith("spare_"))
     failed = 0
     own = 0
     lines = []

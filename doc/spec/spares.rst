@@ -1,0 +1,124 @@
+Spare and revision cells
+------------------------
+
+Both levels carry spare cells in their base layers, so that a fault found after the base masks are made can be
+mended by a change of the metal and via layers alone. The block identifier's low byte comes from revision cells
+that such a change can set.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that late fixes most often need. A missing term of an enable or a select takes a NAND,
+NOR, AOI or OAI gate, and a wrong polarity an inverter. A long or slow net takes a buffer, of one of two drives.
+A missing pipeline stage or state bit takes a flop, of the design's own scan flavour (``SDFHx1``). A parity or
+compare fix takes the XOR gate, and a two-input multiplexer the AOI22 gate with two inverters, one for the select
+and one for the output. A tie-high cell gives a change a constant 1. All cells are RVT, the flavour of most of
+the logic, since a metal-only change cannot alter a cell's threshold voltage. Groups of the top's channel and
+spine, where no register of the top stands and no leaf net of its clock tree runs, hold buffers in place of
+flops.
+
+.. list-table:: Contents of a group
+   :header-rows: 1
+
+   * - Cell
+     - ``rte_engine``
+     - ``rte_top``, south strip and north region
+     - ``rte_top``, channel and spine
+   * - ``SDFHx1`` scan flop
+     - 2
+     - 2
+     - 0
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx2``
+     - 3, 3, 4
+     - 2 each
+     - 2 each
+   * - ``BUFx2``, ``BUFx4f``
+     - 2 each
+     - 1 each
+     - 2 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x2``, ``TIEHIx1``
+     - 2, 2, 1, 1, 1
+     - 1 each
+     - 1 each
+   * - ``TIELOx1``, one leading each row
+     - 1
+     - 2
+     - 2
+   * - cells, rows
+     - 24 in 1 row
+     - 17 in 2 rows
+     - 17 in 2 rows
+
+Every input of a row's cells is held low by the tie-low cell that leads the row, and every output is open. This
+includes each spare flop's clock, data, scan data and scan enable pins. ASAP7's scan flops have no reset pin and
+only an inverted output (``QN``), so a spare flop has no reset to tie. A stage that resets to 0, as the design's
+own registers do, takes a ``NAND2`` of the data and the inverted reset on ``D`` and gives the bit on ``QN``. The
+inverted reset takes one inverter of the group for all its flops, so a group makes a stage of two bits. A change that uses a spare flop connects its clock pin to a leaf net of the
+register tree near the group, one that no clock gate drives. It never takes the output of a clock gate, the
+macros' clock or the partitions' trunk at the top, whose arrival differs from the registers' by over 100 ps. It
+leaves the flop out of the scan chains, with its scan pins on the tie, so the flop is not scan-tested, and the
+change's record lists it.
+
+.. list-table:: Groups and their grid
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Grid
+   * - ``rte_engine``
+     - 16
+     - 4 x 4 over the core, 25.7 um apart east to west and 31.0 um south to north
+   * - ``rte_top``
+     - 38
+     - south strip and channel six each, 37 um apart, at mid-height; spine three between the south strip and the
+       channel and three between the channel and the north region, 42 um apart; north region 5 x 4, 33.3 um
+       apart east to west and 36.2 um south to north. The channel and spine take 12 groups of buffers and gates,
+       the south strip and north region 26 groups with flops.
+
+A group's cells are placed side by side, in one row in the partition and in two consecutive rows at the top, in
+the free window nearest the grid point that a search within 20 um finds. In the partition the grid points of the second column fall on the macro column, so
+those four groups stand beside it, the middle two west of it and the outer two at its south and north ends. The groups are placed once the rows, taps and power grid stand and before
+global placement, at fixed sites. Cells and tie nets are kept from every repair, so that placement, repair,
+buffering, the clock tree and fill leave them where they are. Spare flops are left out of the scan chains and out
+of the cells by unit, and spare cells count in utilization.
+
+.. list-table:: Spare cells at the floorplan, after the scan swap, from the floorplan logs of the base release
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Area (um²)
+     - Share of the cell area at the floorplan
+     - Farthest point of a row from a group
+   * - ``rte_engine``
+     - 384
+     - 43.6
+     - 0.88% of 4,943 um²
+     - 20.1 um
+   * - ``rte_top``
+     - 646
+     - 71.6
+     - 1.69% of 4,238 um²
+     - 25.0 um
+
+In the partition the spares come to 0.8% of the routed cell area, below the 1% that the plan started from.
+Groups of four flops, or of three rows, left the routed partition at 54.1 to 54.5% of its frozen core, against
+54% (run record Spare cells in the partition), and each group now keeps two flops in one row. At the top they come to
+about 1.5%.
+
+A spare cell is named ``spare_GROUP_CELL_N``, such as ``spare_g12_nand2_3`` in the partition or ``spare_n21_sdff_1``
+at the top, the tie cell of row *R* ``spare_GROUP_tie_R`` and its net ``spare_GROUP_low_R``. The partition's groups are ``gRC`` by row and column
+from the south-west. The top's are ``s0C`` in the south strip and ``c0C`` in the channel from the west, ``lR0``
+and ``uR0`` in the spine below and above the channel from the south, and ``nRC`` in the north region.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``ID`` reads ``0x525445`` in its upper 24 bits and the revision in its low byte. The revision comes from
+``rte_revision`` in the configuration unit, which holds a pair of tie cells for each bit, ``TIEHIx1`` and
+``TIELOx1`` (``u_config.u_revision.g_bit[K].u_high`` and ``.u_low``). The read multiplexer takes bit *K* from
+the tie of its value, and the other tie of the pair has its output open. Both cells and their nets are kept from
+synthesis through layout. After global placement the 16 cells are fixed side by side in one row of the north
+region, beside the configuration unit's registers, with the two ties of each bit next to each other. A
+metal-only change sets bit *K* to the other value by moving the loads of its net to the other tie's output. The
+base release has revision 0x01.
