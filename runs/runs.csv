@@ -63,3 +63,9 @@ closure_1_2_budgets,2026-12-23,both levels,port budget check (192 of 192 lines),
 release_1_2_engine,2026-12-23,rte_engine,sign-off --release,32.3,0,7.3,,0,5436.8,33651
 release_1_2_top,2026-12-23,rte_top,sign-off --release,71.0,0,13.4,,0,4652.4,28926
 budget_faults_budget_views,2026-12-23,both levels,port budget check on two faults (both rejected),,,,,,,
+engine_spares_3rows_4flops,2026-12-24,rte_engine,GDS (layout check),32.9,0,6.5,,0,,34421
+engine_spares_3rows_2flops,2026-12-24,rte_engine,GDS (layout check),35.3,0,7.9,,0,,34955
+engine_spares_1row_4flops,2026-12-24,rte_engine,GDS (layout check),36.2,0,8.7,,0,,34642
+engine_spares_1row_2flops,2026-12-24,rte_engine,sign-off,52.5,0,7.1,,0,5466.4,33389
+closure_1_3_engine,2026-12-24,rte_engine,sign-off (make signoff from an empty build),52.5,0,7.1,,0,5466.4,33389
+closure_1_3_top,2026-12-24,rte_top,sign-off (make signoff from an empty build),88.2,0,16.0,,0,4798.9,30376
