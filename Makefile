@@ -350,3 +350,6 @@ check-mbist-table-fault:
 	  --run gate=tests/cases/mbist_table/pass.log --run rtl_fault=tests/cases/mbist_table/fault_one_flag.log \
 	  --run gate_fault=tests/cases/mbist_table/fault_two_flags.log > build/closure/mbist_table_fault.log
 	grep "^FAIL mbist: gate_fault: status 02 data 00003000" build/closure/mbist_table_fault.log
+
+# metal-only changes on the base's routed databases, which need the variables of both levels above
+include flow/metal.mk

@@ -589,6 +589,16 @@ configuration unit. The loads of bit *K* sit on the net of the tie of its value,
 open. A metal-only change sets bit *K* by moving those loads to the other tie's net. ``make check-revision-top``
 reads the revision from the routed layout and compares it with the package's.
 
+A change is run from a change list, a text file of one edit a line (``cut INST/PIN``, ``connect INST/PIN NET``,
+``loads NET OTHER``, ``net NAME``; see the specification, Metal-only changes), and from a patch that makes the
+same change in the RTL. ``make metal-top`` starts from the base's routed database of the top
+(``build/topflow/final/rte_top.odb``), applies ``METAL_TOP_CHANGES`` and routes the touched nets again, then writes
+the database, DEF, netlist, parasitics, reports and GDS under ``build/metal/rte_top``. ``make metal-rtl
+metal-synth`` apply ``METAL_PATCH`` to a copy of the RTL and synthesize it, and ``signoff/rte_top_metal.toml``
+signs the change off with a frozen table over the base layers. A change list that would add, remove, resize or
+move a cell is refused before anything is edited (``make check-metal-fault``). The first change, revision 0x02
+of release 1.4, is ``eco/revision_02``: two lines of changes and one line of the package.
+
 Not checked
 -----------
 

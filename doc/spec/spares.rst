@@ -121,4 +121,21 @@ the tie of its value, and the other tie of the pair has its output open. Both ce
 synthesis through layout. After global placement the 16 cells are fixed side by side in one row of the north
 region, beside the configuration unit's registers, with the two ties of each bit next to each other. A
 metal-only change sets bit *K* to the other value by moving the loads of its net to the other tie's output. The
-base release has revision 0x01.
+base release, 1.3, has revision 0x01, and release 1.4 sets 0x02 by such a change (``eco/revision_02``).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the base release's routed database of its level and a change list, a text file
+of one edit a line. ``cut INST/PIN`` takes a pin off its net, ``connect INST/PIN NET`` puts a free pin on a net,
+or on the net of another pin where the second name is a pin, ``loads NET OTHER`` moves every load of a net to
+another net, and ``net NAME`` makes a new net. The stage reads and checks the whole list before it edits
+anything, and it refuses every edit that would add, remove, resize, move or swap a cell. It clears the
+protection of the cells and nets that it edits and sets it again afterwards. It then destroys the wires of every
+touched net, routes them again over the base's other wires, which the router may nudge, and checks the routing
+and the wiring. Last it compares every cell, its master, place, orientation and status, with the base and fails
+on any difference. Extraction, the reports of every mode and the GDS follow as for the base.
+
+The change is also made in the RTL, as a patch that the build applies to a copy of the sources. Equivalence
+compares the changed netlist with the synthesis of the patched copy, and the sign-off of the changed level holds
+a frozen table whose start is the base's routed DEF, with the base layers, the pin shapes and the outline kept.

@@ -1,0 +1,150 @@
+# metal-only changes on the routed databases of the base release: a change list of cuts and connections, the
+# touched nets routed again, then extraction, reports and GDS; cells and fill stay those of the base
+
+METAL := build/metal
+METAL_CORES := 4
+
+.PHONY: metal-top check-metal-fault metal-demo-top metal-demo-engine
+
+$(METAL)/%: NUM_CORES := $(METAL_CORES)
+$(METAL)/%: export ENGINE_LEF := $(abspath $(ENGINE_LEF))
+$(METAL)/%: export ENGINE_LIB := $(abspath $(ENGINE_LIB))
+$(METAL)/%: export ENGINE_LIB_FAST := $(abspath $(ENGINE_LIB_FAST))
+$(METAL)/%: export ENGINE_GDS := $(abspath $(ENGINE_GDS))
+
+# $(call metal_change,DIR,BASE_ODB,CHANGES,LAYERS,SPEF_SCRIPT): the change in a session of its own, which writes
+# DIR/stage.odb, .def and .v, then its parasitics
+define metal_change
+	rm -rf $1 && mkdir -p $1
+	DB=$2 CHANGES=$3 OUT=$1/stage ECO_LAYERS=$(strip $4) ROUTE_CHECK=tools/route_check.tcl \
+	  $(call router,flow/metal_eco.tcl,$1/metal_eco.log)
+	grep "^eco:" $1/metal_eco.log
+	DB=$1/stage.odb OUT=$1/stage.spef $(call router,$(strip $5),$1/write_spef.log)
+endef
+
+# $(call metal_gds,DIR,CONFIG,DESIGN,DEF): the flow's merge in a work folder whose final DEF is the change's
+define metal_gds
+	rm -rf $1/orfs && mkdir -p $1/orfs/results/asap7/$3/base $1/orfs/logs/asap7/$3/base
+	cp $4 $1/orfs/results/asap7/$3/base/6_final.def
+	$(call layout,$2,$1/orfs,do-gds) > $1/gds.log 2>&1 || { tail -30 $1/gds.log; exit 1; }
+	cp $1/orfs/results/asap7/$3/base/6_final.gds $1/$3.gds
+endef
+
+# the top's change: database, netlist, DEF and parasitics, the reports of every mode, and the GDS
+METAL_TOP := $(METAL)/rte_top
+METAL_TOP_CHANGES ?= eco/revision_02/changes.eco
+
+metal-top: $(METAL_TOP)/rte_top.gds
+
+$(eval $(call content,$(METAL)/stamps/top.sha256,$(TOP_BUILD)/final/rte_top.odb $(METAL_TOP_CHANGES) \
+  flow/metal_eco.tcl $(TOP_FLOW_DIR)/write_spef.tcl))
+
+$(METAL_TOP)/rte_top.def: $(METAL)/stamps/top.sha256
+	$(call metal_change,$(METAL_TOP)/change,$(TOP_BUILD)/final/rte_top.odb,$(METAL_TOP_CHANGES),M2-M7,\
+	  $(TOP_FLOW_DIR)/write_spef.tcl)
+	$(call top_reports,$(METAL_TOP)/change,$(METAL_TOP)/change/stage.odb,$(METAL_TOP)/change/stage.spef)
+	for suffix in odb v spef; do cp $(METAL_TOP)/change/stage.$$suffix $(METAL_TOP)/rte_top.$$suffix; done
+	cp $(METAL_TOP)/change/stage.def $@
+
+$(eval $(call content,$(METAL)/stamps/top_gds.sha256,$(METAL_TOP)/rte_top.def $(ENGINE_GDS)))
+
+$(METAL_TOP)/rte_top.gds: $(METAL)/stamps/top_gds.sha256
+	$(call metal_gds,$(METAL_TOP),$(TOP_FLOW_DIR)/config.mk,rte_top,$(METAL_TOP)/rte_top.def)
+
+# the stage on a change list that resizes a cell, which it must refuse before it edits anything
+check-metal-fault: $(TOP_BUILD)/final/rte_top.odb
+	rm -rf $(METAL)/fault && mkdir -p $(METAL)/fault
+	! DB=$(TOP_BUILD)/final/rte_top.odb CHANGES=tests/cases/metal/resize.eco OUT=$(METAL)/fault/stage ECO_LAYERS=M2-M7 \
+	  ROUTE_CHECK=tools/route_check.tcl \
+	  $(ROUTER_EXE) -no_init -no_splash -threads $(METAL_CORES) -exit flow/metal_eco.tcl > $(METAL)/fault/metal_eco.log 2>&1
+	grep "^eco: FAIL line 4: 'resize' changes a cell, and a metal-only change connects only$$" $(METAL)/fault/metal_eco.log
+	test ! -e $(METAL)/fault/stage.odb
+
+# scratch changes that put a spare gate into a live net of each level's base, never released: the change, its
+# GDS, and a sign-off configuration of its own with a frozen table, for 'signoff run --only frozen,timing,routing'
+# $(call metal_demo_config,BASE_CONFIG,NAME,DIR,LEVEL,BASE_DEF): the base's configuration on the change's layout
+define metal_demo_config
+	sed -e 's|^def = .*|def = "$3/$4.def"|' -e 's|^gds = .*|gds = "$3/$4.gds"|' $1 > $3/signoff.toml.new
+	printf '%s\n' 'name = "$2"' > $3/signoff.toml
+	cat $3/signoff.toml.new >> $3/signoff.toml && rm $3/signoff.toml.new
+	printf '\n[frozen]\nstart = "%s"\nkeep = ["base_layers", "pins", "outline"]\nreason = "%s"\n' $(strip $5) \
+	  "a scratch metal-only change: cells, fill, pins and outline stay those of the base" >> $3/signoff.toml
+	grep -q '^def = "$3/$4.def"' $3/signoff.toml && grep -q '^gds = "$3/$4.gds"' $3/signoff.toml
+endef
+
+METAL_DEMO_TOP := $(METAL)/demo_top
+METAL_DEMO_ENGINE := $(METAL)/demo_engine
+
+metal-demo-top: $(METAL_DEMO_TOP)/rte_top.gds
+	$(call metal_demo_config,signoff/rte_top.toml,rte_top_spare_gate,$(METAL_DEMO_TOP),rte_top,$(TOP_BUILD)/final/rte_top.def)
+
+$(eval $(call content,$(METAL)/stamps/demo_top.sha256,$(TOP_BUILD)/final/rte_top.odb tests/cases/metal/top_spare_gate.eco \
+  flow/metal_eco.tcl $(ENGINE_GDS)))
+
+$(METAL_DEMO_TOP)/rte_top.gds: $(METAL)/stamps/demo_top.sha256
+	$(call metal_change,$(METAL_DEMO_TOP)/change,$(TOP_BUILD)/final/rte_top.odb,tests/cases/metal/top_spare_gate.eco,\
+	  M2-M7,$(TOP_FLOW_DIR)/write_spef.tcl)
+	cp $(METAL_DEMO_TOP)/change/stage.def $(METAL_DEMO_TOP)/rte_top.def
+	$(call metal_gds,$(METAL_DEMO_TOP),$(TOP_FLOW_DIR)/config.mk,rte_top,$(METAL_DEMO_TOP)/rte_top.def)
+
+metal-demo-engine: $(METAL_DEMO_ENGINE)/rte_engine.gds
+	$(call metal_demo_config,signoff/rte_engine.toml,rte_engine_spare_gate,$(METAL_DEMO_ENGINE),rte_engine,\
+	  $(ENGINE)/final/final.def)
+
+$(eval $(call content,$(METAL)/stamps/demo_engine.sha256,$(ENGINE)/final/final.odb \
+  tests/cases/metal/engine_spare_gate.eco flow/metal_eco.tcl))
+
+$(METAL_DEMO_ENGINE)/rte_engine.gds: $(METAL)/stamps/demo_engine.sha256
+	$(call metal_change,$(METAL_DEMO_ENGINE)/change,$(ENGINE)/final/final.odb,tests/cases/metal/engine_spare_gate.eco,\
+	  M2-M6,flow/rte_engine/write_spef.tcl)
+	cp $(METAL_DEMO_ENGINE)/change/stage.def $(METAL_DEMO_ENGINE)/rte_engine.def
+	$(call metal_gds,$(METAL_DEMO_ENGINE),$(ENGINE_CONFIG),rte_engine,$(METAL_DEMO_ENGINE)/rte_engine.def)
+
+# the RTL of a change: a copy of the sources with the change's patch, its description for sign-off and its
+# synthesis, which equivalence compares with the changed layout
+METAL_PATCH ?= eco/revision_02/rtl.patch
+METAL_RTL := $(METAL)/rtl
+METAL_SOURCES := $(patsubst rtl/%,$(METAL_RTL)/%,$(RTL))
+
+.PHONY: metal-rtl metal-synth check-revision-metal check-revision-metal-fault check-layout-metal check-vt-metal
+
+metal-rtl: $(METAL)/design.json
+metal-synth: $(METAL)/synth/netlist.v
+
+$(eval $(call content,$(METAL)/stamps/rtl.sha256,$(RTL) $(wildcard rtl/macro/*.sv) design.json $(METAL_PATCH)))
+
+$(METAL)/design.json: $(METAL)/stamps/rtl.sha256
+	rm -rf $(METAL_RTL) && mkdir -p $(METAL) && cp -r rtl $(METAL_RTL)
+	patch -p1 -d $(METAL) --no-backup-if-mismatch < $(METAL_PATCH)
+	sed 's|"rtl/|"$(METAL_RTL)/|g' design.json > $@.new
+	! grep -q '"rtl/' $@.new
+	mv $@.new $@
+
+$(eval $(call content,$(METAL)/stamps/synth.sha256,$(METAL)/design.json constraints/rte_top/flow.sdc tools/synth.tcl))
+
+$(METAL)/synth/netlist.v: $(METAL)/stamps/synth.sha256
+	$(call synthesize,rte_top,$(METAL)/synth,constraints/rte_top/flow.sdc,$(METAL_SOURCES),rte_engine)
+	tools/count_cells.sh $(METAL)/synth/cells.txt | tee $(METAL)/synth/summary.txt
+
+# the revision that the changed top's cells give, against the patched package's, and against one more
+METAL_REVISION = $(shell sed -n "s/^ *localparam logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/\1/p" \
+  $(METAL_RTL)/rte_pkg.sv)
+
+check-revision-metal: $(METAL_TOP)/rte_top.def $(METAL)/design.json
+	test -n "$(METAL_REVISION)"
+	$(call check_revision,$<,$(METAL_REVISION),$(METAL_TOP)/revision.log) || { cat $(METAL_TOP)/revision.log; exit 1; }
+	tail -1 $(METAL_TOP)/revision.log
+
+check-revision-metal-fault: $(METAL_TOP)/rte_top.def $(METAL)/design.json
+	test -n "$(METAL_REVISION)"
+	! $(call check_revision,$<,$(shell printf %02X $$((0x$(METAL_REVISION) + 1))),$(METAL_TOP)/revision_fault.log)
+	grep "^FAIL revision: the cells give 0x$(METAL_REVISION), 0x.. expected" $(METAL_TOP)/revision_fault.log
+
+# floorplan, scan and SLVT targets of the changed top
+check-layout-metal: $(METAL_TOP)/rte_top.def
+	$(call check_layout,rte_top,$<,$(TOP_FLOW_DIR)/config.mk,$(TOP_LEFS),$(METAL_TOP)/layout.log) \
+	  || { grep "^FAIL" $(METAL_TOP)/layout.log; tail -3 $(METAL_TOP)/layout.log; exit 1; }
+	tail -1 $(METAL_TOP)/layout.log
+
+check-vt-metal: $(METAL_TOP)/rte_top.def
+	python3 flow/vt_share.py rte_top $< 25
