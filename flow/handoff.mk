@@ -30,22 +30,25 @@ handoff-engine: $(ENGINE_VIEWS)/rte_engine.lef
 	  $(ENGINE_MACRO_LIBS),constraints/rte_engine)
 	echo "$(ENGINE)/final/final.odb $$(git rev-parse --short HEAD)" > $(HANDOFF_ENGINE)/source.txt
 
-handoff-top: $(TOP_BUILD)/final/rte_top.gds
+# the released top is the base's routed layout with its metal-only change
+RELEASED_TOP := build/metal/rte_top
+
+handoff-top: $(RELEASED_TOP)/rte_top.gds
 	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
-	cp $(TOP_BUILD)/final/rte_top.gds $(TOP_BUILD)/final/rte_top.spef $(HANDOFF_TOP)/
-	DB=$(TOP_BUILD)/final/rte_top.odb OUT=$(HANDOFF_TOP)/rte_top.new \
+	cp $(RELEASED_TOP)/rte_top.gds $(RELEASED_TOP)/rte_top.spef $(HANDOFF_TOP)/
+	DB=$(RELEASED_TOP)/rte_top.odb OUT=$(HANDOFF_TOP)/rte_top.new \
 	  $(call router,flow/rte_engine/write_final_views.tcl,$(HANDOFF_TOP)/write_final_views.log)
 	mv $(HANDOFF_TOP)/rte_top.new.lef $(HANDOFF_TOP)/rte_top.lef
 	mv $(HANDOFF_TOP)/rte_top.new.v $(HANDOFF_TOP)/rte_top.v
 	grep -v set_driving_cell constraints/rte_top/func.sdc > $(HANDOFF_TOP)/views.sdc
 	for view in $(HANDOFF_CORNERS); do \
 	  corner=$${view%:*} suffix=$${view#*:}; \
-	  DB=$(TOP_BUILD)/final/rte_top.odb SPEF=$(TOP_BUILD)/final/rte_top.spef SDC=$(HANDOFF_TOP)/views.sdc \
+	  DB=$(RELEASED_TOP)/rte_top.odb SPEF=$(RELEASED_TOP)/rte_top.spef SDC=$(HANDOFF_TOP)/views.sdc \
 	    CORNER=$$corner MACRO_LIBS=$(abspath $(ENGINE_VIEWS))/rte_engine_$$suffix.lib LIBRARY=rte_top_$$suffix \
 	    OUT=$(HANDOFF_TOP)/rte_top_$$suffix.lib \
 	    $(call router,flow/handoff_liberty.tcl,$(HANDOFF_TOP)/liberty_$$suffix.log) || exit 1; \
 	done
 	rm $(HANDOFF_TOP)/views.sdc
-	$(call handoff_sdcs,$(HANDOFF_TOP),rte_top,$(TOP_BUILD)/final/rte_top.odb,$(TOP_BUILD)/final/rte_top.spef,\
+	$(call handoff_sdcs,$(HANDOFF_TOP),rte_top,$(RELEASED_TOP)/rte_top.odb,$(RELEASED_TOP)/rte_top.spef,\
 	  $(abspath $(ENGINE_VIEWS))/rte_engine_ss.lib,constraints/rte_top)
-	echo "$(TOP_BUILD)/final/rte_top.odb $$(git rev-parse --short HEAD)" > $(HANDOFF_TOP)/source.txt
+	echo "$(RELEASED_TOP)/rte_top.odb $$(git rev-parse --short HEAD)" > $(HANDOFF_TOP)/source.txt
