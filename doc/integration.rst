@@ -345,8 +345,9 @@ derivation is in the specification (Bowenite-RTE specification, Constraints). Ev
 
 ``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
 extracted parasitics of both levels' sign-off runs, against the mean clock arrival at that placement's own
-registers (``runs/port_budgets.rst``, commit 4b5df7c). All 192 lines pass. The table gives the worst margin of
-each group in ``func``; ``mbist`` gives the same, and ``shift`` passes every line with at least 23.7 ps.
+registers (``runs/port_budgets.rst``). In the closure run of release 1.4 (commit 62096ee) all 192 lines pass,
+every one with at least +109.9 ps of setup and +35.8 ps of hold. The table gives the worst margin of each group
+in ``func``.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
    :header-rows: 1
@@ -357,45 +358,45 @@ each group in ``func``; ``mbist`` gives the same, and ``shift`` passes every lin
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +197.0 / +80.9
-     - +190.7 / +79.5
-     - +199.3 / +73.4
-     - +193.1 / +66.6
+     - +243.9 / +65.0
+     - +233.1 / +69.7
+     - +216.2 / +69.9
+     - +199.0 / +67.4
    * - north, out
-     - +138.4 / +78.2
-     - +143.4 / +73.3
-     - +178.5 / +37.5
-     - +174.2 / +36.9
+     - +141.7 / +80.1
+     - +161.8 / +72.0
+     - +157.1 / +43.3
+     - +185.1 / +42.7
    * - east, in
-     - +231.0 / +155.0
-     - +253.4 / +151.4
-     - +332.7 / +69.1
-     - +315.3 / +74.9
+     - +289.5 / +134.7
+     - +305.5 / +127.8
+     - +357.7 / +69.9
+     - +394.9 / +45.0
    * - east, out
-     - +219.7 / +77.6
-     - +205.8 / +44.6
-     - +257.8 / +61.0
-     - +229.5 / +64.0
+     - +202.9 / +92.2
+     - +269.7 / +73.4
+     - +228.3 / +78.5
+     - +230.2 / +80.0
    * - BIST, in
-     - +201.5 / +126.7
-     - +202.7 / +126.9
-     - +359.9 / +32.1
-     - +374.5 / +31.6
+     - +256.0 / +113.6
+     - +255.5 / +113.9
+     - +353.5 / +36.2
+     - +352.9 / +35.8
    * - BIST, out
-     - +296.0 / +71.3
-     - +340.5 / +51.5
-     - +404.8 / +34.7
-     - +390.8 / +60.5
+     - +298.8 / +59.6
+     - +278.8 / +61.7
+     - +347.2 / +85.1
+     - +348.8 / +83.7
    * - reset, test and scan in
-     - +105.5 / +50.5
-     - +95.4 / +56.7
-     - +122.5 / +27.9
-     - +118.9 / +23.7
+     - +115.2 / +44.3
+     - +111.8 / +45.3
+     - +112.0 / +39.6
+     - +110.7 / +40.0
    * - scan out
-     - +138.4 / +65.9
-     - +132.0 / +81.0
-     - +187.2 / +48.5
-     - +182.5 / +54.1
+     - +116.6 / +78.4
+     - +109.9 / +92.1
+     - +142.1 / +83.2
+     - +160.1 / +73.7
 
 The top's layout flow reads budget views of the partition (``make budget-views-engine``): its slow and fast
 timing views with every boundary table moved so that it gives the port's budget, setup at SS and hold at FF, so

@@ -47,3 +47,31 @@ The spare cells' pins were reached on M1 and left on M2 and M3, with no violatio
 open in the wiring check. The new net from the NAND2 to the inverter stayed on M1 to M3 in both groups. The top's
 gated enable runs from ``n13`` at (115.1, 343.4) to the two load buffers at (110.6, 337.0) and (112.7, 328.6) on
 M1 to M4. The partition's reaches the clock gate at (81.3, 55.9), 12 um from its group, on M1 to M6.
+
+Release 1.4: revision 0x02
+--------------------------
+
+The first released change sets the revision to 0x02 (``eco/revision_02``). Bit 0 goes from 1 to 0 and bit 1
+from 0 to 1, so the loads of ``u_config.u_revision.g_bit[0].high`` move to ``.low`` and those of
+``g_bit[1].low`` to ``.high``, two lines of the change list. The RTL patch sets ``REVISION`` to 8'h02 in the
+package, which the bench's reference model also reads, so ``config`` and every other run expect ``ID`` to read
+0x52544502.
+
+::
+
+   eco: 2 edits, 4 nets touched, 0 cells changed, 0 routing violations, 0 wiring faults
+   PASS revision: the cells give 0x02, each bit by one tie of a fixed pair side by side
+   FAIL revision: the cells give 0x02, 0x03 expected
+
+In the working build of commit 62096ee, ``signoff run signoff/rte_top_metal.toml`` passed every check
+(``SIGNOFF PASS rte_top_metal: 30 passed``), with frozen at 0 changes of the base layers, pin shapes and outline,
+0 cells added, removed, resized or moved and 4 nets rerouted. Equivalence proved the changed netlist equal to the
+synthesis of the patched RTL, and the RTL check matched it to the patched RTL. Setup and hold stayed at +88.2 ps
+and +16.0 ps, those of the base. The change's stage takes 36 s of ``make signoff``, GDS included.
+
+Not checked
+-----------
+
+The scan shift simulation of the top runs on the base's netlist, whose chains the change does not touch. No
+change has yet used a spare flop, so the clock connection to a leaf of the register tree and the equivalence of
+a renamed register rest on the specification alone.

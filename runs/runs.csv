@@ -69,3 +69,10 @@ engine_spares_1row_4flops,2026-12-24,rte_engine,GDS (layout check),36.2,0,8.7,,0
 engine_spares_1row_2flops,2026-12-24,rte_engine,sign-off,52.5,0,7.1,,0,5466.4,33389
 closure_1_3_engine,2026-12-24,rte_engine,sign-off (make signoff from an empty build),52.5,0,7.1,,0,5466.4,33389
 closure_1_3_top,2026-12-24,rte_top,sign-off (make signoff from an empty build),88.2,0,16.0,,0,4798.9,30376
+metal_demo_top,2026-12-24,rte_top,sign-off --only frozen timing routing (scratch spare gate),88.0,0,16.0,,0,,30376
+metal_demo_engine,2026-12-24,rte_engine,sign-off --only frozen timing routing (scratch spare gate),51.7,0,7.1,,0,,33389
+metal_revision_02,2026-12-24,rte_top,sign-off (metal-only change),88.2,0,16.0,,0,4798.9,30376
+closure_1_4_engine,2026-12-24,rte_engine,sign-off (make signoff from an empty build),52.5,0,7.1,,0,5466.4,33389
+closure_1_4_top,2026-12-24,rte_top,sign-off of the metal-only change (make signoff from an empty build),88.2,0,16.0,,0,4798.9,30376
+release_1_4_engine,2026-12-24,rte_engine,sign-off --release,52.5,0,7.1,,0,5466.4,33389
+release_1_4_top,2026-12-24,rte_top,sign-off --release (metal-only change),88.2,0,16.0,,0,4798.9,30376
