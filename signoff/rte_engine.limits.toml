@@ -33,3 +33,8 @@ uncertainty_ns = [0.010, 0.035]
 [[goal]]
 figure = "die_area_um2"
 max = 13244
+
+# power at the sign-off workload (func, TT): at least 20% below the 35.8 mW of release 1.4
+[[goal]]
+figure = "power_mw"
+max = 28.5

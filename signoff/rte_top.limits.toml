@@ -94,3 +94,8 @@ max = 20000
 [[goal]]
 figure = "die_area_um2"
 max = 96345
+
+# power at the sign-off workload (func, TT), four partitions included: at least 20% below the 153.9 mW of release 1.4
+[[goal]]
+figure = "power_mw"
+max = 123.0
