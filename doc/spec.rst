@@ -235,6 +235,8 @@ model returns the old word inverted, so that logic which relies on it fails its 
 
 .. include:: spec/spares.rst
 
+.. include:: spec/power.rst
+
 .. include:: spec/models.rst
 
 RTL freeze

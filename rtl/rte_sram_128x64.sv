@@ -24,6 +24,8 @@ module rte_sram_128x64 (
   logic [6:0] waddr;
   logic [63:0] wdata;
   logic [63:0] wmask;
+  logic read_clock;
+  logic write_clock;
 
   // pin select, and test_mode holds both enables low during shift
   assign ren = ~test_mode & (bist_select ? bist_read : read_enable);
@@ -33,6 +35,22 @@ module rte_sram_128x64 (
   assign wdata = bist_select ? bist_data : write_data;
   assign wmask = bist_select ? bist_mask : write_mask;
 
+  // each port's clock runs only in the cycles that its enable is high, because the macro's view charges its
+  // clock pins on every edge; the read data then holds until the next read, as it does with ren low
+  rte_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(ren),
+    .test_mode(test_mode),
+    .gated_clk(read_clock)
+  );
+
+  rte_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(wen),
+    .test_mode(test_mode),
+    .gated_clk(write_clock)
+  );
+
   fakeregfile_128x64 u_macro (
     .rdata_out(read_data),
     .wdata_in(wdata),
@@ -41,8 +59,8 @@ module rte_sram_128x64 (
     .wmask_in(wmask),
     .wen_in(wen),
     .ren_in(ren),
-    .wclk(clk),
-    .rclk(clk)
+    .wclk(write_clock),
+    .rclk(read_clock)
   );
 
 endmodule

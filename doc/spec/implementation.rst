@@ -324,7 +324,7 @@ database that the stage before it saved, so a change restarts the flow at the st
      - first global placement with scan stitching, timing-driven global placement, repair, detailed placement
    * - clock tree
      - ``cts-engine``
-     - tree, macro clock buffers, setup and hold repair at both corners, detailed placement
+     - tree, macro clock gates, setup and hold repair at both corners, detailed placement
    * - global route
      - ``grt-engine``
      - global route, repair on global-route parasitics
@@ -373,12 +373,13 @@ estimated on M5, which has about a third of the resistance that the platform ass
 routed on M4 to M6. The eleven clock gates (``ICGx1``) of the flit buffer and the merge queue are balanced with
 the rest of the tree.
 
-The ten clock pins of the macros are taken off the clock net before the tree is built, because the tree builder
-would otherwise give the macros a tree of their own, clocked apart from the registers. After the tree each macro
-gets a ``BUFx12_ASAP7_75t_L`` of its own beside its pins, fed from the net that feeds the nearest leaf buffer, so
-that the macro is clocked like a leaf of the register tree. Each macro clock pin is 25 fF. Hung on a leaf
-directly, the two pins of a macro took that leaf's slew at the registers to 85 ps at TT, over the 60 ps that
-sign-off allows.
+Each macro clock pin is driven by the clock gate of its port in the macro wrapper (Power and clock gating). The
+ten gates are taken off the clock net before the tree is built, because the tree builder would otherwise give
+the macros a tree of their own, clocked apart from the registers. After the tree each gate is placed beside its
+macro pin and fed from the net that feeds the nearest leaf buffer, so that the macro is clocked like a leaf of
+the register tree. Each macro clock pin is 25 fF, so the gates are sized up to ``ICGx4_ASAP7_75t_L``. Hung on a
+leaf directly, as in the first layouts, the two pins of a macro took that leaf's slew at the registers to 85 ps at
+TT, over the 60 ps that sign-off allows.
 
 .. list-table:: Clock tree
    :header-rows: 1
@@ -405,8 +406,9 @@ reads hold within 1 ps of sign-off, so the margin covers the loss from global to
 with room to spare. A margin of 15 ps took 836 more hold buffers and 0.7 points of utilization.
 
 Every path into or out of a macro pin must keep 60 ps of setup slack. For the repairs alone, the macros' clock
-buffers carry a generated clock of their own (``clk_macros``), and setup between it and ``clk`` is charged
-95 ps of uncertainty, the 35 ps of the specification and 60 ps more. The mode constraints, and so the reports
+gates carry a generated clock of their own (``clk_macros``), and setup between it and ``clk`` is charged
+95 ps of uncertainty, the 35 ps of the specification and 60 ps more. The gates' enables are charged the same
+95 ps at the gates' clock pins. The mode constraints, and so the reports
 and sign-off, time the macros on ``clk``.
 
 .. list-table:: Repair by stage, flow's own timing of ``func``

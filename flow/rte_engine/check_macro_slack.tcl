@@ -9,8 +9,16 @@ set_propagated_clock [all_clocks]
 
 set required 60.0
 set macros [get_cells -filter "ref_name =~ fakeregfile_*"]
+set gates [get_cells -filter "ref_name =~ ICG*" {u_a.* u_b.* u_c.* u_e0.* u_e1.*}]
+if {[llength $macros] != 5 || [llength $gates] != 10} {
+  puts "FAIL macro_slack: [llength $macros] macros and [llength $gates] macro clock gates, not 5 and 10"
+  exit 1
+}
 set failed 0
-foreach {side pins} [list into [get_pins -of_objects $macros -filter "direction == input"] \
+# the gates' enables count as macro pins, since each gate opens its macro's clock for one operation
+set inputs [concat [get_pins -of_objects $macros -filter "direction == input"] \
+  [get_pins -of_objects $gates -filter "name == ENA"]]
+foreach {side pins} [list into $inputs \
   out_of [get_pins -of_objects $macros -filter "direction == output"]] {
   if {$side eq "into"} {
     set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]

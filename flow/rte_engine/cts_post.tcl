@@ -46,16 +46,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each macro gets a tree buffer of its own beside its clock pins, fed from the net that feeds the nearest
-# leaf buffer, so that it is clocked with the registers; on the leaf itself its two 25 fF pins took the
-# leaf's slew at the registers past the 60 ps limit
-set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_pins {}
-foreach iterm $::macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {macro pins} $macro_pins {
-  lassign [[lindex $pins 0] getAvgXY] found x y
+# each macro clock gate is placed beside its macro pin and fed from the net that feeds the nearest leaf buffer,
+# so that the macro is clocked with the registers; it is sized up, since its output drives the 25 fF pin alone
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach entry $::macro_gates {
+  lassign $entry gate macro pin
+  lassign [[$macro findITerm $pin] getAvgXY] found x y
   set best {}
   set best_distance {}
   dict for {net driver} $leaves {
@@ -66,19 +62,11 @@ dict for {macro pins} $macro_pins {
       set best_distance $distance
     }
   }
-  set name [string map {. _} [$macro getName]]
-  set buffer [odb::dbInst_create $block $tree_buffer clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  lassign [$best getLocation] best_x best_y
-  $buffer setLocation [expr {($best_x + $x) / 2}] [expr {($best_y + $y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s on %s, beside %s" [$macro getName] [$buffer getName] [$best getName]]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s on %s, fed beside %s" [$macro getName] $pin [$gate getName] [$best getName]]
 }
 detailed_placement
 

@@ -1,0 +1,72 @@
+Power and clock gating
+----------------------
+
+Power is judged on the sign-off workload (the testbench's ``workload`` run) in ``func`` at TT. In release 1.4 the
+partition drew 35.8 mW and the top 153.9 mW, four partitions included. The macros' timing view charges each
+``rclk`` and ``wclk`` pin 1.345 pJ on every rising and every falling edge, whatever the enables, which is
+4.3 mW a macro at 800 MHz and 21.5 mW of the partition. A further 6.0 mW is the stated macro power that
+sign-off adds for each 128x64 (1.4 mW) and 64x64 (0.9 mW) macro, and no design change moves it. The registers on
+free-running clocks and the clock tree take most of the rest. The breakdown by kind, unit and cell class, and
+the saving of each change below, are kept in the run records (Power breakdown).
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+Each macro port has a clock gate of its own in the macro wrapper. The read gate is enabled by the wrapper's
+``ren`` and the write gate by its ``wen``, which are the enables after the BIST multiplexer and the
+``test_mode`` blocking, so the gate passes an edge exactly in the cycles in which the macro would sample its
+enable high. The gates' test enable is ``test_mode``.
+
+.. list-table:: Macro clock gates by mode
+   :header-rows: 1
+
+   * - Mode
+     - Gate enable
+     - Macro clock
+   * - ``func``
+     - the owning unit's read or write enable
+     - edges only in the cycles of a read or write
+   * - ``mbist``
+     - the collar's ``bist_read`` or ``bist_write``
+     - edges only in the cycles of a BIST operation
+   * - ``shift``
+     - forced open by ``test_mode``, while ``test_mode`` holds both macro enables low
+     - free running, and the macro neither reads nor writes
+
+The gate is a latch-based ICG cell, so its output does not glitch on a change of the enable within a cycle.
+Reset does not act on the gates; the enables are low while the units are in reset, and no state of the macros
+depends on clock edges without an enable. The two cycles in which the controller holds every enable low around
+a change of the BIST select also keep the gates closed across it.
+
+The macro's view launches read data on the rising edge of ``rclk`` only. The project's model holds the read data
+while ``ren`` is low and the clock runs, and the kit's own model drives it unknown on such an edge. With the gate,
+a cycle without a read has no edge at the macro, so the read data holds in both models until the next read. The
+walker's next-fragment update and the acknowledgment read-modify-write read and write the macros in the same
+cycles as before, because each gate opens in exactly the cycles of its port's enable, and their forwarding paths
+take the data from registers, not from a held read.
+
+The gates are placed beside the macro's clock pins and hang on the register tree at the net that feeds the
+nearest leaf buffer, so that the macro pins are clocked with the registers that launch into and capture from
+them. The gate's enable is timed against the gate's clock pin, which is about one gate delay ahead of the macro
+pin. Its setup keeps the same 60 ps as the SRAM pins, in ``func`` and ``mbist``, in the project's SRAM slack
+check.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The flit buffer, the extent queue, the acknowledgment queue and one stage of the merge were gated from the
+start. The registers that remain on the free-running clock are counted by unit in the run records, with their
+share of the workload power.
+
+Scan chains after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's chains are stitched again once the tree stands. Each chain keeps its flops, and its hops are
+ordered by the leaf buffer of the register tree that clocks each flop, so that a shift path between two flops of
+one leaf sees only that leaf's skew and needs no hold buffer. Chains keep at most 400 flops, balanced within 10%.
+
+Spine broadcast
+~~~~~~~~~~~~~~~
+
+The top's flit head register, which drives the 512-bit broadcast up the spine to all four partitions, loads only
+when a flit enters it. While no flit is valid the broadcast holds still.
