@@ -186,7 +186,7 @@ $(ENGINE)/final/final.gds: $(ENGINE_STAMPS)/final.sha256
 	$(call engine_reports,$(ENGINE)/final,$(ENGINE)/final/final.odb,$(ENGINE)/final/final.spef)
 	DB=$(ENGINE)/final/final.odb $(call router,flow/rte_engine/report_scan.tcl,$(ENGINE)/final/scan.log)
 	DB=$(ENGINE)/final/final.odb $(call router,flow/rte_engine/check_macros.tcl,$(ENGINE)/final/macros.log)
-	cp $(ENGINE_RESULTS)/6_final.gds $@
+	python3 flow/gds_dates.py $(ENGINE_RESULTS)/6_final.gds $@
 
 # hand-off views of the routed partition for the top: abstract, netlist, GDS, parasitics and constraints, and
 # a timing view at each corner, each written in a session of its own

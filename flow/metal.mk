@@ -27,7 +27,7 @@ define metal_gds
 	rm -rf $1/orfs && mkdir -p $1/orfs/results/asap7/$3/base $1/orfs/logs/asap7/$3/base
 	cp $4 $1/orfs/results/asap7/$3/base/6_final.def
 	$(call layout,$2,$1/orfs,do-gds) > $1/gds.log 2>&1 || { tail -30 $1/gds.log; exit 1; }
-	cp $1/orfs/results/asap7/$3/base/6_final.gds $1/$3.gds
+	python3 flow/gds_dates.py $1/orfs/results/asap7/$3/base/6_final.gds $1/$3.gds
 endef
 
 # the top's change: database, netlist, DEF and parasitics, the reports of every mode, and the GDS

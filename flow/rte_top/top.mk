@@ -201,7 +201,7 @@ $(TOP_BUILD)/final/rte_top.gds: $(TOP_STAMPS)/gds.sha256
 	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	$(call layout,$(TOP_FLOW_DIR)/config.mk,$(TOP_WORK),do-gds) > $(TOP_BUILD)/final/gds.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
-	cp $(TOP_RESULTS)/6_final.gds $@
+	python3 flow/gds_dates.py $(TOP_RESULTS)/6_final.gds $@
 
 picture-routed-top: doc/rte_top_layout.png
 
