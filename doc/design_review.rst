@@ -291,3 +291,59 @@ was changed for every finding, and the last column names the check or run that c
      - low
      - The top floorplan's region table names the spare groups.
      - specification, Top floorplan
+
+Review of the clock gating plan
+-------------------------------
+
+The plan of the gated macro clocks (specification, Power and clock gating) was read against the requirements,
+with the macro wrappers, the walker, the merge, the BIST collar and the layout hooks that place the gates, before
+the first release layout with gated macro clocks. It found no fault that breaks function or timing. A comparison
+of the gated wrapper with the ungated one over 200,000 random cycles, with 1,902 reads during a write of the same
+word, 133,370 cycles with ``ren`` low and mid-cycle changes of ``test_mode``, gave equal read data in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With the macro gates alone, the partition's layout placed about 3,500 hold buffers after the tree, almost
+       all on scan hops between flops of different leaves, and the routed partition read 54.5% utilization in
+       the flow's summary.
+     - medium
+     - The chains are stitched again after the tree along its leaf clusters, and the hold buffers are counted
+       before and after.
+     - layout check of the routed partition (utilization), run record Scan chains after the clock tree
+   * - G2
+     - ``test_mode`` now also reaches the test enable of the ten macro clock gates. A fall of ``test_mode`` close
+       to the capture edge could clip a macro clock pulse, and the specification gave no rule for when it may
+       change.
+     - low
+     - ``test_mode`` and ``scan_en`` change only while ``clk`` is stopped or at least one shift period ahead of
+       the next edge.
+     - specification, Clock, reset and modes; scan shift simulation
+   * - G3
+     - The plan said that the read data holds in the kit's own model too, but that model has other ports and
+       cannot stand for the macro, and in ``shift`` the gate is open while ``ren`` is low.
+     - low
+     - The plan speaks of the project's model alone, and limits the one edge per operation to ``func`` and
+       ``mbist``.
+     - specification, Power and clock gating
+   * - G4
+     - The plan listed a merge stage among the registers gated from the start, and the clock tree section still
+       gave five macro clock buffers and eleven gates.
+     - low
+     - Both sections give the gates as built.
+     - specification, Clock tree and Power and clock gating
+   * - G5
+     - The plan said the controller holds every enable low around a change of the BIST select, but it holds only
+       ``bist_read`` and ``bist_write``. The functional enables are low then because the start waits for idle
+       engines.
+     - low
+     - The sentence names both conditions.
+     - bench ``mbist`` and ``mbist_busy``

@@ -79,10 +79,13 @@ The BIST select is a register in the top's controller (``rte_mbist``) with a reg
 partition's collar. The ``func`` and ``mbist`` modes hold each level's own select register by case analysis. The
 ``shift`` mode leaves the select registers free, so that the scan path through each of them keeps its hold check;
 ``test_mode`` already holds every macro's enables low there. Because case analysis leaves the change of the
-select itself untimed, the controller keeps every macro enable low for two cycles on each side of a change.
+select itself untimed, the controller keeps ``bist_read`` and ``bist_write`` low for two cycles on each side of a
+change, and the functional enables are low then because a start waits for idle engines.
 
 ``test_mode`` forces every clock gate open and holds the write and read enables of every macro low, so that
-shifting never writes an SRAM.
+shifting never writes an SRAM. ``test_mode`` and ``scan_en`` change only while ``clk`` is stopped, or at least
+one shift period ahead of the next edge, because ``test_mode`` reaches the test enable of every clock gate,
+the macros' among them.
 
 Reset
 ~~~~~

@@ -14,8 +14,8 @@ Gated macro clocks
 
 Each macro port has a clock gate of its own in the macro wrapper. The read gate is enabled by the wrapper's
 ``ren`` and the write gate by its ``wen``, which are the enables after the BIST multiplexer and the
-``test_mode`` blocking, so the gate passes an edge exactly in the cycles in which the macro would sample its
-enable high. The gates' test enable is ``test_mode``.
+``test_mode`` blocking, so in ``func`` and ``mbist`` the gate passes an edge exactly in the cycles in which the
+macro would sample its enable high. The gates' test enable is ``test_mode``.
 
 .. list-table:: Macro clock gates by mode
    :header-rows: 1
@@ -34,13 +34,15 @@ enable high. The gates' test enable is ``test_mode``.
      - free running, and the macro neither reads nor writes
 
 The gate is a latch-based ICG cell, so its output does not glitch on a change of the enable within a cycle.
-Reset does not act on the gates; the enables are low while the units are in reset, and no state of the macros
-depends on clock edges without an enable. The two cycles in which the controller holds every enable low around
-a change of the BIST select also keep the gates closed across it.
+Reset does not act on the gates. The enables are low while the units are in reset, and no state of the macros
+depends on clock edges without an enable. Around a change of the BIST select the gates stay closed, because
+the controller holds ``bist_read`` and ``bist_write`` low for two cycles on each side of it and the functional
+enables are low while a start waits for idle engines.
 
 The macro's view launches read data on the rising edge of ``rclk`` only. The project's model holds the read data
-while ``ren`` is low and the clock runs, and the kit's own model drives it unknown on such an edge. With the gate,
-a cycle without a read has no edge at the macro, so the read data holds in both models until the next read. The
+while ``ren`` is low and the clock runs. With the gate, a functional cycle without a read has no edge at the
+macro, so the read data holds until the next read, as the model gives it, whatever the macro does on an edge
+with ``ren`` low. The
 walker's next-fragment update and the acknowledgment read-modify-write read and write the macros in the same
 cycles as before, because each gate opens in exactly the cycles of its port's enable, and their forwarding paths
 take the data from registers, not from a held read.
