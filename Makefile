@@ -353,3 +353,23 @@ check-mbist-table-fault:
 
 # metal-only changes on the base's routed databases, which need the variables of both levels above
 include flow/metal.mk
+
+# power by kind, unit and cell class, and each macro's enable duty, from the whole sign-off runs of both levels
+POWER_RUN := build/signoff
+
+.PHONY: power-breakdown check-power-breakdown-fault
+
+power-breakdown:
+	mkdir -p build/closure
+	python3 flow/power_breakdown.py --level engine --limits signoff/rte_engine.limits.toml $(POWER_RUN)/rte_engine \
+	  > build/closure/power_breakdown_engine.rst
+	python3 flow/power_breakdown.py --level top --partition $(POWER_RUN)/rte_engine $(POWER_RUN)/rte_top \
+	  > build/closure/power_breakdown_top.rst
+	grep -c "list-table" build/closure/power_breakdown_engine.rst build/closure/power_breakdown_top.rst
+
+# the breakdown on a power table with a cut line, which it must refuse
+check-power-breakdown-fault:
+	mkdir -p build/closure
+	! python3 flow/power_breakdown.py --level engine tests/cases/power_breakdown/malformed_row \
+	  > build/closure/power_breakdown_fault.log 2>&1
+	grep "^FAIL power_breakdown: .*instances.tsv line 3: unparsed line" build/closure/power_breakdown_fault.log

@@ -32,7 +32,8 @@ endef
 
 # the top's change: database, netlist, DEF and parasitics, the reports of every mode, and the GDS
 METAL_TOP := $(METAL)/rte_top
-METAL_TOP_CHANGES ?= eco/revision_02/changes.eco
+# a change's own list and patch, under eco/, given on make's command line
+METAL_TOP_CHANGES ?=
 
 metal-top: $(METAL_TOP)/rte_top.gds
 
@@ -40,6 +41,7 @@ $(eval $(call content,$(METAL)/stamps/top.sha256,$(TOP_BUILD)/final/rte_top.odb 
   flow/metal_eco.tcl $(TOP_FLOW_DIR)/write_spef.tcl))
 
 $(METAL_TOP)/rte_top.def: $(METAL)/stamps/top.sha256
+	test -n "$(METAL_TOP_CHANGES)" || { echo "metal-top: no change list, give METAL_TOP_CHANGES"; exit 1; }
 	$(call metal_change,$(METAL_TOP)/change,$(TOP_BUILD)/final/rte_top.odb,$(METAL_TOP_CHANGES),M2-M7,\
 	  $(TOP_FLOW_DIR)/write_spef.tcl)
 	$(call top_reports,$(METAL_TOP)/change,$(METAL_TOP)/change/stage.odb,$(METAL_TOP)/change/stage.spef)
@@ -102,7 +104,7 @@ $(METAL_DEMO_ENGINE)/rte_engine.gds: $(METAL)/stamps/demo_engine.sha256
 
 # the RTL of a change: a copy of the sources with the change's patch, its description for sign-off and its
 # synthesis, which equivalence compares with the changed layout
-METAL_PATCH ?= eco/revision_02/rtl.patch
+METAL_PATCH ?=
 METAL_RTL := $(METAL)/rtl
 METAL_SOURCES := $(patsubst rtl/%,$(METAL_RTL)/%,$(RTL))
 
@@ -114,6 +116,7 @@ metal-synth: $(METAL)/synth/netlist.v
 $(eval $(call content,$(METAL)/stamps/rtl.sha256,$(RTL) $(wildcard rtl/macro/*.sv) design.json $(METAL_PATCH)))
 
 $(METAL)/design.json: $(METAL)/stamps/rtl.sha256
+	test -n "$(METAL_PATCH)" || { echo "metal-rtl: no patch, give METAL_PATCH"; exit 1; }
 	rm -rf $(METAL_RTL) && mkdir -p $(METAL) && cp -r rtl $(METAL_RTL)
 	patch -p1 -d $(METAL) --no-backup-if-mismatch < $(METAL_PATCH)
 	sed 's|"rtl/|"$(METAL_RTL)/|g' design.json > $@.new
