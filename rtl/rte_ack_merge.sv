@@ -95,6 +95,7 @@ module rte_ack_merge
   logic init_write;
   logic init_lost;
   logic init_hold;
+  logic init_clk;
 
   // admission
   logic space;
@@ -120,6 +121,8 @@ module rte_ack_merge
   logic [5:0] d_context;
   logic [47:0] d_data;
   logic [63:0] c_word;
+  logic take_load;
+  logic take_clk;
   // the acknowledgment context leaves bits 52 and 63:54 zero
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] b_word;
@@ -166,7 +169,7 @@ module rte_ack_merge
   logic [7:0] record_status;
   logic [31:0] record_data;
   logic push;
-  logic [47:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][47:0] queue;
   logic [1:0] queue_write;
   logic [1:0] queue_read;
   logic [2:0] queue_used;
@@ -202,15 +205,20 @@ module rte_ack_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (init_valid) begin
-      init_pair_q <= init_pair;
-      init_odd_used_q <= init_odd_used;
-      init_index_q <= init_index[8:1];
-      init_context_q <= init_context;
-      init_even_q <= init_even_length;
-      init_odd_q <= init_odd_length;
-    end
+  rte_clock_gate u_init_gate (
+    .clk(clk),
+    .enable(init_valid),
+    .test_mode(test_mode),
+    .gated_clk(init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    init_pair_q <= init_pair;
+    init_odd_used_q <= init_odd_used;
+    init_index_q <= init_index[8:1];
+    init_context_q <= init_context;
+    init_even_q <= init_even_length;
+    init_odd_q <= init_odd_length;
   end
 
   // a pair's first index is even, so the odd half's index only sets bit 0
@@ -283,12 +291,21 @@ module rte_ack_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign take_load = take_finish || take_ack;
+
+  rte_clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take_load),
+    .test_mode(test_mode),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
     if (take_finish) begin
       d_context <= finish_context;
       d_data <= {36'd0, finish_discard, finish_mismatch, finish_truncated};
     end
-    else if (take_ack) begin
+    else begin
       d_context <= head[7:2];
       d_data <= head;
       d_retired <= head_retired;
@@ -452,10 +469,22 @@ module rte_ack_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write] <= {record_kind, record_status, d_context, record_data};
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [47:0] entry;
+
+    rte_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && queue_write == 2'(i)),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {record_kind, record_status, d_context, record_data};
     end
+
+    assign queue[i] = entry;
   end
 
   // completion port, shared with the error completions of decode

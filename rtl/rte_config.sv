@@ -3,6 +3,7 @@ module rte_config
 (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
 
   input  logic request_valid,
   input  logic [2*SLOT_BITS-1:0] request_data,
@@ -39,6 +40,7 @@ module rte_config
   ) u_queue (
     .clk(clk),
     .reset(reset),
+    .test_mode(test_mode),
     .in_valid(request_valid),
     .in_data({request_start, request_data}),
     .out_valid(head_valid),

@@ -3,6 +3,7 @@ module rte_context_table
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
 
   input  logic open_valid,
   input  logic [5:0] open_context,
@@ -21,11 +22,17 @@ module rte_context_table
 
   // generations keep their value through reset and bist, so they have no reset
   logic [7:0] generation [CONTEXTS];
+  logic generation_clk;
 
-  always_ff @(posedge clk) begin
-    if (open_valid) begin
-      generation[open_context] <= generation[open_context] + 8'd1;
-    end
+  rte_clock_gate u_generation_gate (
+    .clk(clk),
+    .enable(open_valid),
+    .test_mode(test_mode),
+    .gated_clk(generation_clk)
+  );
+
+  always_ff @(posedge generation_clk) begin
+    generation[open_context] <= generation[open_context] + 8'd1;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module rte_decode
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
 
   // head of the flit buffer
   input  logic head_valid,
@@ -112,6 +113,18 @@ module rte_decode
   logic reject_fire;
   logic drain_fire;
   logic finish_fire;
+
+  // clocks of the registers that load on an enable
+  logic message_load;
+  logic d1_load;
+  logic d2_load;
+  logic message_clk;
+  logic header_clk;
+  logic d1_clk;
+  logic d2_clk;
+  logic loop_clk;
+  logic finish_clk;
+  logic error_clk;
 
   // stage registers
   logic d1_valid;
@@ -275,6 +288,59 @@ module rte_decode
   assign finish_fire = d2_valid && !stall && d2_message_end;
   assign context_open = pass_fire && starting;
 
+  assign message_load = pass_fire || reject_fire || drain_fire;
+  assign d1_load = !stall && pass_fire;
+  assign d2_load = !stall && d1_valid;
+
+  rte_clock_gate u_message_gate (
+    .clk(clk),
+    .enable(message_load),
+    .test_mode(test_mode),
+    .gated_clk(message_clk)
+  );
+
+  rte_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(context_open),
+    .test_mode(test_mode),
+    .gated_clk(header_clk)
+  );
+
+  rte_clock_gate u_d1_gate (
+    .clk(clk),
+    .enable(d1_load),
+    .test_mode(test_mode),
+    .gated_clk(d1_clk)
+  );
+
+  rte_clock_gate u_d2_gate (
+    .clk(clk),
+    .enable(d2_load),
+    .test_mode(test_mode),
+    .gated_clk(d2_clk)
+  );
+
+  rte_clock_gate u_loop_gate (
+    .clk(clk),
+    .enable(row_valid),
+    .test_mode(test_mode),
+    .gated_clk(loop_clk)
+  );
+
+  rte_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(finish_fire),
+    .test_mode(test_mode),
+    .gated_clk(finish_clk)
+  );
+
+  rte_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(reject_fire),
+    .test_mode(test_mode),
+    .gated_clk(error_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_message <= 1'b0;
@@ -298,7 +364,7 @@ module rte_decode
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     if (pass_fire) begin
       codes_left <= codes_after;
       flits_left <= flit_end ? current_flits - 7'd1 : current_flits;
@@ -323,28 +389,24 @@ module rte_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && pass_fire) begin
-      d1_header_pass <= starting;
-      d1_message_end <= message_end;
-      d1_truncated <= truncate;
-      d1_discard <= current_codes - 10'(extent_count);
-      d1_context <= current_context;
-      d1_token_count <= token_count;
-      d1_last_extent <= last_extent;
-      d1_gap <= gap_two;
-      d1_length_sum <= length_two;
-      for (int i = 0; i < LANES; i++) begin
-        d1_length[i] <= code[i][15:0];
-      end
+  always_ff @(posedge d1_clk) begin
+    d1_header_pass <= starting;
+    d1_message_end <= message_end;
+    d1_truncated <= truncate;
+    d1_discard <= current_codes - 10'(extent_count);
+    d1_context <= current_context;
+    d1_token_count <= token_count;
+    d1_last_extent <= last_extent;
+    d1_gap <= gap_two;
+    d1_length_sum <= length_two;
+    for (int i = 0; i < LANES; i++) begin
+      d1_length[i] <= code[i][15:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_fire && starting) begin
-      pending_base <= header_base;
-      pending_total <= header_total;
-    end
+  always_ff @(posedge header_clk) begin
+    pending_base <= header_base;
+    pending_total <= header_total;
   end
 
   // second stage: last prefix level, lane offsets from the running end, and the pass advance
@@ -380,19 +442,17 @@ module rte_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && d1_valid) begin
-      d2_header_pass <= d1_header_pass;
-      d2_message_end <= d1_message_end;
-      d2_truncated <= d1_truncated;
-      d2_discard <= d1_discard;
-      d2_context <= d1_context;
-      d2_token_count <= d1_token_count;
-      d2_offset <= offset;
-      d2_length <= d1_length;
-      d2_advance <= {last_gap[18], last_gap, 12'd0} + {13'd0, last_length};
-      d2_length_sum <= last_length;
-    end
+  always_ff @(posedge d2_clk) begin
+    d2_header_pass <= d1_header_pass;
+    d2_message_end <= d1_message_end;
+    d2_truncated <= d1_truncated;
+    d2_discard <= d1_discard;
+    d2_context <= d1_context;
+    d2_token_count <= d1_token_count;
+    d2_offset <= offset;
+    d2_length <= d1_length;
+    d2_advance <= {last_gap[18], last_gap, 12'd0} + {13'd0, last_length};
+    d2_length_sum <= last_length;
   end
 
   // third stage: one 48-bit add in the loop, the lane adds hang off it
@@ -410,11 +470,9 @@ module rte_decode
   assign row_valid = d2_valid && !stall;
   assign row_count = d2_token_count;
 
-  always_ff @(posedge clk) begin
-    if (d2_valid && !stall) begin
-      running_end <= start + {{16{d2_advance[31]}}, d2_advance};
-      length_left <= left_after;
-    end
+  always_ff @(posedge loop_clk) begin
+    running_end <= start + {{16{d2_advance[31]}}, d2_advance};
+    length_left <= left_after;
   end
 
   // slots towards the merge and the table writer
@@ -446,24 +504,24 @@ module rte_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_open) begin
-      open_context <= header_context;
-      open_generation <= lookup_generation + 8'd1;
-      open_count <= header_count;
-      open_cookie <= header_cookie;
-    end
-    if (finish_fire) begin
-      finish_context <= d2_context;
-      finish_discard <= d2_discard;
-      finish_mismatch <= !d2_truncated && left_after != 32'd0;
-      finish_truncated <= d2_truncated;
-    end
-    if (reject_fire) begin
-      error_cause <= reject_cause;
-      error_context <= header_context;
-      error_cookie <= header_cookie;
-    end
+  always_ff @(posedge header_clk) begin
+    open_context <= header_context;
+    open_generation <= lookup_generation + 8'd1;
+    open_count <= header_count;
+    open_cookie <= header_cookie;
+  end
+
+  always_ff @(posedge finish_clk) begin
+    finish_context <= d2_context;
+    finish_discard <= d2_discard;
+    finish_mismatch <= !d2_truncated && left_after != 32'd0;
+    finish_truncated <= d2_truncated;
+  end
+
+  always_ff @(posedge error_clk) begin
+    error_cause <= reject_cause;
+    error_context <= header_context;
+    error_cookie <= header_cookie;
   end
 
   assign info_push = context_open;

@@ -4,6 +4,7 @@ module rte_egress
   input  logic clk,
   input  logic reset,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [ENGINES-1:0] engine_desc_valid,
   input  logic [ENGINES-1:0][DESC_BITS-1:0] engine_desc_data,
@@ -45,6 +46,7 @@ module rte_egress
     ) u_queue (
       .clk(clk),
       .reset(reset),
+      .test_mode(test_mode),
       .in_valid(engine_desc_valid[k]),
       .in_data(engine_desc_data[k]),
       .out_valid(desc_head_valid[k]),
@@ -90,6 +92,7 @@ module rte_egress
     .clk(clk),
     .reset(reset),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(desc_push),
     .in_data(desc_push_data),
     .in_space(desc_space),
@@ -120,6 +123,7 @@ module rte_egress
     ) u_queue (
       .clk(clk),
       .reset(reset),
+      .test_mode(test_mode),
       .in_valid(cpl_source_valid[k]),
       .in_data(cpl_source_data[k]),
       .out_valid(cpl_head_valid[k]),
@@ -166,6 +170,7 @@ module rte_egress
     .clk(clk),
     .reset(reset),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(cpl_push),
     .in_data(cpl_push_data),
     .in_space(cpl_space),

@@ -217,6 +217,7 @@ module rte_engine
   rte_context_table u_contexts (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .open_valid(context_open),
     .open_context(lookup_context),
     .close_valid(close_valid),
@@ -234,6 +235,7 @@ module rte_engine
   ) u_decode (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_pop(head_pop),
@@ -339,6 +341,7 @@ module rte_engine
   rte_extent_pool u_pool (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .first_valid(take_valid),
     .first_pair(take_pair),
     .reserve_valid(reserve_valid),
@@ -365,6 +368,7 @@ module rte_engine
   rte_walker u_walker (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .start_valid(start_valid),
     .start_context(start_context),
     .start_generation(start_generation),

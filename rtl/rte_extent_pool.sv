@@ -3,6 +3,7 @@ module rte_extent_pool
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
 
   // table writer
   input  logic first_valid,
@@ -46,6 +47,12 @@ module rte_extent_pool
   logic [EXTENT_PAIRS-1:0] written;
   logic [EXTENT_PAIRS-1:0] cancel;
   logic odd_unused;
+  logic flag_load;
+  logic link_load;
+  logic state_load;
+  logic flag_clk;
+  logic link_clk;
+  logic state_clk;
 
   assign odd_unused = write_state == LINK_LAST_EVEN || write_state == LINK_TRUNCATED_EVEN;
 
@@ -67,8 +74,34 @@ module rte_extent_pool
     end
   end
 
+  // each table clocks only in the cycles that can change it
+  assign flag_load = rst || first_valid || reserve_valid || left_valid || extra_left_valid || retire_valid || cancel_valid || (write_valid && odd_unused);
+  assign link_load = rst || write_valid;
+  assign state_load = rst || write_valid || cancel_valid || first_valid || reserve_valid;
+
+  rte_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(flag_load),
+    .test_mode(test_mode),
+    .gated_clk(flag_clk)
+  );
+
+  rte_clock_gate u_link_gate (
+    .clk(clk),
+    .enable(link_load),
+    .test_mode(test_mode),
+    .gated_clk(link_clk)
+  );
+
+  rte_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(state_load),
+    .test_mode(test_mode),
+    .gated_clk(state_clk)
+  );
+
   // the first pair of a transfer is taken and written at one edge, so a take loads the flag of an unused odd half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clk) begin
     if (rst) begin
       flags <= '1;
     end
@@ -86,15 +119,26 @@ module rte_extent_pool
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (rst) begin
       link <= '0;
-      link_state <= '0;
     end
     else begin
       for (int p = 0; p < EXTENT_PAIRS; p++) begin
         if (written[p]) begin
           link[p] <= write_link;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
+    if (rst) begin
+      link_state <= '0;
+    end
+    else begin
+      for (int p = 0; p < EXTENT_PAIRS; p++) begin
+        if (written[p]) begin
           link_state[p] <= write_state;
         end
         else if (cancel[p]) begin

@@ -3,6 +3,7 @@ module rte_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic cts_valid,
   output logic cts_ready,
@@ -160,12 +161,15 @@ module rte_ingress
   assign flit_skid_push = cts_accept & ~(flit_head_free & (flit_skid_count == 2'd0));
   assign flit_skid_pop = flit_head_free & (flit_skid_count != 2'd0);
 
+  // the skid entries sample the pins and keep the free-running clock
   rte_top_fifo #(
     .WIDTH(FLIT_ENTRY_BITS),
-    .DEPTH(2)
+    .DEPTH(2),
+    .GATED(1'b0)
   ) u_flit_skid (
     .clk(clk),
     .reset(reset),
+    .test_mode(test_mode),
     .write(cts_accept),
     .push(flit_skid_push),
     .push_data(arrival_entry),
@@ -181,6 +185,8 @@ module rte_ingress
   logic flit_next_top;
   logic flit_next_start;
   logic [1:0] flit_next_engine;
+  logic flit_load;
+  logic flit_clk;
 
   assign flit_source = (flit_skid_count != 2'd0) ? flit_skid_head : arrival_entry;
   assign flit_source_valid = (flit_skid_count != 2'd0) | cts_accept;
@@ -201,10 +207,18 @@ module rte_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flit_head_free) begin
-      flit_data <= flit_source[FLIT_BITS-1:0];
-    end
+  // the data loads only with a flit, so the broadcast holds still while no flit is valid
+  assign flit_load = flit_head_free & flit_source_valid;
+
+  rte_clock_gate u_flit_gate (
+    .clk(clk),
+    .enable(flit_load),
+    .test_mode(test_mode),
+    .gated_clk(flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    flit_data <= flit_source[FLIT_BITS-1:0];
   end
 
   // flit credits
@@ -270,10 +284,12 @@ module rte_ingress
 
   rte_top_fifo #(
     .WIDTH(ACK_ENTRY_BITS),
-    .DEPTH(2)
+    .DEPTH(2),
+    .GATED(1'b0)
   ) u_ack_skid (
     .clk(clk),
     .reset(reset),
+    .test_mode(test_mode),
     .write(ack_accept),
     .push(ack_skid_push),
     .push_data(ack_arrival_entry),

@@ -85,6 +85,7 @@ module rte_top
   rte_ingress u_ingress (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .cts_valid(cts_valid),
     .cts_ready(cts_ready),
     .cts_data(cts_data),
@@ -113,6 +114,7 @@ module rte_top
     .clk(clk),
     .reset(reset),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .engine_desc_valid(engine_desc_valid),
     .engine_desc_data(engine_desc_data),
     .desc_credit(desc_credit),
@@ -136,6 +138,7 @@ module rte_top
   rte_config u_config (
     .clk(clk),
     .reset(reset),
+    .test_mode(test_mode),
     .request_valid(request_valid),
     .request_data(request_data),
     .request_start(request_start),

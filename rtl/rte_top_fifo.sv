@@ -1,9 +1,13 @@
 module rte_top_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit GATED = 1'b1
 ) (
   input  logic clk,
   input  logic reset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic write,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
@@ -16,7 +20,7 @@ module rte_top_fifo #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] stored;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
@@ -39,13 +43,38 @@ module rte_top_fifo #(
 
   // the free entry is written whenever data arrives, so that push, which can depend on late
   // handshakes, only moves the pointer and never reaches the storage enables
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entries[write_pointer] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+    logic [WIDTH-1:0] entry;
+
+    assign load = write && write_pointer == POINTER_BITS'(i);
+
+    if (GATED) begin : g_gated
+      logic entry_clk;
+
+      rte_clock_gate u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_mode(test_mode),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= push_data;
+      end
     end
+    else begin : g_free
+      always_ff @(posedge clk) begin
+        if (load) begin
+          entry <= push_data;
+        end
+      end
+    end
+
+    assign stored[i] = entry;
   end
 
-  assign head_data = entries[read_pointer];
+  assign head_data = stored[read_pointer];
 
 `ifndef SYNTHESIS
   // gate-level runs start from random state, so the checks wait for the first reset

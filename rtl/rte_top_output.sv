@@ -4,6 +4,7 @@ module rte_top_output #(
   input  logic clk,
   input  logic reset,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -39,6 +40,7 @@ module rte_top_output #(
   ) u_fifo (
     .clk(clk),
     .reset(reset),
+    .test_mode(test_mode),
     .write(in_valid),
     .push(store),
     .push_data(in_data),

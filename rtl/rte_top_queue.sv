@@ -4,6 +4,7 @@ module rte_top_queue #(
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
 
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -38,6 +39,7 @@ module rte_top_queue #(
   ) u_fifo (
     .clk(clk),
     .reset(reset),
+    .test_mode(test_mode),
     .write(in_valid),
     .push(store),
     .push_data(in_data),

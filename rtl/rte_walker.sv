@@ -3,6 +3,7 @@ module rte_walker
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
 
   // first pair of a new transfer from the table writer
   input  logic start_valid,
@@ -163,6 +164,11 @@ module rte_walker
   logic [5:0] choice;
   logic [5:0] choice_start;
   logic keep_candidate;
+  logic start_load;
+  logic x_start;
+  logic piece_load;
+  logic new_clk;
+  logic piece_clk;
 
   function automatic logic fits_one(input logic [15:0] length);
     fits_one = length <= 16'(MAX_PAYLOAD);
@@ -390,11 +396,20 @@ module rte_walker
   assign extra_left_pair = cancel_end ? x_next_pair : wait_pair;
 
   // new transfer register
+  assign start_load = start_valid && start_ready && !direct;
+
+  rte_clock_gate u_new_gate (
+    .clk(clk),
+    .enable(start_load),
+    .test_mode(test_mode),
+    .gated_clk(new_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       n_valid <= 1'b0;
     end
-    else if (start_valid && start_ready && !direct) begin
+    else if (start_load) begin
       n_valid <= 1'b1;
     end
     else if (switch_in && target_new) begin
@@ -402,19 +417,38 @@ module rte_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid && start_ready && !direct) begin
-      n_context <= start_context;
-      n_generation <= start_generation;
-      n_pair <= start_pair;
-      n_next_pair <= start_next_pair;
-      n_link_state <= start_link_state;
-      n_extent <= start_extent;
-      n_next_single <= start_next_single;
+  always_ff @(posedge new_clk) begin
+    n_context <= start_context;
+    n_generation <= start_generation;
+    n_pair <= start_pair;
+    n_next_pair <= start_next_pair;
+    n_link_state <= start_link_state;
+    n_extent <= start_extent;
+    n_next_single <= start_next_single;
+  end
+
+  // walk state, with the piece registers on a clock of their own
+  assign x_start = direct || (switch_in && target_new);
+  assign piece_load = x_start || (!switch_in && next_piece);
+
+  rte_clock_gate u_piece_gate (
+    .clk(clk),
+    .enable(piece_load),
+    .test_mode(test_mode),
+    .gated_clk(piece_clk)
+  );
+
+  always_ff @(posedge piece_clk) begin
+    if (x_start) begin
+      x_piece_address <= direct ? start_extent.address : n_extent.address;
+      x_piece_remaining <= direct ? start_extent.length : n_extent.length;
+    end
+    else begin
+      x_piece_address <= {current.address[47:12] + 36'd1, current.address[11:0]};
+      x_piece_remaining <= current.length - 16'(MAX_PAYLOAD);
     end
   end
 
-  // walk state
   always_ff @(posedge clk) begin
     if (rst) begin
       x_valid <= 1'b0;
@@ -428,7 +462,7 @@ module rte_walker
   end
 
   always_ff @(posedge clk) begin
-    if (direct || (switch_in && target_new)) begin
+    if (x_start) begin
       x_context <= direct ? start_context : n_context;
       x_generation <= direct ? start_generation : n_generation;
       x_pair <= direct ? start_pair : n_pair;
@@ -436,8 +470,6 @@ module rte_walker
       x_index <= '0;
       x_offset <= '0;
       x_from_registers <= 1'b1;
-      x_piece_address <= direct ? start_extent.address : n_extent.address;
-      x_piece_remaining <= direct ? start_extent.length : n_extent.length;
       x_last_piece <= fits_one(direct ? start_extent.length : n_extent.length);
       x_load <= 1'b0;
       x_end_even <= (direct ? start_link_state : n_link_state) == LINK_LAST_EVEN || (direct ? start_link_state : n_link_state) == LINK_TRUNCATED_EVEN;
@@ -484,8 +516,6 @@ module rte_walker
     else if (next_piece) begin
       x_offset <= offset_after;
       x_from_registers <= 1'b1;
-      x_piece_address <= {current.address[47:12] + 36'd1, current.address[11:0]};
-      x_piece_remaining <= current.length - 16'(MAX_PAYLOAD);
       x_last_piece <= current.length <= 16'(2 * MAX_PAYLOAD);
       x_next_ready <= !odd || next_written;
       x_next_cancelled <= odd && next_pair_state == LINK_CANCELLED;
