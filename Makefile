@@ -87,7 +87,7 @@ picture-engine: $(ENGINE)/place/place.odb
 
 # clock tree, global route, detailed route, ECO and final stages; each stage starts from the database that
 # the stage before it saved, so a change restarts the flow there
-ENGINE_CTS := $(addprefix flow/rte_engine/,cts_pre.tcl cts_post.tcl macro_margin.tcl)
+ENGINE_CTS := $(addprefix flow/rte_engine/,cts_pre.tcl cts_post.tcl macro_margin.tcl scan_restitch.tcl)
 
 cts-engine: $(ENGINE)/cts/cts.odb
 

@@ -70,6 +70,8 @@ foreach entry $::macro_gates {
 }
 detailed_placement
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # port budgets follow the tree, so the constraints are read again before the repair
 set ::clock_tree_built 1
 source $::env(ENGINE_FLOW_SDC)
