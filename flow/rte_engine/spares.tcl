@@ -1,17 +1,17 @@
 source [file join [file dirname [info script]] .. spare_cells.tcl]
 
-# contents of a group, in the design's flavour of scan flop and its RVT gates. Groups of four flops, or of three
-# rows, left the routed partition at 54.1 to 54.5% of its frozen core.
+# contents of a group, in the design's flavour of scan flop and its RVT gates, sized for 1.2% of the routed
+# cell area once the chains follow the tree's leaves
 set kinds {}
 dict set kinds logic {
-  sdff SDFHx1_ASAP7_75t_R 2
-  nand2 NAND2x1_ASAP7_75t_R 3
-  nor2 NOR2x1_ASAP7_75t_R 3
-  inv INVx2_ASAP7_75t_R 4
+  sdff SDFHx1_ASAP7_75t_R 4
+  nand2 NAND2x1_ASAP7_75t_R 4
+  nor2 NOR2x1_ASAP7_75t_R 4
+  inv INVx2_ASAP7_75t_R 5
   buf2 BUFx2_ASAP7_75t_R 2
   buf4 BUFx4f_ASAP7_75t_R 2
-  aoi21 AOI21x1_ASAP7_75t_R 2
-  oai21 OAI21x1_ASAP7_75t_R 2
+  aoi21 AOI21x1_ASAP7_75t_R 3
+  oai21 OAI21x1_ASAP7_75t_R 3
   aoi22 AOI22x1_ASAP7_75t_R 1
   xor2 XOR2x2_ASAP7_75t_R 1
   tiehi TIEHIx1_ASAP7_75t_R 1
