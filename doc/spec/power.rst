@@ -56,9 +56,61 @@ check.
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-The flit buffer, the extent queue, the acknowledgment queue and one stage of the merge were gated from the
-start. The registers that remain on the free-running clock are counted by unit in the run records, with their
-share of the workload power.
+A group of registers that loads on one enable has a clock gate of its own, enabled by exactly that load
+condition, so its function is unchanged. In release 1.4 the flit buffer, the extent queue and the merge's
+acknowledgment queue were gated, 11 gates and 2,752 of the partition's 7,048 flops, and nothing at the top.
+Release 1.5 gates the groups below. Registers that sample a port of either level, or drive one, keep the
+free-running clock, because the port skew limits bind them, with one exception: the top's flit head register,
+whose gate holds the spine broadcast still.
+
+.. list-table:: Gated register groups of release 1.5
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Registers
+     - Flops
+     - Enable
+   * - partition
+     - ``rte_context_table``
+     - generation of each context
+     - 512
+     - an open
+   * - partition
+     - ``rte_extent_pool``
+     - pair flags, links, link states (three gates)
+     - 1,664
+     - a take, write, retire, cancel or reset
+   * - partition
+     - ``rte_decode``
+     - stage 1, stage 2, running end, header, message, finish and error registers (seven gates)
+     - 809
+     - the stage's or register's load
+   * - partition
+     - ``rte_walker``
+     - new-transfer register, piece address and remaining length (two gates)
+     - 160
+     - a start, or the next piece of an extent
+   * - partition
+     - ``rte_ack_merge``
+     - initialise and take registers, and each entry of its queue (six gates)
+     - 304
+     - the register's load, or a push into the entry
+   * - top
+     - ``rte_ingress``
+     - flit head register
+     - 512
+     - a flit entering it
+   * - top
+     - ``rte_egress``, ``rte_config``
+     - each entry of the descriptor and completion receive queues, the output skids and the request queue
+       (44 gates)
+     - 3,908
+     - a write into the entry
+
+In synthesis, 6,201 of the partition's 7,048 flops and 4,420 of the top's 6,269 stand behind a clock gate. The
+enable duty of each group on the workload, and the saving that it gives, are kept in the run records (Power
+breakdown).
 
 Scan chains after the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
