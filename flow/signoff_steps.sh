@@ -20,11 +20,11 @@ item() {
   fi
 }
 
-# a whole sign-off run passes only with its last line SIGNOFF PASS
+# a whole sign-off run passes only with its last line SIGNOFF PASS; SIGNOFF_RELEASE=1 holds it to the release bars
 signoff_whole() {
   local config=$1 out=$2
   local verdict=build/closure/$(basename "$out").verdict
-  signoff run "$config" --out "$out" | tee "$verdict"
+  signoff run "$config" --out "$out" ${SIGNOFF_RELEASE:+--release} | tee "$verdict"
   tail -1 "$verdict" | grep -q "^SIGNOFF PASS "
 }
 
