@@ -595,10 +595,12 @@ A change is run from a change list, a text file of one edit a line (``cut INST/P
 same change in the RTL. ``make metal-top`` starts from the base's routed database of the top
 (``build/topflow/final/rte_top.odb``), applies ``METAL_TOP_CHANGES`` and routes the touched nets again, then writes
 the database, DEF, netlist, parasitics, reports and GDS under ``build/metal/rte_top``. ``make metal-rtl
-metal-synth`` apply ``METAL_PATCH`` to a copy of the RTL and synthesize it, and ``signoff/rte_top_metal.toml``
-signs the change off with a frozen table over the base layers. A change list that would add, remove, resize or
-move a cell is refused before anything is edited (``make check-metal-fault``). The first change, revision 0x02
-of release 1.4, is ``eco/revision_02``: two lines of changes and one line of the package.
+metal-synth`` apply ``METAL_PATCH`` to a copy of the RTL and synthesize it. A change is signed off with a
+configuration of its own, the base's with the change's layout and a frozen table over the base layers, as
+``make metal-demo-top`` writes for its scratch change. A change list that would add, remove, resize or move a
+cell is refused before anything is edited (``make check-metal-fault``). Release 1.4 set revision 0x02 by such a
+change, two lines of changes and one line of the package (tag ``v1.4``). Release 1.5 is a new base, with
+revision 0x03 in its RTL, and has no metal-only change yet.
 
 Not checked
 -----------

@@ -162,7 +162,7 @@ response to the write that starts the memory BIST comes when the test ends.
    * - 0x00
      - ``ID``
      - read
-     - 0x52544502
+     - 0x52544503
      - block identifier, 0x525445 in bits 31 to 8 and the revision in bits 7 to 0
    * - 0x01
      - ``SCRATCH``
@@ -190,9 +190,9 @@ response to the write that starts the memory BIST comes when the test ends.
      - 0
      - bit ``5*k + m`` is the fail flag of macro *m* of engine *k* from the last completed run; a refused start leaves it unchanged
 
-The revision in the low byte of ``ID`` is 0x01 in the base layers (release 1.3) and 0x02 in release 1.4, which
-sets it by a change of the metal layers alone (see the integration notes, Metal-only changes), so software must compare bits 31 to 8 alone to find the
-block. A read returns the register in the response's data. A write to a register that can be written returns data 0
+The revision in the low byte of ``ID`` is 0x03 in release 1.5. It was 0x01 in release 1.3 and 0x02 in release
+1.4, which set it by a change of the metal layers alone, and a later change of the metal layers can set it again
+(see the integration notes, Metal-only changes), so software must compare bits 31 to 8 alone to find the block. A read returns the register in the response's data. A write to a register that can be written returns data 0
 and status ``OK``. A read or write of any other address, and a write to ``ID``, ``MBIST_RESULT`` or ``MBIST_CONTROL``
 with bit 0 clear, has no effect and returns status ``BAD_ADDRESS`` with data 0. Writes take effect in packet
 order, so a read that follows a write to the same register returns the written value. The error counters count

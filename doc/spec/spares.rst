@@ -120,8 +120,9 @@ Revision cells
 the tie of its value, and the other tie of the pair has its output open. Both cells and their nets are kept from
 synthesis through layout. After global placement the 16 cells are fixed side by side in one row of the north
 region, beside the configuration unit's registers, with the two ties of each bit next to each other. A
-metal-only change sets bit *K* to the other value by moving the loads of its net to the other tie's output. The
-base release, 1.3, has revision 0x01, and release 1.4 sets 0x02 by such a change (``eco/revision_02``).
+metal-only change sets bit *K* to the other value by moving the loads of its net to the other tie's output. Release
+1.3 had revision 0x01 and release 1.4 set 0x02 by such a change. Release 1.5 changes every layer, so its
+revision, 0x03, is set in the package and the base's revision cells.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
