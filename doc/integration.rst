@@ -565,7 +565,7 @@ fault found after the base masks are made can be mended in the metal and via lay
    * - ``rte_engine``
      - 16, ``g00`` to ``g33``
      - a 4 x 4 grid over the core, each group in one row, every point of the rows within 20.1 um of a group
-     - 2 scan flops, 3 NAND2, 3 NOR2, 4 inverters, 2 buffers of each of two drives, 2 AOI21, 2 OAI21, an
+     - 4 scan flops, 4 NAND2, 4 NOR2, 5 inverters, 2 buffers of each of two drives, 3 AOI21, 3 OAI21, an
        AOI22, an XOR2 and a tie-high cell
    * - ``rte_top``
      - 26, ``s00`` to ``s05`` and ``n00`` to ``n34``

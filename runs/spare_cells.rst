@@ -77,5 +77,13 @@ Not checked
 -----------
 
 The spread between runs says that a later change of the partition's layout can move its utilization by half a
-point either way. No run tried to cut the hold buffers themselves, for instance by stitching the chains along
-the tree's clusters.
+point either way.
+
+Release 1.5
+-----------
+
+Release 1.5 stitches the chains again after the clock tree along its leaf clusters (Scan chains after the clock
+tree), and gates most of the partition's registers, so the routed partition of the working build of commit
+43e9a0a stands at 52.2% of its frozen core in sign-off's placement check. Its 16 groups now hold 31 cells each,
+four scan flops among them, in one row: 496 cells and 62.8 um², 1.32% of the cell area at the floorplan and 1.19%
+of the 5,278.8 um² of routed cells. Every point of the rows is still within 20.1 um of a group.

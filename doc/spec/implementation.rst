@@ -34,7 +34,7 @@ The netlist, with four decode lanes, has 26,945 cells of 0.159 um² on average, 
 given under Routed partition below.
 
 Sixteen groups of spare cells stand at fixed sites on a 4 x 4 grid over the core, placed before global placement
-(see Spare and revision cells). They take 43.6 um² and count in the utilization.
+(see Spare and revision cells). They take 62.8 um² and count in the utilization.
 
 The macros stand in two back-to-back columns, the western one starting a third of the core width in from the
 west edge of the core. The eastern column holds E0, E1 and A, mirrored (MY) so that their pins face the decode lanes and the

@@ -9,6 +9,10 @@ sign-off adds for each 128x64 (1.4 mW) and 64x64 (0.9 mW) macro, and no design c
 free-running clocks and the clock tree take most of the rest. The breakdown by kind, unit and cell class, and
 the saving of each change below, are kept in the run records (Power breakdown).
 
+The macros' share rests on the kit's timing view of the macros, which charges the clock pins on every edge and
+holds no other model of their power, so the saving of the gated macro clocks is measured on that view and is an
+estimate like every figure that rests on it.
+
 Gated macro clocks
 ~~~~~~~~~~~~~~~~~~
 

@@ -82,7 +82,7 @@ global placement, at fixed sites. Cells and tie nets are kept from every repair,
 buffering, the clock tree and fill leave them where they are. Spare flops are left out of the scan chains and out
 of the cells by unit, and spare cells count in utilization.
 
-.. list-table:: Spare cells at the floorplan, after the scan swap, from the floorplan logs of the base release
+.. list-table:: Spare cells at the floorplan, after the scan swap, from the floorplan logs of release 1.5
    :header-rows: 1
 
    * - Level
@@ -91,9 +91,9 @@ of the cells by unit, and spare cells count in utilization.
      - Share of the cell area at the floorplan
      - Farthest point of a row from a group
    * - ``rte_engine``
-     - 384
-     - 43.6
-     - 0.88% of 4,943 um²
+     - 496
+     - 62.8
+     - 1.32% of 4,758 um²
      - 20.1 um
    * - ``rte_top``
      - 646
@@ -101,10 +101,10 @@ of the cells by unit, and spare cells count in utilization.
      - 1.69% of 4,238 um²
      - 25.0 um
 
-In the partition the spares come to 0.8% of the routed cell area, below the 1% that the plan started from.
-Groups of four flops, or of three rows, left the routed partition at 54.1 to 54.5% of its frozen core, against
-54% (run record Spare cells in the partition), and each group now keeps two flops in one row. At the top they come to
-about 1.5%.
+In the partition the spares come to 1.2% of the routed cell area. In releases 1.3 and 1.4 they were 0.8%, since
+groups of four flops left the routed partition above 54% of its frozen core (run record Spare cells in the
+partition). Release 1.5 stitches the scan chains after the clock tree, which takes about 1,200 hold buffers out
+of the partition, and each group keeps four flops in one row again. At the top they come to about 1.5%.
 
 A spare cell is named ``spare_GROUP_CELL_N``, such as ``spare_g12_nand2_3`` in the partition or ``spare_n21_sdff_1``
 at the top, the tie cell of row *R* ``spare_GROUP_tie_R`` and its net ``spare_GROUP_low_R``. The partition's groups are ``gRC`` by row and column
