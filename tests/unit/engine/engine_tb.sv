@@ -853,6 +853,132 @@ module engine_tb;
     end
   endtask
 
+  // pairs that a one-extent transfer has taken as its first pair
+  bit lone_pairs[EXTENT_PAIRS];
+
+  // waits for the descriptors of a transfer, giving up once none has come for limit cycles
+  task automatic wait_issued(input int context_id, input int count, output int issued, input int limit = 2000);
+    int start;
+    start = cycle;
+    issued = 0;
+    while (open_transfers.exists(context_id) && open_transfers[context_id].next_piece < count && cycle - start < limit) begin
+      if (open_transfers[context_id].next_piece != issued) begin
+        issued = open_transfers[context_id].next_piece;
+        start = cycle;
+      end
+      wait_cycles(1);
+    end
+    if (open_transfers.exists(context_id)) begin
+      issued = open_transfers[context_id].next_piece;
+    end
+  endtask
+
+  task automatic release_acks(input int context_id = -1, input int first_index = 0, input int last_index = MAX_EXTENTS);
+    foreach (ack_pool[i]) begin
+      if ((context_id < 0 || ack_pool[i].context_id == context_id) && int'(ack_pool[i].ack[32:24]) >= first_index
+          && int'(ack_pool[i].ack[32:24]) <= last_index) begin
+        ack_pool[i].due = cycle;
+      end
+    end
+  endtask
+
+  task automatic release_all(input int limit);
+    ack_delay = 5;
+    release_acks();
+    wait_quiet(limit);
+    foreach (open_transfers[c]) begin
+      fail($sformatf("pool_single: transfer on context %0d not completed after its acknowledgments", c));
+    end
+  endtask
+
+  // one-extent transfers left unacknowledged on a range of contexts
+  task automatic hold_lone(input int first_context, input int last_context);
+    int issued;
+    ack_delay = 1000000;
+    for (int c = first_context; c <= last_context; c++) begin
+      random_message(4 * c, 1, 4096, 1'b0);
+    end
+    for (int c = first_context; c <= last_context; c++) begin
+      wait_issued(c, 1, issued);
+      if (issued != 1) begin
+        fail($sformatf("pool_single: one-extent transfer on context %0d not issued", c));
+      end
+    end
+    foreach (ack_pool[i]) begin
+      if (ack_pool[i].context_id >= first_context && ack_pool[i].context_id <= last_context) begin
+        lone_pairs[ack_pool[i].ack[23:17]] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic hold_filler(input int count);
+    int issued;
+    ack_delay = 1000000;
+    random_message(0, count, 4096, 1'b0);
+    wait_issued(0, count, issued);
+    if (issued != count) begin
+      fail($sformatf("pool_single: filler issued %0d of %0d extents", issued, count));
+    end
+  endtask
+
+  // Every pair is taken once as the first pair of a one-extent transfer, whose take also retires the unused odd
+  // half, and the pool must then still hold a message of 256 extents. The table writer takes the lowest free pair
+  // for a transfer and reserves the highest for its second pair, so held fillers push the one-extent transfers up
+  // the map.
+  task automatic test_pool_single();
+    int issued;
+    string missing;
+    ack_mode = 0;
+    credit_stall = 0;
+    foreach (lone_pairs[p]) begin
+      lone_pairs[p] = 1'b0;
+    end
+
+    // pairs 0 to 63
+    hold_lone(0, 63);
+    release_all(5000);
+
+    // filler on pairs 0 to 62 and 127, one-extent transfers on 63 to 125
+    hold_filler(128);
+    hold_lone(1, 63);
+    release_all(5000);
+
+    // filler on every pair but 126, then its second pair is retired for the last one
+    hold_filler(254);
+    hold_lone(1, 1);
+    release_acks(0, 2, 3);
+    hold_lone(2, 2);
+    release_all(5000);
+
+    missing = "";
+    foreach (lone_pairs[p]) begin
+      if (!lone_pairs[p]) begin
+        missing = {missing, $sformatf(" %0d", p)};
+      end
+    end
+    if (missing != "") begin
+      fail({"pool_single: pairs never taken by a one-extent transfer:", missing});
+    end
+
+    // a message that fills the pool issues all of its extents without acknowledgment
+    ack_delay = 1000000;
+    random_message(0, 256, 4096, 1'b0);
+    wait_issued(0, 256, issued);
+    if (issued != 256) begin
+      fail($sformatf("pool_single: %0d of 256 extents issued without acknowledgment", issued));
+    end
+    release_all(5000);
+
+    // a longer one stops at 254
+    ack_delay = 1000000;
+    random_message(0, 512, 4096, 1'b0);
+    wait_issued(0, 512, issued, 500);
+    if (issued != 254) begin
+      fail($sformatf("pool_single: %0d extents of 512 issued without acknowledgment, expected 254", issued));
+    end
+    release_all(10000);
+  endtask
+
   task automatic test_quiet();
     wait_cycles(50);
     if ($isunknown({flit_credit, ack_credit, desc_valid, cpl_valid, idle, busy, bist_fail})) begin
@@ -913,6 +1039,7 @@ module engine_tb;
       "stale_reopen": test_stale_reopen();
       "mbist": test_mbist();
       "quiet": test_quiet();
+      "pool_single": test_pool_single();
       default: fail({"unknown test ", test});
     endcase
     $display("test %s: %0d descriptors, %0d completions, cts latency %0d, ack latency %0d, %0d cycles",

@@ -3,7 +3,7 @@
 set -u
 
 out=${UNIT_OUT:-build/engine_rtl/unit}
-tests="quiet single long ooo b2b alternate ack_start errors random reset stale_reopen mbist"
+tests="quiet single long ooo b2b alternate ack_start errors random reset stale_reopen mbist pool_single"
 faults="u_e0 u_e1 u_c u_a u_b"
 passed=0
 failed=0
