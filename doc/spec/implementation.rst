@@ -370,8 +370,8 @@ Clock tree
 
 The tree is built from the ``clk`` pin on the east edge with ``BUFx12_ASAP7_75t_L`` alone. Its wires are
 estimated on M5, which has about a third of the resistance that the platform assumes for clock wires, and are
-routed on M4 to M6. The eleven clock gates (``ICGx1``) of the flit buffer and the merge queue are balanced with
-the rest of the tree.
+routed on M4 to M6. The 30 register clock gates (``ICGx1``), of the flit buffer, the extent queue and the
+groups of Power and clock gating, are balanced with the rest of the tree.
 
 Each macro clock pin is driven by the clock gate of its port in the macro wrapper (Power and clock gating). The
 ten gates are taken off the clock net before the tree is built, because the tree builder would otherwise give
@@ -381,27 +381,27 @@ the register tree. Each macro clock pin is 25 fF, so the gates are sized up to `
 leaf directly, as in the first layouts, the two pins of a macro took that leaf's slew at the registers to 85 ps at
 TT, over the 60 ps that sign-off allows.
 
-.. list-table:: Clock tree
+.. list-table:: Clock tree, working build of commit 43e9a0a
    :header-rows: 1
 
    * - Quantity
      - Value
    * - buffers
-     - 263 from the tree builder and 5 for the macros, 237 of them leaves
+     - 322 from the tree builder, 264 of them leaves, and the 10 macro clock gates
    * - levels from the pin to a register
-     - 4 to 5
-   * - latency and skew at SS, as built on estimated wires
-     - 206.5 to 225.3 ps, skew 18.8 ps
-   * - slew at the register clock pins, as built
-     - 37.4 ps at SS
+     - up to 7
+   * - latency at SS, as built on estimated wires
+     - 227.9 ps at the earliest register to 305.9 ps at a macro clock pin, mean 253.9 ps
 
 Timing repair and hold
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Once the tree stands, the flow's constraints are read again, so that the port budgets count from the tree's mean
 arrival. Setup and hold are then repaired at both corners with a hold margin of 8 ps, and again on the
-parasitics of the global route. Most hold repair falls on the scan hops, where one flop's QN drives the next
-flop's SI directly and the path is shorter than the 10 ps of hold uncertainty and the FF hold time. The flow
+parasitics of the global route. A scan hop, where one flop's QN drives the next flop's SI directly, is shorter
+than the 10 ps of hold uncertainty and the FF hold time, so the chains are stitched again on the tree's leaf
+clusters before the repair (Power and clock gating, Scan chains after the clock tree), and most hold repair
+then falls on functional data pins, the flit buffer's entries behind the input ports among them. The flow
 reads hold within 1 ps of sign-off, so the margin covers the loss from global to detailed routing, about 2 ps,
 with room to spare. A margin of 15 ps took 836 more hold buffers and 0.7 points of utilization.
 
