@@ -2,7 +2,7 @@ import argparse
 import re
 import sys
 
-MACROS = [("E0", "128x64"), ("E1", "128x64"), ("C", "128x64"), ("A", "128x64"), ("B", "64x64")]
+MACROS = [("E0", "128x64"), ("E1", "128x64"), ("C", "128x64"), ("A", "64x64"), ("B", "64x64")]
 ENGINES = 4
 STATUS = {0x00: "OK", 0x02: "MBIST_FAILED", 0x03: "MBIST_REFUSED"}
 RESPONSE = re.compile(r"MBIST response cycles (\d+) status ([0-9a-fA-F]+) data ([0-9a-fA-F]+) cpl_data ([0-9a-fA-F]+)")
