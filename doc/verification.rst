@@ -326,16 +326,23 @@ Not checked
   the response flags.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked here.
 * A reset during the memory test is checked only for the outputs, the result register and the traffic after it.
+* The register clock gates of release 1.5 were not proved equal to the ungated RTL of release 1.4. The bench, its
+  coverage and mutants, the unit bench and the equivalence of each netlist with its own RTL cover them.
+* No run changes ``test_mode`` or ``scan_en`` near a clock edge. The specification gives the rule that keeps a
+  macro clock pulse whole (review finding G2).
+* The unit bench's ``pool_single`` run, which kills the pool mutant that the bench leaves alive, is not one of
+  sign-off's runs, so sign-off still counts that mutant as a survivor.
 
 Surviving mutants
 -----------------
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
-same bench judged at ``u_engine0``. The mutants below survived every run of their level in the closure run's
-whole sign-off (27 of 30 caught at the top, 28 of 30 in the partition, 20 of 20 control mutants at each),
+same bench judged at ``u_engine0``. The mutants below survived every run of their level in the whole sign-off
+runs of release 1.5 (26 of 30 caught at the top, 29 of 30 in the partition, 20 of 20 control mutants at each),
 most of them because they change nothing that the interface document defines at the ports. They stay in the
 draw and count against its bar. The two mutants that took one pair from the pool, which survived before the
-interface gave the pool's capacity, now fail ``mbist_busy`` at both levels.
+interface gave the pool's capacity, now fail ``mbist_busy`` at both levels. The pool mutant of release 1.5 is
+caught by the partition's unit bench, which the locked bench can take over once it is changed again.
 
 .. list-table::
    :header-rows: 1
@@ -345,26 +352,27 @@ interface gave the pool's capacity, now fail ``mbist_busy`` at both levels.
      - Mutant
      - Reason it is not seen at the ports
    * - top
-     - ``rte_walker.sv`` line 291, ``later[59]`` stuck at 1 in ``u_engine0``
+     - ``rte_walker.sv`` line 297, ``later[59]`` stuck at 1 in ``u_engine0``
      - Context 59 counts as later than every candidate of the round robin, so it can be served one extent ahead of
        a lower context. Only the order between the transfers of one engine changes, which the interface leaves
        free.
    * - top
-     - ``rte_sram_128x64.sv`` line 34, the select of the write mask of E0 stuck at 1 in ``u_engine3``
+     - ``rte_sram_128x64.sv`` line 36, the select of the write mask of E0 stuck at 1 in ``u_engine3``
      - E0 then takes the collar's mask in operation as well. The controller drives a mask of ``2'b11`` in every state
        but the two mask elements of the memory test, which run with the select set, and reset returns it to
        ``2'b11`` long before the engines leave reset. The table writer writes E0 with a full mask, so every write is
        unchanged.
    * - top
-     - ``rte_config.sv`` line 200, ``start`` stuck at 1 in the load of ``start_tag``
+     - ``rte_config.sv`` line 202, ``start`` stuck at 1 in the load of ``start_tag``
      - The tag of the memory test response then loads at every executed packet. No packet executes between a start
        and its response, so the response still carries the tag of the start.
    * - engine
-     - ``rte_sram_64x64.sv`` line 34, the select of the write mask of B inverted
+     - ``rte_sram_64x64.sv`` line 36, the select of the write mask of B inverted
      - In operation the collar's mask is ``2'b11`` like the functional one. In the memory test B is written only in
        elements with the mask ``2'b11``, because the two mask elements apply to C alone.
-   * - engine
-     - ``rte_clock_gate.sv`` line 8, clock inverted at the gate of flit buffer entry 2
-     - The entry captures at the falling edge instead of the next rising one. Its data and enable come from registers
-       and hold through the cycle, and decode reads the entry only once it holds a flit, so a simulation without
-       delays sees the same values. The change is one of timing alone.
+   * - top
+     - ``rte_extent_pool.sv`` line 111, ``written[p] && odd_unused`` stuck at 0 for pair 96 in ``u_engine3``
+     - A pair taken for a transfer whose first pair holds one extent then never sets its odd flag, so the pair
+       never returns to the pool. The bench never gives pair 96 to such a transfer. The unit bench's
+       ``pool_single`` run gives every pair to one-extent transfers and then fills the pool, and fails on this
+       mutant at the ports (the transfer on the pair never completes) and by the pool's own assertion.
