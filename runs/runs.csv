@@ -76,3 +76,11 @@ closure_1_4_engine,2026-12-24,rte_engine,sign-off (make signoff from an empty bu
 closure_1_4_top,2026-12-24,rte_top,sign-off of the metal-only change (make signoff from an empty build),88.2,0,16.0,,0,4798.9,30376
 release_1_4_engine,2026-12-24,rte_engine,sign-off --release,52.5,0,7.1,,0,5466.4,33389
 release_1_4_top,2026-12-24,rte_top,sign-off --release (metal-only change),88.2,0,16.0,,0,4798.9,30376
+engine_macro_gates,2026-12-24,rte_engine,sign-off --only power (working build of bc600f4),43.8,0,8.3,,,5395.4,33962
+top_macro_gates,2026-12-24,rte_top,sign-off --only power slack electrical clocks (working build of 036e84f; one climb slew 322 ps over 320),33.0,0,14.7,,,,
+engine_register_gates,2026-12-24,rte_engine,sign-off --only power (working build of efca8b3),41.2,0,7.6,,,5251.4,31844
+top_register_gates,2026-12-24,rte_top,sign-off --only power (working build of efca8b3),6.8,0,15.0,,,,
+engine_restitch_cts_before,2026-12-24,rte_engine,clock tree (stitched at placement),29.1,0,7.0,,,5284.9,32649
+engine_restitch_cts_after,2026-12-24,rte_engine,clock tree (stitched again after the tree),11.5,0,6.9,,,5197.1,31238
+engine_1_5_working,2026-12-24,rte_engine,whole sign-off (working build of 43e9a0a),30.2,0,8.3,,0,5278.8,32220
+top_1_5_working,2026-12-24,rte_top,whole sign-off (working build of 43e9a0a),58.8,0,16.7,,0,4893.1,30965
