@@ -508,45 +508,48 @@ The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the b
 analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` in the closure run on commit 4b5df7c finds 1.81% on VDD and 1.60% on VSS,
-both worst in ``u_engine3`` under the notch, with ideal supplies at the feed points of the assumed bumps. The
-whole sign-off of ``rte_engine`` in the closure run on commit 7042202 finds 0.76% on VDD and 0.70% on VSS in the partition, both worst
-at macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come to at
-most 2.58% on VDD and 2.30% on VSS.
+3%. The whole sign-off of ``rte_top`` in the closure run of release 1.5 finds 0.95% on VDD, worst in ``u_engine3``,
+and 0.83% on VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed bumps. The whole
+sign-off of ``rte_engine`` in the same run finds 0.47% on VDD and 0.43% on VSS in the partition, both worst at
+macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come to at most
+1.42% on VDD and 1.27% on VSS.
 
 The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
 cell delays, so glitch power is left out.
 
-.. list-table:: Power at the sign-off workload (mW)
+.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the closure run of release 1.5
    :header-rows: 1
 
    * - Level
-     - Run
      - Total
      - Internal
      - Switching
      - Leakage
      - Macros
+     - Release 1.4
    * - ``rte_engine``
-     - whole sign-off of ``rte_engine``, closure run on commit 7042202
-     - 35.71
-     - 27.07
-     - 1.97
-     - 0.66
-     - 28.20
+     - 18.66
+     - 10.88
+     - 1.09
+     - 0.68
+     - 15.18
+     - 35.78
    * - ``rte_top``
-     - whole sign-off of ``rte_top``, closure run on commit 4b5df7c
-     - 153.49
-     - 7.59
-     - 3.03
-     - 0.05
-     - 142.82
+     - 80.11
+     - 3.51
+     - 1.91
+     - 0.07
+     - 74.63
+     - 153.88
 
 In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
-28.20 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
-128-word macro and 0.9 mW for each 64-word one), which is not split by kind. At the top, the macros are the four
-partitions, each counted with the 35.71 mW of the partition's run and not split by kind, so the top's own logic
-takes the 10.67 mW of internal, switching and leakage power. The macros' power is an estimate at both levels.
+15.18 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
+128-word macro and 0.9 mW for each 64-word one), which is not split by kind. The macros' share rests on the kit's
+timing view, which charges the clock pins 1.345 pJ on every edge and holds no other model of their power, so the
+saving of the gated macro clocks (specification, Power and clock gating) is measured on that view. At the top,
+the macros are the four partitions, each counted with the 18.66 mW of the partition's run and not split by kind,
+so the top's own logic takes the 5.49 mW of internal, switching and leakage power. The macros' power is an
+estimate at both levels.
 
 Metal-only changes
 ------------------

@@ -6,8 +6,9 @@ partition drew 35.8 mW and the top 153.9 mW, four partitions included. The macro
 ``rclk`` and ``wclk`` pin 1.345 pJ on every rising and every falling edge, whatever the enables, which is
 4.3 mW a macro at 800 MHz and 21.5 mW of the partition. A further 6.0 mW is the stated macro power that
 sign-off adds for each 128x64 (1.4 mW) and 64x64 (0.9 mW) macro, and no design change moves it. The registers on
-free-running clocks and the clock tree take most of the rest. The breakdown by kind, unit and cell class, and
-the saving of each change below, are kept in the run records (Power breakdown).
+free-running clocks and the clock tree take most of the rest. With the changes below, release 1.5 draws
+18.7 mW in the partition and 80.1 mW at the top. The breakdown by kind, unit and cell class, and the saving of
+each change, are kept in the run records (Power breakdown).
 
 The macros' share rests on the kit's timing view of the macros, which charges the clock pins on every edge and
 holds no other model of their power, so the saving of the gated macro clocks is measured on that view and is an
@@ -46,8 +47,7 @@ enables are low while a start waits for idle engines.
 The macro's view launches read data on the rising edge of ``rclk`` only. The project's model holds the read data
 while ``ren`` is low and the clock runs. With the gate, a functional cycle without a read has no edge at the
 macro, so the read data holds until the next read, as the model gives it, whatever the macro does on an edge
-with ``ren`` low. The
-walker's next-fragment update and the acknowledgment read-modify-write read and write the macros in the same
+with ``ren`` low. The walker's next-fragment update and the acknowledgment read-modify-write read and write the macros in the same
 cycles as before, because each gate opens in exactly the cycles of its port's enable, and their forwarding paths
 take the data from registers, not from a held read.
 
