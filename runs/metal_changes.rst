@@ -48,10 +48,47 @@ open in the wiring check. The new net from the NAND2 to the inverter stayed on M
 gated enable runs from ``n13`` at (115.1, 343.4) to the two load buffers at (110.6, 337.0) and (112.7, 328.6) on
 M1 to M4. The partition's reaches the clock gate at (81.3, 55.9), 12 um from its group, on M1 to M6.
 
+Release 1.5 base
+----------------
+
+Release 1.5 is a new base, so both scratch changes were made again on its routed databases, working build of
+commit da56320, whose layouts equal those of commit 43e9a0a. The partition's change is the same list as before.
+The top's first change named synthesis's numbered nets of ``SCRATCH``, which the new netlist no longer has, so it
+now ANDs the clock gate enables of entries 0 and 1 of the configuration request queue, by the NAND2 and the
+inverter of group ``n13`` beside the configuration unit, named by instance (12 edits).
+
+::
+
+   eco: 12 edits, 6 nets touched, 0 cells changed, 0 routing violations, 0 wiring faults
+   eco: 12 edits, 5 nets touched, 0 cells changed, 0 routing violations, 0 wiring faults
+
+.. list-table:: ``signoff run --only frozen,timing,routing`` of the scratch changes on the release 1.5 base
+   :header-rows: 1
+
+   * - Figure
+     - ``rte_top``
+     - ``rte_engine``
+   * - frozen: base layers, pin shapes, outline
+     - 0, 0 and 0 changes
+     - 0, 0 and 0 changes
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 6
+     - 5
+   * - setup at SS, hold at FF (ps)
+     - +58.0 and +16.7 (base +58.8 and +16.7)
+     - +30.2 and +8.2 (base +30.2 and +8.3)
+   * - checks
+     - 10 passed (frozen, routing and the eight timing checks)
+     - 10 passed
+
 Release 1.4: revision 0x02
 --------------------------
 
-The first released change sets the revision to 0x02 (``eco/revision_02``). Bit 0 goes from 1 to 0 and bit 1
+The first released change set the revision to 0x02 on the base of release 1.3 (``eco/revision_02``, kept by tag
+``v1.4``). Bit 0 goes from 1 to 0 and bit 1
 from 0 to 1, so the loads of ``u_config.u_revision.g_bit[0].high`` move to ``.low`` and those of
 ``g_bit[1].low`` to ``.high``, two lines of the change list. The RTL patch sets ``REVISION`` to 8'h02 in the
 package, which the bench's reference model also reads, so ``config`` and every other run expect ``ID`` to read
