@@ -345,8 +345,8 @@ derivation is in the specification (Bowenite-RTE specification, Constraints). Ev
 
 ``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
 extracted parasitics of both levels' sign-off runs, against the mean clock arrival at that placement's own
-registers (``runs/port_budgets.rst``). In the closure run of release 1.4 (commit 62096ee) all 192 lines pass,
-every one with at least +109.9 ps of setup and +35.8 ps of hold. The table gives the worst margin of each group
+registers (``runs/port_budgets.rst``). In the closure run of release 1.5 (commit 9fa530e) all 192 lines pass,
+every one with at least +71.9 ps of setup and +37.5 ps of hold. The table gives the worst margin of each group
 in ``func``.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
@@ -358,45 +358,45 @@ in ``func``.
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +243.9 / +65.0
-     - +233.1 / +69.7
-     - +216.2 / +69.9
-     - +199.0 / +67.4
+     - +216.3 / +66.9
+     - +205.6 / +64.6
+     - +194.7 / +68.6
+     - +174.1 / +65.5
    * - north, out
-     - +141.7 / +80.1
-     - +161.8 / +72.0
-     - +157.1 / +43.3
-     - +185.1 / +42.7
+     - +102.7 / +53.3
+     - +71.9 / +53.2
+     - +183.3 / +48.5
+     - +142.7 / +47.4
    * - east, in
-     - +289.5 / +134.7
-     - +305.5 / +127.8
-     - +357.7 / +69.9
-     - +394.9 / +45.0
+     - +274.3 / +128.6
+     - +274.3 / +143.8
+     - +376.7 / +64.8
+     - +332.3 / +77.6
    * - east, out
-     - +202.9 / +92.2
-     - +269.7 / +73.4
-     - +228.3 / +78.5
-     - +230.2 / +80.0
+     - +233.0 / +88.0
+     - +258.8 / +90.9
+     - +236.4 / +63.0
+     - +224.6 / +77.0
    * - BIST, in
-     - +256.0 / +113.6
-     - +255.5 / +113.9
-     - +353.5 / +36.2
-     - +352.9 / +35.8
+     - +176.7 / +127.8
+     - +175.4 / +127.8
+     - +331.0 / +59.5
+     - +329.9 / +59.7
    * - BIST, out
-     - +298.8 / +59.6
-     - +278.8 / +61.7
-     - +347.2 / +85.1
-     - +348.8 / +83.7
+     - +258.6 / +93.7
+     - +302.2 / +77.1
+     - +394.7 / +67.8
+     - +382.9 / +56.7
    * - reset, test and scan in
-     - +115.2 / +44.3
-     - +111.8 / +45.3
-     - +112.0 / +39.6
-     - +110.7 / +40.0
+     - +90.6 / +50.7
+     - +82.9 / +51.4
+     - +92.9 / +40.7
+     - +103.9 / +38.2
    * - scan out
-     - +116.6 / +78.4
-     - +109.9 / +92.1
-     - +142.1 / +83.2
-     - +160.1 / +73.7
+     - +108.7 / +83.3
+     - +90.0 / +85.7
+     - +173.3 / +80.4
+     - +149.6 / +83.9
 
 The top's layout flow reads budget views of the partition (``make budget-views-engine``): its slow and fast
 timing views with every boundary table moved so that it gives the port's budget, setup at SS and hold at FF, so

@@ -194,3 +194,16 @@ top's own scan pins already take a quarter, and credit, status, BIST and descrip
 north outputs, each with the setup uncertainty. The split above was drawn from these figures: each group got the
 top's measured part and about half of what the two parts left of the period, and the outputs the hold that the
 top's later capture clocks need, with about half of the partition's own hold margin on them for each side.
+
+Release 1.5
+-----------
+
+With the gated macro clocks, the register clock gates and the chains stitched after the tree, the closure run of
+release 1.5 on commit 9fa530e passed all 192 lines at the four placements. The worst margins were +71.9 ps of
+setup, at ``desc_valid`` of ``u_engine1`` among the north outputs, and +37.5 ps of hold, at ``scan_in[17]`` of ``u_engine3`` in
+``shift`` at FF. The margins of each group in ``func`` are in the integration notes (Port budgets of rte_engine).
+
+::
+
+   budget func SS u_engine1 north (194 outputs) mean 414.0, setup leaves +421.9 (needs 350.0, margin 71.9 at desc_valid)
+   budget: PASS func SS, 32 lines
