@@ -257,6 +257,11 @@ routed partition kept its frozen die, with 128 flops more in the pool and 24 few
 utilization in release 1.0. In the closure run on commit 7042202, after the port budgets, it stands at 53.4%
 with the taps by the layout check and by sign-off, and at 52.9% without them by the layout flow's summary.
 
+Release 1.5 changed the RTL again for the power targets of the specification (Power and clock gating): a clock
+gate on each macro port, clock gates on the register groups that load on one enable, the flit head register's
+load, and revision 0x03. Each enable is the load condition that it replaces, so the function at the ports is
+unchanged, and the outline did not change.
+
 .. list-table:: Frozen outline
    :header-rows: 1
 
