@@ -369,7 +369,7 @@ power-breakdown:
 
 # the breakdown on a power table with a cut line, which it must refuse
 check-power-breakdown-fault:
-	mkdir -p build/closure
+	mkdir -p build/power_breakdown_fault
 	! python3 flow/power_breakdown.py --level engine tests/cases/power_breakdown/malformed_row \
-	  > build/closure/power_breakdown_fault.log 2>&1
-	grep "^FAIL power_breakdown: .*instances.tsv line 3: unparsed line" build/closure/power_breakdown_fault.log
+	  > build/power_breakdown_fault/run.log 2>&1
+	grep "^FAIL power_breakdown: .*instances.tsv line 3: unparsed line" build/power_breakdown_fault/run.log
