@@ -345,7 +345,7 @@ derivation is in the specification (Bowenite-RTE specification, Constraints). Ev
 
 ``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
 extracted parasitics of both levels' sign-off runs, against the mean clock arrival at that placement's own
-registers (``runs/port_budgets.rst``). In the closure run of release 1.5 (commit 9fa530e) all 192 lines pass,
+registers (``runs/port_budgets.rst``). In the closure run of release 1.5 (commit 8fe40e1) all 192 lines pass,
 every one with at least +71.9 ps of setup and +37.5 ps of hold. The table gives the worst margin of each group
 in ``func``.
 

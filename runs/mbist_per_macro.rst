@@ -1,8 +1,9 @@
 MBIST result per macro
 ======================
 
-The table comes from the closure run of ``make signoff`` on commit 7042202 (``make mbist-table``), which reads the
-top's whole sign-off run of that closure run: its bench on the RTL (run ``mbist``) and its simulation of the
+The table comes from the closure run of release 1.5 (``make mbist-table``, with the label of macro A corrected
+to 64x64), which reads the top's whole sign-off run of that closure run, every macro reached through its clock
+gates: its bench on the RTL (run ``mbist``) and its simulation of the
 routed netlist (run ``mbist``, first random start state), each also with a stuck-at fault in the model of C in
 engine 2 (run ``mbist_fault``). In the fault runs exactly the macro with the fault is flagged, bit 12
 (5 x 2 + 2), and every other macro passes.
@@ -40,7 +41,7 @@ engine 2 (run ``mbist_fault``). In the fault runs exactly the macro with the fau
      - pass
    * - 0
      - A
-     - 128x64
+     - 64x64
      - pass
      - pass
      - pass
@@ -75,7 +76,7 @@ engine 2 (run ``mbist_fault``). In the fault runs exactly the macro with the fau
      - pass
    * - 1
      - A
-     - 128x64
+     - 64x64
      - pass
      - pass
      - pass
@@ -110,7 +111,7 @@ engine 2 (run ``mbist_fault``). In the fault runs exactly the macro with the fau
      - fail
    * - 2
      - A
-     - 128x64
+     - 64x64
      - pass
      - pass
      - pass
@@ -145,7 +146,7 @@ engine 2 (run ``mbist_fault``). In the fault runs exactly the macro with the fau
      - pass
    * - 3
      - A
-     - 128x64
+     - 64x64
      - pass
      - pass
      - pass

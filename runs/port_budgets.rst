@@ -199,7 +199,7 @@ Release 1.5
 -----------
 
 With the gated macro clocks, the register clock gates and the chains stitched after the tree, the closure run of
-release 1.5 on commit 9fa530e passed all 192 lines at the four placements. The worst margins were +71.9 ps of
+release 1.5 on commit 8fe40e1 passed all 192 lines at the four placements. The worst margins were +71.9 ps of
 setup, at ``desc_valid`` of ``u_engine1`` among the north outputs, and +37.5 ps of hold, at ``scan_in[17]`` of ``u_engine3`` in
 ``shift`` at FF. The margins of each group in ``func`` are in the integration notes (Port budgets of rte_engine).
 

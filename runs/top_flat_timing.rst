@@ -123,7 +123,7 @@ figures are estimates.
 Release 1.5
 -----------
 
-In the closure run of release 1.5 on commit 9fa530e, flat timing passed in every mode at both corners: setup
+In the closure run of release 1.5 on commit 8fe40e1, flat timing passed in every mode at both corners: setup
 +43.7 ps at SS and hold +8.3 ps at FF over the whole design, and +178.7 ps of setup at SS and +58.5 ps of hold
 at FF across partition edges.
 
