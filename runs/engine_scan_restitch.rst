@@ -74,3 +74,8 @@ tree came from the repair finishing the decode and queue adder paths differently
 repair were the same in both runs.
 
 The freed area let the spare groups grow to four flops each (Spare cells in the partition).
+
+In the released partition of release 1.5 (closure run on commit 8fe40e1), whose spare groups are larger, 87 hold
+buffers drive a scan input directly, against 912 in the closure run of release 1.4, and the partition holds 2,390
+hold buffers in all, against 2,625. The count in the closure's final netlists was made once with a short script,
+outside the project's checks.

@@ -103,8 +103,9 @@ of the cells by unit, and spare cells count in utilization.
 
 In the partition the spares come to 1.2% of the routed cell area. In releases 1.3 and 1.4 they were 0.8%, since
 groups of four flops left the routed partition above 54% of its frozen core (run record Spare cells in the
-partition). Release 1.5 stitches the scan chains after the clock tree, which takes about 1,200 hold buffers out
-of the partition, and each group keeps four flops in one row again. At the top they come to about 1.5%.
+partition). Release 1.5 stitches the scan chains after the clock tree, which takes the hold buffers that drive a
+scan input from 912 to 87, and gates most registers, so the routed partition stands at 52.2% and each group keeps
+four flops in one row again. At the top they come to about 1.5%.
 
 A spare cell is named ``spare_GROUP_CELL_N``, such as ``spare_g12_nand2_3`` in the partition or ``spare_n21_sdff_1``
 at the top, the tie cell of row *R* ``spare_GROUP_tie_R`` and its net ``spare_GROUP_low_R``. The partition's groups are ``gRC`` by row and column

@@ -22,8 +22,9 @@ the top (`runs/power_breakdown.rst`):
   clock pins, which the kit's view charges on every edge, toggle only in the cycles of a read or write.
 - Hand-written clock gates hold 6,201 of the partition's 7,048 flops and 4,420 of the top's 6,269 on the enables
   that load them, the flit head register among them, so the spine broadcast holds still while no flit is valid.
-- The partition's scan chains are stitched again after the clock tree along its leaf clusters, which takes about
-  1,200 hold buffers out of the partition, and its spare groups grow to 1.2% of the routed cell area.
+- The partition's scan chains are stitched again after the clock tree along its leaf clusters, so the hold
+  buffers that drive a scan input fall from 912 to 87 (2,390 hold buffers in all, against 2,625 in release 1.4),
+  and its spare groups grow to 1.2% of the routed cell area.
 - The revision is 0x03 in the RTL and in the revision cells, so `ID` reads 0x52544503, and the GDS of each level
   is written without dates, so that two builds of one database give the same bytes (`runs/gds_dates.rst`).
 
