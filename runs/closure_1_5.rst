@@ -3,11 +3,30 @@ Closure run of release 1.5
 
 ``make signoff`` ran on commit 8fe40e1 with ``SIGNOFF_RELEASE=1``, in a fresh clone beside the locked limits,
 with an empty build folder and an empty home folder. It rebuilt both levels from RTL to GDS, signed off the
-partition and the top under the release bars, and ran the project's own checks, in DURATION. Every item passed.
+partition and the top under the release bars, and ran the project's own checks, in 84 minutes. Every item passed.
 
 ::
 
-SUMMARY
+   PASS engine_gds (183 s)
+   PASS budget_view_fault (1 s)
+   PASS top_gds (218 s)
+   PASS metal_fault (0 s)
+   PASS engine_signoff (545 s)
+   PASS top_signoff (1041 s)
+   PASS flat_timing (773 s)
+   PASS port_budgets (2224 s)
+   PASS engine_scan_shift (2 s)
+   PASS top_scan_shift (7 s)
+   PASS engine_layout_targets (11 s)
+   PASS top_layout_targets (14 s)
+   PASS top_revision (4 s)
+   PASS revision_fault (4 s)
+   PASS engine_slvt (1 s)
+   PASS top_slvt (1 s)
+   PASS engine_sram_setup (4 s)
+   PASS mbist_per_macro (0 s)
+   PASS power_breakdown (4 s)
+   PASS power_breakdown_fault (0 s)
 
 The two whole sign-off runs ended ``SIGNOFF PASS rte_engine: 29 passed`` (frozen, antenna, rebuilt, levels and
 faults not applicable) and ``SIGNOFF PASS rte_top: 30 passed`` (frozen, antenna, rebuilt and faults not

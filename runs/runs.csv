@@ -85,3 +85,4 @@ engine_restitch_cts_after,2026-12-24,rte_engine,clock tree (stitched again after
 engine_1_5_working,2026-12-24,rte_engine,whole sign-off (working build of 43e9a0a),30.2,0,8.3,,0,5278.8,32220
 top_1_5_working,2026-12-24,rte_top,whole sign-off (working build of 43e9a0a),58.8,0,16.7,,0,4893.1,30965
 closure_1_5_first,2026-12-24,both,make signoff from an empty build (commit 9fa530e; power breakdown fault item failed on its log name),58.8,0,16.7,,0,4893.1,30965
+closure_1_5,2026-12-24,both,make signoff with the release bars from an empty build (commit 8fe40e1; 20 of 20 items),58.8,0,16.7,,0,4893.1,30965

@@ -139,7 +139,7 @@ a link to a cache folder; every result is rebuilt from committed files.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, 16 min 49 s on a clean clone of commit 80ef310 with an empty HOME while whole sign-off runs shared the machine (16 steps): function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of the partition and of the top (under the release bars with `SIGNOFF_RELEASE=1`), flat timing, scan shift, layout targets, revision, SLVT share, SRAM setup slack, the MBIST table, the port budget check and the power breakdown, one line an item (DURATION on commit 8fe40e1) |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the partition and of the top (under the release bars with `SIGNOFF_RELEASE=1`), flat timing, scan shift, layout targets, revision, SLVT share, SRAM setup slack, the MBIST table, the port budget check and the power breakdown, one line an item (84 minutes on commit 8fe40e1) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode for both levels (see the integration notes) |
 | `make views-engine`, `make gds-top` | the partition, then the top, from RTL to GDS (the top's flow reads the partition's budget views, `make budget-views-engine`) |
 | `make flat-timing` | timing across both levels with extracted parasitics, in every mode at SS and FF |
