@@ -1,5 +1,5 @@
 # scan shift of each level's stitched netlist in poppy
-.PHONY: scan-engine scan-top scan-engine-fault
+.PHONY: scan-engine scan-top scan-engine-fault scan-metal
 
 SCAN := build/scan
 SCAN_FAULTS := swap tie
@@ -24,3 +24,9 @@ scan-engine-fault: scan-engine
 	  grep "^chain" $(SCAN)/fault/$$fault.log; \
 	done
 	@echo "PASS scan-engine-fault: every faulty copy was rejected"
+
+# the released top's chains, on the base's routed layout with its metal-only change
+scan-metal: scan-engine
+	mkdir -p $(SCAN)/metal/final
+	ln -sfn $(abspath build/metal/rte_top/rte_top.odb) $(SCAN)/metal/final/rte_top.odb
+	TOP_FLOW=$(SCAN)/metal tools/scan_shift.sh top

@@ -35,3 +35,9 @@ endef
 define simulate
 poppy sim -f $1 --top $2 --seed $3
 endef
+
+# $(call equivalence_metal,TOP,GOLDEN,CANDIDATE,JOB_DIR,SOURCES): eqcheck of a changed netlist against the
+# synthesis of the patched RTL, scan_en held low
+define equivalence_metal
+tools/equivalence_metal.sh $1 $2 $3 $4 $5
+endef
