@@ -33,7 +33,7 @@ endef
 # the top's change: database, netlist, DEF and parasitics, the reports of every mode, and the GDS
 METAL_TOP := $(METAL)/rte_top
 # a change's own list and patch, under eco/, given on make's command line
-METAL_TOP_CHANGES ?=
+METAL_TOP_CHANGES ?= eco/release_1_6/changes.eco
 
 metal-top: $(METAL_TOP)/rte_top.gds
 
@@ -104,7 +104,7 @@ $(METAL_DEMO_ENGINE)/rte_engine.gds: $(METAL)/stamps/demo_engine.sha256
 
 # the RTL of a change: a copy of the sources with the change's patch, its description for sign-off and its
 # synthesis, which equivalence compares with the changed layout
-METAL_PATCH ?=
+METAL_PATCH ?= eco/release_1_6/rtl.patch
 METAL_RTL := $(METAL)/rtl
 METAL_SOURCES := $(patsubst rtl/%,$(METAL_RTL)/%,$(RTL))
 
@@ -151,3 +151,58 @@ check-layout-metal: $(METAL_TOP)/rte_top.def
 
 check-vt-metal: $(METAL_TOP)/rte_top.def
 	python3 flow/vt_share.py rte_top $< 25
+
+# equivalence of the changed top with the synthesis of the patched RTL, each spare flop that the change uses
+# named after its register by the change's map
+METAL_MAP ?= eco/release_1_6/registers.map
+
+.PHONY: check-equivalence-metal check-equivalence-metal-fault
+
+# $(call metal_equivalence,DIR,ODB): the netlist without scan outputs and with the map's names, then the proof
+define metal_equivalence
+	DB=$2 MAP=$(METAL_MAP) OUT=$1/equivalence.v $(call router,$(TOP_FLOW_DIR)/equivalence_netlist.tcl,$1/equivalence_netlist.log)
+	$(call equivalence_metal,rte_top,$(METAL)/synth/netlist.v,$1/equivalence.v,$1/equivalence,$(METAL_SOURCES))
+endef
+
+check-equivalence-metal: $(METAL_TOP)/rte_top.def $(METAL)/synth/netlist.v
+	$(call metal_equivalence,$(METAL_TOP),$(METAL_TOP)/rte_top.odb)
+
+# wrong change lists, each of which the proof must find unequal (exit 1, not a run without an answer)
+METAL_EQUIVALENCE_FAULTS := done_wrong_net done_no_reset
+
+check-equivalence-metal-fault: $(TOP_BUILD)/final/rte_top.odb $(METAL)/synth/netlist.v
+	for fault in $(METAL_EQUIVALENCE_FAULTS); do \
+	  dir=$(METAL)/equivalence_fault/$$fault; \
+	  rm -rf $$dir && mkdir -p $$dir; \
+	  DB=$(TOP_BUILD)/final/rte_top.odb CHANGES=tests/cases/metal/$$fault.eco OUT=$$dir/stage ECO_LAYERS=M2-M7 \
+	    ROUTE_CHECK=tools/route_check.tcl \
+	    $(ROUTER_EXE) -no_init -no_splash -threads $(METAL_CORES) -exit flow/metal_eco.tcl > $$dir/metal_eco.log 2>&1 \
+	    || { tail -5 $$dir/metal_eco.log; exit 1; }; \
+	  DB=$$dir/stage.odb MAP=$(METAL_MAP) OUT=$$dir/equivalence.v \
+	    $(ROUTER_EXE) -no_init -no_splash -threads $(METAL_CORES) -exit $(TOP_FLOW_DIR)/equivalence_netlist.tcl \
+	    > $$dir/equivalence_netlist.log 2>&1 || { tail -5 $$dir/equivalence_netlist.log; exit 1; }; \
+	  status=0; tools/equivalence_metal.sh rte_top $(METAL)/synth/netlist.v $$dir/equivalence.v $$dir/equivalence \
+	    $(METAL_SOURCES) || status=$$?; \
+	  echo "$$fault: equivalence exit $$status"; \
+	  test $$status -eq 1 || exit 1; \
+	done
+
+# the spare flops' paths and clock skew in func and mbist at SS and FF, each corner in a session of its own, on
+# the parasitics of the changed top's sign-off run
+METAL_RUN ?= build/signoff/rte_top_metal
+
+.PHONY: metal-flop-timing
+
+metal-flop-timing: $(METAL_TOP)/rte_top.def
+	test -s $(METAL_RUN)/parasitics/SS.spef && test -s $(METAL_RUN)/parasitics/FF.spef
+	rm -f $(METAL_TOP)/flop_timing.txt
+	for mode in func mbist; do \
+	  for corner in slow fast; do \
+	    suffix=$$(test $$corner = slow && echo SS || echo FF); \
+	    DB=$(METAL_TOP)/rte_top.odb SPEF=$(METAL_RUN)/parasitics/$$suffix.spef SDC=constraints/rte_top/$$mode.sdc \
+	      CORNER=$$corner MAP=$(METAL_MAP) ENGINE_LIB=$(ENGINE_LIB) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
+	      $(call router,$(TOP_FLOW_DIR)/metal_flop_timing.tcl,$(METAL_TOP)/flop_timing_$${mode}_$$suffix.log) || exit 1; \
+	    grep "^flop" $(METAL_TOP)/flop_timing_$${mode}_$$suffix.log >> $(METAL_TOP)/flop_timing.txt; \
+	  done; \
+	done
+	cat $(METAL_TOP)/flop_timing.txt
