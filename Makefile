@@ -332,7 +332,7 @@ signoff:
 
 # MBIST result per macro, from the whole sign-off run of the top: its bench on the RTL and its simulation of the
 # routed netlist, each with the march on every macro and with one macro's fault
-MBIST_RUN := build/signoff/rte_top
+MBIST_RUN := build/signoff/rte_top_metal
 MBIST_FAULT_LOG = $(wildcard $(MBIST_RUN)/$1/run.test=mbist_fault,*$2.log)
 
 mbist-table:
@@ -355,15 +355,16 @@ check-mbist-table-fault:
 include flow/metal.mk
 
 # power by kind, unit and cell class, and each macro's enable duty, from the whole sign-off runs of both levels
-POWER_RUN := build/signoff
+POWER_ENGINE_RUN := build/signoff/rte_engine
+POWER_TOP_RUN := build/signoff/rte_top_metal
 
 .PHONY: power-breakdown check-power-breakdown-fault
 
 power-breakdown:
 	mkdir -p build/closure
-	python3 flow/power_breakdown.py --level engine --limits signoff/rte_engine.limits.toml $(POWER_RUN)/rte_engine \
+	python3 flow/power_breakdown.py --level engine --limits signoff/rte_engine.limits.toml $(POWER_ENGINE_RUN) \
 	  > build/closure/power_breakdown_engine.rst
-	python3 flow/power_breakdown.py --level top --partition $(POWER_RUN)/rte_engine $(POWER_RUN)/rte_top \
+	python3 flow/power_breakdown.py --level top --partition $(POWER_ENGINE_RUN) $(POWER_TOP_RUN) \
 	  > build/closure/power_breakdown_top.rst
 	grep -c "list-table" build/closure/power_breakdown_engine.rst build/closure/power_breakdown_top.rst
 

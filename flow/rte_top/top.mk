@@ -212,7 +212,7 @@ doc/rte_top_layout.png: $(TOP_BUILD)/final/rte_top.def $(TOP_FLOW_DIR)/picture_r
 
 # setup and hold across both levels in every mode at SS and FF, from the final netlist and the parasitics of
 # each level's sign-off run, whose extraction the partition's own views do not share
-FLAT_TOP_RUN ?= build/signoff/rte_top
+FLAT_TOP_RUN ?= build/signoff/rte_top_metal
 FLAT_ENGINE_RUN ?= build/signoff/rte_engine
 FLAT_INPUTS := $(foreach run,$(FLAT_TOP_RUN) $(FLAT_ENGINE_RUN),$(run)/layout/final.v $(run)/parasitics/SS.spef \
   $(run)/parasitics/FF.spef)
