@@ -38,7 +38,7 @@ METAL_TOP_CHANGES ?= eco/release_1_6/changes.eco
 metal-top: $(METAL_TOP)/rte_top.gds
 
 $(eval $(call content,$(METAL)/stamps/top.sha256,$(TOP_BUILD)/final/rte_top.odb $(METAL_TOP_CHANGES) \
-  flow/metal_eco.tcl $(TOP_FLOW_DIR)/write_spef.tcl))
+  flow/metal_eco.tcl $(TOP_FLOW_DIR)/write_spef.tcl flow/rerouted_nets.py))
 
 $(METAL_TOP)/rte_top.def: $(METAL)/stamps/top.sha256
 	test -n "$(METAL_TOP_CHANGES)" || { echo "metal-top: no change list, give METAL_TOP_CHANGES"; exit 1; }
@@ -46,6 +46,8 @@ $(METAL_TOP)/rte_top.def: $(METAL)/stamps/top.sha256
 	  $(TOP_FLOW_DIR)/write_spef.tcl)
 	$(call top_reports,$(METAL_TOP)/change,$(METAL_TOP)/change/stage.odb,$(METAL_TOP)/change/stage.spef)
 	for suffix in odb v spef; do cp $(METAL_TOP)/change/stage.$$suffix $(METAL_TOP)/rte_top.$$suffix; done
+	python3 flow/rerouted_nets.py $(TOP_BUILD)/final/rte_top.def $(METAL_TOP)/change/stage.def > $(METAL_TOP)/rerouted.txt
+	tail -1 $(METAL_TOP)/rerouted.txt
 	cp $(METAL_TOP)/change/stage.def $@
 
 $(eval $(call content,$(METAL)/stamps/top_gds.sha256,$(METAL_TOP)/rte_top.def $(ENGINE_GDS)))
