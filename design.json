@@ -58,9 +58,9 @@
       "+test=backpressure",
       "+test=errors",
       "+test=long",
-      "+test=mbist",
+      "+test=mbist,mbist_done",
       "+test=mbist_fault +sram_fault=rte_tb.dut.u_engine2.u_c.u_macro",
-      "+test=mbist_busy",
+      "+test=mbist_busy,pool_single",
       "+test=reset",
       "+test=random +seed=1 +seeds=2"
     ]

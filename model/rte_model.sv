@@ -2,6 +2,12 @@ package rte_model_pkg;
 
   import rte_pkg::*;
 
+  // identifier from the interface document, revision from the package
+  localparam logic [31:0] EXPECTED_ID = {24'h52_5445, REVISION};
+
+  // Bit 20 of MBIST_RESULT, DONE, is new in release 1.6 (revision 0x04). A completed run sets it until the next reset.
+  localparam logic [31:0] MBIST_RESULT_DONE = (REVISION >= 8'h04) ? 32'h0010_0000 : 32'h0000_0000;
+
   typedef enum int {
     TRANSFER_PENDING,
     TRANSFER_OPEN,
@@ -108,7 +114,8 @@ package rte_model_pkg;
 
     // configuration registers
     logic [31:0] scratch;
-    logic [31:0] mbist_result;
+    logic [19:0] mbist_result;
+    bit mbist_done;
     logic [19:0] mbist_flags;
 
     // error counter leave cycles and clear windows
@@ -182,6 +189,7 @@ package rte_model_pkg;
       message_transfer = -1;
       scratch = '0;
       mbist_result = '0;
+      mbist_done = 0;
       for (int counter = 0; counter < 2; counter++) begin
         counter_leaves[counter].delete();
         clear_accepted[counter].delete();
@@ -449,7 +457,7 @@ package rte_model_pkg;
           if (write)
             response.status = CONFIG_BAD_ADDRESS;
           else
-            response.data = ID_VALUE;
+            response.data = EXPECTED_ID;
         end
         REG_SCRATCH: begin
           if (write)
@@ -479,7 +487,7 @@ package rte_model_pkg;
           if (write)
             response.status = CONFIG_BAD_ADDRESS;
           else
-            response.data = mbist_result;
+            response.data = result_register();
         end
         default: response.status = CONFIG_BAD_ADDRESS;
       endcase
@@ -503,8 +511,13 @@ package rte_model_pkg;
       end else begin
         response.status = (mbist_flags != 0) ? MBIST_FAILED : CONFIG_OK;
         response.data = 32'(mbist_flags);
-        mbist_result = 32'(mbist_flags);
+        mbist_result = mbist_flags;
+        mbist_done = 1;
       end
+    endfunction
+
+    function logic [31:0] result_register();
+      return 32'(mbist_result) | (mbist_done ? MBIST_RESULT_DONE : 32'h0000_0000);
     endfunction
 
     // acknowledgment port

@@ -46,6 +46,7 @@ module rte_tb;
 
   // run settings
   string test_name;
+  bit test_more;
   int seed;
   bit trace;
   real period_ns;
@@ -132,6 +133,7 @@ module rte_tb;
   bit engine_extent_seen[int];
   int backlog_lowest;
   int offer_idle_cycles;
+  bit pool_pairs[EXTENT_PAIRS];
 
   // error counters, 0 for CTS_ERRORS and 1 for ACK_ERRORS
   longint counted_errors[2];
@@ -710,7 +712,8 @@ module rte_tb;
     model.final_check();
     $display("%s: %0d cycles, %0d descriptors, %0d completions, %0d acknowledgments", test_name, cycle, model.descriptors,
              model.completions, sent_acks.size());
-    finish_now();
+    if (!test_more)
+      finish_now();
   endtask
 
   // background traffic
@@ -730,7 +733,7 @@ module rte_tb;
 
   task automatic test_workload();
     set_transmit(2, 16, 0, 0, 0);
-    watchdog = 20000;
+    watchdog = cycle + 20000;
     desc_window_start = cycle + 600;
     desc_window_end = desc_window_start + 3000;
     traffic(desc_window_end + 50, 12, 12, 0, 1);
@@ -829,7 +832,7 @@ module rte_tb;
 
   task automatic test_alternate();
     int wrap_contexts[3];
-    watchdog = 12000;
+    watchdog = cycle + 12000;
 
     // latency first, while the block is idle
     latency_rounds();
@@ -861,7 +864,7 @@ module rte_tb;
     logic [31:0] value;
     rte_message message;
     int tag;
-    watchdog = 20000;
+    watchdog = cycle + 20000;
     set_receivers(READY_ALWAYS, 100, READY_RANDOM, 60);
     send_config(KIND_CONFIG_READ, REG_ID, 0);
     send_config(KIND_CONFIG_WRITE, REG_ID, 32'h1234_5678);
@@ -905,7 +908,7 @@ module rte_tb;
   endtask
 
   task automatic test_backpressure();
-    watchdog = 30000;
+    watchdog = cycle + 30000;
     set_transmit(1, 60, 30, 0, 0);
     cts_gap_percent = 30;
     set_receivers(READY_RANDOM, 50, READY_RANDOM, 40);
@@ -1086,7 +1089,7 @@ module rte_tb;
     int other;
     int spare;
     logic [7:0] generation;
-    watchdog = 40000;
+    watchdog = cycle + 40000;
     set_transmit(2, 10, 0, 0, 0);
 
     // stale acknowledgment on a free context
@@ -1391,7 +1394,7 @@ module rte_tb;
     int older;
     int tail_index;
     int older_index;
-    watchdog = 60000;
+    watchdog = cycle + 60000;
     set_transmit(2, 12, 0, 0, 0);
 
     // 512 extents
@@ -1485,7 +1488,7 @@ module rte_tb;
     int count;
     ack_t old;
     logic [7:0] generation;
-    watchdog = 45000;
+    watchdog = cycle + 45000;
     set_transmit(2, 12, 0, 0, 0);
 
     run_mbist(21000);
@@ -1567,7 +1570,7 @@ module rte_tb;
   task automatic test_mbist_fault();
     string path;
     int flag;
-    watchdog = 30000;
+    watchdog = cycle + 30000;
     if (!$value$plusargs("sram_fault=%s", path))
       path = "";
     flag = fault_flag(path);
@@ -1577,11 +1580,119 @@ module rte_tb;
     end
     $display("mbist_fault: macro %s, flag %0d", path, flag);
     model.mbist_flags = 20'h1 << flag;
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
     run_mbist(21000);
     if (model.mbist_count != 1)
       fail("the memory test did not answer");
     send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
     send_config(KIND_CONFIG_READ, REG_ID, 0);
+    finish_run();
+  endtask
+
+  // a start refused while a transfer of the engine waits for its held acknowledgments, with a read of MBIST_RESULT
+  // behind it
+  task automatic refused_start(int engine, logic [31:0] expected, string when);
+    int tag;
+    int starts;
+    int responses;
+    int waited;
+    hold_all_acks = 1;
+    send_random_transfer(engine, 6, 3, tag);
+    wait_cycles(80);
+    if (tag < 0 || model.open_transfers(engine) == 0 || held_acks.size() == 0) begin
+      fail($sformatf("mbist_done: no transfer of engine %0d is open for the start %s", engine, when));
+      finish_now();
+    end
+    starts = mbist_starts;
+    responses = config_responses;
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h0000_0001);
+    send_config(KIND_CONFIG_READ, REG_MBIST_RESULT, 0);
+    waited = 0;
+    while (config_responses < responses + 2 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mbist_starts != starts + 1 || config_responses < responses + 2)
+      fail($sformatf("mbist_done: the start %s or the read behind it was not answered within 400 cycles", when));
+    else if (mbist_status != MBIST_REFUSED || mbist_data != 0 || config_data != expected)
+      fail($sformatf("mbist_done: start %s answered status %02h data %08h and MBIST_RESULT read %08h, expected %02h, 0 and %08h",
+                     when, mbist_status, mbist_data, config_data, MBIST_REFUSED, expected));
+    hold_all_acks = 0;
+    void'(release_acks(-1, -1, -1));
+    wait_quiet(2000);
+  endtask
+
+  task automatic completed_run(logic [19:0] flags, string when);
+    logic [31:0] expected;
+    int starts;
+    int responses;
+    expected = 32'(flags) | MBIST_RESULT_DONE;
+    starts = mbist_starts;
+    responses = config_responses;
+    run_mbist(21000);
+    if (mbist_starts != starts + 1 || model.mbist_waiting || config_responses != responses + 2)
+      fail($sformatf("mbist_done: the run %s or the read behind it did not answer", when));
+    else if (mbist_status != ((flags != 0) ? MBIST_FAILED : CONFIG_OK) || mbist_data != 32'(flags) || config_data != expected)
+      fail($sformatf("mbist_done: run %s answered status %02h data %08h and MBIST_RESULT read %08h, expected data %08h and %08h",
+                     when, mbist_status, mbist_data, config_data, 32'(flags), expected));
+    expect_register(REG_MBIST_RESULT, expected, when);
+  endtask
+
+  // DONE of MBIST_RESULT from reset, across refused starts, completed runs and resets during and after a run. With
+  // +sram_fault every run fails with that macro's flag, and the refused starts use another engine.
+  task automatic test_mbist_done();
+    string path;
+    int flag;
+    int engine;
+    int starts;
+    int waited;
+    logic [19:0] flags;
+    watchdog = cycle + 40000;
+    set_transmit(2, 12, 0, 0, 0);
+    flags = '0;
+    engine = 0;
+    if ($value$plusargs("sram_fault=%s", path)) begin
+      flag = fault_flag(path);
+      if (flag < 0) begin
+        fail($sformatf("mbist_done: +sram_fault=%s names no macro", path));
+        finish_now();
+      end
+      flags = 20'h1 << flag;
+      engine = (flag / 5 + 1) % ENGINES;
+    end
+    model.mbist_flags = flags;
+    $display("mbist_done: revision %02h, DONE %08h, fail flags %05h", REVISION, MBIST_RESULT_DONE, flags);
+
+    // before any run
+    expect_register(REG_MBIST_RESULT, 0, "after reset");
+    refused_start(engine, 0, "refused before any run");
+    expect_register(REG_MBIST_RESULT, 0, "after a start refused before any run");
+
+    // a completed run, then a refusal
+    completed_run(flags, "on the idle block");
+    refused_start(engine, 32'(flags) | MBIST_RESULT_DONE, "refused after a completed run");
+    expect_register(REG_MBIST_RESULT, 32'(flags) | MBIST_RESULT_DONE, "after a start refused after a completed run");
+
+    // reset in the middle of a run
+    starts = mbist_starts;
+    send_config(KIND_CONFIG_WRITE, REG_MBIST_CONTROL, 32'h0000_0001);
+    waited = 0;
+    while (mbist_starts == starts && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(600);
+    if (mbist_starts == starts || !model.mbist_waiting)
+      fail("mbist_done: the run to be cut by a reset was not running 600 cycles after its start");
+    apply_reset(16);
+    wait_ready(20);
+    expect_register(REG_MBIST_RESULT, 0, "after a reset in the middle of a run");
+    completed_run(flags, "after the reset in the middle of a run");
+
+    // reset after a completed run
+    apply_reset(16);
+    wait_ready(20);
+    expect_register(REG_MBIST_RESULT, 0, "after a reset that followed a completed run");
     finish_run();
   endtask
 
@@ -1610,7 +1721,7 @@ module rte_tb;
     longint start;
     int tag;
     int count;
-    watchdog = 40000;
+    watchdog = cycle + 40000;
     set_transmit(2, 40, 10, 0, 0);
 
     // reset alone, with requests waiting for the first ready cycle
@@ -1838,7 +1949,7 @@ module rte_tb;
     int issued;
     int released;
     logic [31:0] result_before;
-    watchdog = 40000;
+    watchdog = cycle + 40000;
     set_transmit(2, 12, 0, 0, 0);
 
     // result register before any test
@@ -2015,12 +2126,131 @@ module rte_tb;
     finish_run();
   endtask
 
+  function int held_count(int tag);
+    ack_t held;
+    int count;
+    count = 0;
+    foreach (held_acks[i]) begin
+      held = held_acks[i];
+      if (held.tag == 8'(tag))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // waits until a tag has count extents held, or until no descriptor has left for 300 cycles
+  task automatic wait_held(int tag, int count);
+    longint seen;
+    int still;
+    still = 0;
+    seen = desc_count;
+    while (held_count(tag) < count && still < 300) begin
+      @(negedge clk);
+      still = (desc_count == seen) ? still + 1 : 0;
+      seen = desc_count;
+    end
+  endtask
+
+  // one-extent transfers on a range of contexts of the engine, every acknowledgment held
+  task automatic hold_lone(int engine, int first_context, int last_context);
+    ack_t held;
+    int tag;
+    hold_all_acks = 1;
+    for (int c = first_context; c <= last_context; c++)
+      send(random_transfer(c * ENGINES + engine, 1, 3));
+    for (int c = first_context; c <= last_context; c++) begin
+      tag = c * ENGINES + engine;
+      wait_held(tag, 1);
+      if (held_count(tag) != 1) begin
+        fail($sformatf("pool_single: no descriptor of the one-extent transfer of tag %02h left without acknowledgment", tag));
+      end else begin
+        held = held_acks[held_index(tag, 0)];
+        pool_pairs[held.slot[7:1]] = 1;
+      end
+    end
+  endtask
+
+  // with every slot free, all of up to 256 extents leave without acknowledgment, and 254 of a longer transfer
+  task automatic hold_long(int tag, int extents);
+    int expected;
+    expected = (extents > EXTENT_SLOTS) ? EXTENTS_WITHOUT_ACK : extents;
+    hold_all_acks = 1;
+    send(random_transfer(tag, extents, 3));
+    wait_held(tag, extents);
+    $display("pool_single: %0d of the %0d extents of tag %02h left without acknowledgment", held_count(tag), extents, tag);
+    if (held_count(tag) != expected)
+      fail($sformatf("pool_single: %0d of the %0d extents of tag %02h left without acknowledgment, expected %0d",
+                     held_count(tag), extents, tag, expected));
+  endtask
+
+  // every held acknowledgment returns, and every transfer of the engine completes
+  task automatic release_engine(int engine, int limit);
+    hold_all_acks = 0;
+    void'(release_acks(-1, -1, -1));
+    wait_quiet(limit);
+    for (int tag = engine; tag < 256; tag += ENGINES)
+      if (model.tag_current[tag] >= 0)
+        fail($sformatf("pool_single: the transfer of tag %02h did not complete after its acknowledgments", tag));
+  endtask
+
+  // Every slot pair of one engine is taken in turn by a one-extent transfer, whose odd slot stays unused, and the
+  // engine must then still send the descriptors of 256 extents of a transfer without acknowledgment, and of 254 of a
+  // longer one. The stimulus relies on the engine taking the lowest free pair for a transfer's first pair and the
+  // highest for its second, so that held fillers push the one-extent transfers up through the pairs. The interface
+  // leaves the choice of slots free, so the pairs reached are printed and not checked.
+  task automatic test_pool_single();
+    ack_t held;
+    int engine;
+    int filler;
+    int reached;
+    watchdog = cycle + 30000;
+    set_transmit(2, 12, 0, 0, 0);
+    if (!$value$plusargs("engine=%d", engine))
+      engine = 3;
+    filler = engine;
+    foreach (pool_pairs[p])
+      pool_pairs[p] = 0;
+
+    // the lowest pairs
+    hold_lone(engine, 0, CONTEXTS - 1);
+    release_engine(engine, 3000);
+
+    // a filler of 128 extents, then the pairs above it
+    hold_long(filler, 128);
+    hold_lone(engine, 1, CONTEXTS - 1);
+    release_engine(engine, 3000);
+
+    // A filler of 254 extents leaves one pair, which a one-extent transfer takes. Its second pair is then retired and
+    // taken by another.
+    hold_long(filler, 2 * EXTENT_PAIRS - 2);
+    hold_lone(engine, 1, 1);
+    if (held_index(filler, 2) >= 0) begin
+      held = held_acks[held_index(filler, 2)];
+      void'(release_acks(filler, -1, held.slot[7:1]));
+    end
+    wait_cycles(40);
+    hold_lone(engine, 2, 2);
+    release_engine(engine, 3000);
+
+    reached = 0;
+    foreach (pool_pairs[p])
+      reached += pool_pairs[p];
+    $display("pool_single: engine %0d, %0d of %0d slot pairs held by a one-extent transfer", engine, reached, EXTENT_PAIRS);
+
+    // the whole pool
+    hold_long(filler, EXTENT_SLOTS);
+    release_engine(engine, 3000);
+    hold_long(filler, MAX_EXTENTS);
+    release_engine(engine, 6000);
+    finish_run();
+  endtask
+
   // Engine 0 alone, one descriptor an extent, acknowledgments 4 cycles after their descriptors in order. The window
   // opens after 600 descriptors, when the pool has filled.
   task automatic test_engine_rate();
     int tag;
     longint window_cycles;
-    watchdog = 20000;
+    watchdog = cycle + 20000;
     set_transmit(4, 4, 0, 0, 0);
     ack_in_order = 1;
     window_cycles = 3000;
@@ -2305,7 +2535,7 @@ module rte_tb;
   task automatic test_xcheck();
     int tag;
     xcheck = 1;
-    watchdog = 2000;
+    watchdog = cycle + 2000;
     hold_all_acks = 1;
     send_random_transfer(0, 3, 3, tag);
     send_config(KIND_CONFIG_READ, REG_ID, 0);
@@ -2315,7 +2545,7 @@ module rte_tb;
     finish_now();
   endtask
 
-  task automatic run_test();
+  task automatic run_one();
     case (test_name)
       "workload": test_workload();
       "alternate": test_alternate();
@@ -2328,6 +2558,8 @@ module rte_tb;
       "reset": test_reset();
       "random": test_random();
       "mbist_busy": test_mbist_busy();
+      "mbist_done": test_mbist_done();
+      "pool_single": test_pool_single();
       "engine_rate": test_engine_rate();
       "xcheck": test_xcheck();
       default: begin
@@ -2335,6 +2567,36 @@ module rte_tb;
         finish_now();
       end
     endcase
+  endtask
+
+  // +test=A,B runs A and then, after a reset of 20 cycles, B, since sign-off takes at most 12 runs
+  task automatic run_test();
+    string names[$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        apply_reset(20);
+        wait_ready(20);
+        set_transmit(2, 20, 0, 0, 0);
+        set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+        cts_gap_percent = 0;
+        ack_in_order = 0;
+        hold_all_acks = 0;
+        hold_extent.delete();
+        foreach (tag_reserved[tag])
+          tag_reserved[tag] = 0;
+        model.mbist_flags = '0;
+      end
+      test_name = names[i];
+      test_more = i < names.size() - 1;
+      run_one();
+    end
   endtask
 
   initial begin
@@ -2411,6 +2673,7 @@ module rte_tb;
     alternate_engine = -1;
     watchdog = 60000;
     xcheck = 0;
+    test_more = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
