@@ -603,7 +603,14 @@ configuration of its own, the base's with the change's layout and a frozen table
 ``make metal-demo-top`` writes for its scratch change. A change list that would add, remove, resize or move a
 cell is refused before anything is edited (``make check-metal-fault``). Release 1.4 set revision 0x02 by such a
 change, two lines of changes and one line of the package (tag ``v1.4``). Release 1.5 is a new base, with
-revision 0x03 in its RTL, and has no metal-only change yet.
+revision 0x03 in its RTL. Release 1.6 is the routed top of release 1.5 with a metal-only change
+(``eco/release_1_6``), which sets revision 0x04 and adds ``DONE`` to ``MBIST_RESULT`` with a spare flop of group
+``n03`` (specification, Spare and revision cells). ``make check-equivalence-metal`` proves the changed netlist
+equal to the synthesis of the patched RTL. The partition is that of release 1.5.
+
+The flop of ``DONE`` is not scan-tested. Its scan pins stay on the group's tie, so no chain passes it, and the
+chains of release 1.5 keep their length and order. A stuck fault on the flop or its five gates is not seen by
+scan, and only a read of ``MBIST_RESULT`` after a memory BIST run shows it.
 
 Not checked
 -----------

@@ -162,7 +162,7 @@ response to the write that starts the memory BIST comes when the test ends.
    * - 0x00
      - ``ID``
      - read
-     - 0x52544503
+     - 0x52544504
      - block identifier, 0x525445 in bits 31 to 8 and the revision in bits 7 to 0
    * - 0x01
      - ``SCRATCH``
@@ -188,11 +188,19 @@ response to the write that starts the memory BIST comes when the test ends.
      - ``MBIST_RESULT``
      - read
      - 0
-     - bit ``5*k + m`` is the fail flag of macro *m* of engine *k* from the last completed run; a refused start leaves it unchanged
+     - bit ``5*k + m`` is the fail flag of macro *m* of engine *k* from the last completed run, and bit 20 is
+       ``DONE`` (release 1.6); a refused start leaves both unchanged
 
-The revision in the low byte of ``ID`` is 0x03 in release 1.5. It was 0x01 in release 1.3 and 0x02 in release
-1.4, which set it by a change of the metal layers alone, and a later change of the metal layers can set it again
-(see the integration notes, Metal-only changes), so software must compare bits 31 to 8 alone to find the block. A read returns the register in the response's data. A write to a register that can be written returns data 0
+``DONE`` reads 1 once a memory BIST run has completed since reset, and 0 from reset until then. It is set in
+the cycle in which the result register takes a run's flags, so a refused start leaves it as it leaves the flags.
+Software can therefore tell a pass of all 20 macros (flags 0, ``DONE`` 1) from a register that no run has written
+since reset (both 0). Bits 31 to 21 of ``MBIST_RESULT`` read 0. Releases 1.5 and earlier have no ``DONE`` bit,
+and bit 20 reads 0 there.
+
+The revision in the low byte of ``ID`` is 0x04 in release 1.6, set by a change of the metal layers alone. It was
+0x01 in release 1.3, 0x02 in release 1.4, which was also set by a change of the metal layers, and 0x03 in release
+1.5. A later change of the metal layers can set it again (see the integration notes, Metal-only changes), so
+software must compare bits 31 to 8 alone to find the block. A read returns the register in the response's data. A write to a register that can be written returns data 0
 and status ``OK``. A read or write of any other address, and a write to ``ID``, ``MBIST_RESULT`` or ``MBIST_CONTROL``
 with bit 0 clear, has no effect and returns status ``BAD_ADDRESS`` with data 0. Writes take effect in packet
 order, so a read that follows a write to the same register returns the written value. The error counters count
@@ -419,7 +427,7 @@ taken by the receiver or not; its transfer is cut either way.
 
 ``cts_ready`` and ``ack_ready`` rise within 8 cycles after the first edge that samples ``rst_n`` high. From then
 on the block behaves as after power-up, except for the generations: every context is free, every queue is empty,
-the registers hold their reset values, and ``MBIST_RESULT`` is 0. The memories keep their contents, which no
+the registers hold their reset values, and ``MBIST_RESULT`` is 0, ``DONE`` included. The memories keep their contents, which no
 operation relies on.
 
 A reset cuts every open transfer. No descriptor or completion of it follows the reset, and its late
@@ -455,7 +463,7 @@ close every open context, the test may run or be refused.
 The test writes and reads every word of all 20 macros with a March C- sequence on a solid and a checkerboard
 background, and checks the write mask of each engine's C macro. It takes fewer than 20,000 cycles from the edge
 at which ``ack_ready`` falls to the response. The response has status ``OK`` when no macro failed and
-``MBIST_FAILED`` otherwise, and its data holds the fail flags in the layout of ``MBIST_RESULT``, which takes the
-same value. The engines are then as after reset, but for the memories' contents, and the ports reopen.
+``MBIST_FAILED`` otherwise, and its data holds the fail flags in the layout of ``MBIST_RESULT``, with bit 20
+clear. ``MBIST_RESULT`` takes the same flags and sets ``DONE``. The engines are then as after reset, but for the memories' contents, and the ports reopen.
 
 While the test runs, ``desc_valid`` is 0 and no completion other than its own response leaves the block.

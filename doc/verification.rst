@@ -103,7 +103,8 @@ Runs
 ----
 
 Each run is one plusargs entry, ``+test=NAME`` with ``+seed=N`` where the run is random (default 1). ``random``
-also takes ``+seeds=N`` and then runs the N seeds from ``+seed`` on, one after another. Every run starts with a
+also takes ``+seeds=N`` and then runs the N seeds from ``+seed`` on, one after another. ``+test=A,B`` runs A, a
+reset of 20 cycles, then B in one simulation, since sign-off takes at most 12 runs of the bench. Every run starts with a
 reset of 20 cycles. ``+trace`` prints every flit, acknowledgment, descriptor and completion with its
 cycle. Every response to a start of the memory test is printed as
 ``MBIST response cycles N status SS data DDDDDDDD cpl_data WWWWWWWWWWWWWWWW``, where N counts the cycles from the
@@ -206,6 +207,21 @@ completion word follow in hexadecimal.
        ``u_b`` for macros 0 to 4)
      - status ``MBIST_FAILED`` with exactly the flag ``5*k + m``, in the response and in ``MBIST_RESULT``
      - MBIST per macro
+   * - ``mbist_done``
+     - A read of ``MBIST_RESULT`` after reset. A start refused while a transfer of engine 0 waits for its held
+       acknowledgments, with a read behind it. A completed test, then another refused start. A reset 600 cycles
+       into a test, then a completed test. A reset after it
+     - ``DONE`` (release 1.6, bit 20) reads 0 after each reset and after a refusal that no completed test came
+       before, and 1 with the test's flags after a completed test and after a refusal that follows one
+     - ``MBIST_RESULT.DONE``
+   * - ``pool_single``
+     - The partition unit bench's case of the same name at the top's ports, on engine 3 (``+engine=N``): one-extent
+       transfers on 64 contexts, fillers of 128 and 254 extents with one-extent transfers behind them, then
+       transfers of 256 and of 512 extents, every acknowledgment held and then returned
+     - each one-extent transfer issues its descriptor without acknowledgment and completes, the fillers and the
+       256-extent transfer issue every extent without acknowledgment, the 512-extent one exactly 254. The slot
+       pairs that the one-extent transfers reached are printed and not checked
+     - extent pool, an odd half retired with its first pair
    * - ``reset``
      - A reset alone, with a read and a stale acknowledgment offered for the first ready cycle. Five resets in
        mid-message during traffic, one with ``desc_ready`` and ``cpl_ready`` held at 0 and one of exactly 16
@@ -263,8 +279,14 @@ passes one completion a cycle, so the 131,070 errors that saturate both counters
 
 The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. It sends no
 acknowledgment, because the generation registers hold unknown data until their first open. The sign-off entries
-are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.u_macro`` (flag 12) and
-``random`` with ``+seed=1 +seeds=2``, which runs seeds 1 and 2.
+are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.u_macro`` (flag 12),
+``random`` with ``+seed=1 +seeds=2``, which runs seeds 1 and 2, and the pairs ``mbist,mbist_done`` and
+``mbist_busy,pool_single``.
+
+The model expects ``DONE`` where the package's revision is 0x04 or later, so the same bench runs on the RTL of
+release 1.5, where bit 20 reads 0, and on that of release 1.6 (``make metal-rtl``), which sign-off of the
+released top reads. The revision in ``ID`` also comes from the package, and only its upper 24 bits come from the
+interface document.
 
 Figures
 -------
@@ -330,8 +352,14 @@ Not checked
   coverage and mutants, the unit bench and the equivalence of each netlist with its own RTL cover them.
 * No run changes ``test_mode`` or ``scan_en`` near a clock edge. The specification gives the rule that keeps a
   macro clock pulse whole (review finding G2).
-* The unit bench's ``pool_single`` run, which kills the pool mutant that the bench leaves alive, is not one of
-  sign-off's runs, so sign-off still counts that mutant as a survivor.
+* ``pool_single`` reaches pair 96, where the pool mutant of release 1.5 sits, only because the engine takes the
+  lowest free pair for a transfer. The interface leaves that choice free, so under another policy the run would
+  still pass and no longer reach every pair.
+* A ``DONE`` that is set at the start of a test rather than at its end looks the same at the ports, since a read
+  behind a start is answered after the test. The refusals of the sign-off entries see flags of 0 alone, and a
+  refusal with flags set is checked only with ``+sram_fault`` on ``mbist_done``, which no sign-off entry runs.
+* The flop of ``DONE`` is a spare flop with its scan pins on the tie, so it is in no chain and the scan shift
+  simulation does not reach it.
 
 Surviving mutants
 -----------------

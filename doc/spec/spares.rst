@@ -123,7 +123,9 @@ synthesis through layout. After global placement the 16 cells are fixed side by 
 region, beside the configuration unit's registers, with the two ties of each bit next to each other. A
 metal-only change sets bit *K* to the other value by moving the loads of its net to the other tie's output. Release
 1.3 had revision 0x01 and release 1.4 set 0x02 by such a change. Release 1.5 changes every layer, so its
-revision, 0x03, is set in the package and the base's revision cells.
+revision, 0x03, is set in the package and the base's revision cells. Release 1.6 sets 0x04 on the base of
+release 1.5 by a metal-only change, which moves the loads of bits 0 and 1 to their tie-low cells and those of
+bit 2 to its tie-high cell.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -141,3 +143,48 @@ on any difference. Extraction, the reports of every mode and the GDS follow as f
 The change is also made in the RTL, as a patch that the build applies to a copy of the sources. Equivalence
 compares the changed netlist with the synthesis of the patched copy, and the sign-off of the changed level holds
 a frozen table whose start is the base's routed DEF, with the base layers, the pin shapes and the outline kept.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 changes the metal and via layers of ``rte_top`` alone, on the routed top of release 1.5, and keeps
+``rte_engine`` as released in 1.5. Its change list, RTL patch and register map stand in ``eco/release_1_6``.
+Besides the revision, the change adds ``DONE``, bit 20 of ``MBIST_RESULT`` (interface, Registers), from spare
+group ``n03``, which stands among the configuration unit's registers.
+
+.. list-table:: Cells and nets of the change
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``spare_n03_inv_0``
+     - the reset, on the output of ``load_slew21873``, the buffer that drives the result register's reset terms
+     - ``eco_done_reset_n``, the inverted reset
+   * - ``spare_n03_sdff_0``
+     - clock ``clknet_leaf_25_clk``, data ``eco_done_d``, scan pins on the group's tie
+     - ``eco_done`` on ``QN``, the bit
+   * - ``spare_n03_inv_1``
+     - ``eco_done``
+     - ``eco_done_n``
+   * - ``spare_n03_nand2_0``
+     - ``eco_done_n``, and the inverted load-or-reset of the result register (output of ``_20475_``)
+     - ``eco_done_next_or``, the bit or the load
+   * - ``spare_n03_nand2_1``
+     - ``eco_done_next_or``, ``eco_done_reset_n``
+     - ``eco_done_d``
+   * - ``spare_n03_oai21_0``
+     - ``A1`` the select of bit 19's result term (output of ``_20005_``, low only when a read of ``MBIST_RESULT``
+       is answered), ``A2`` ``eco_done_n``, ``B`` the inverted read value of bit 20 (output of ``_20075_``)
+     - ``eco_response_20``, the data pin of ``u_config.response[20]``, in place of the inverter ``_20076_``
+
+The flop holds the complement of the bit, and ``QN`` gives ``(DONE | load) & ~reset`` after each edge, a
+synchronous reset to 0 as the design's own registers have. The load is the result register's load, so ``DONE``
+is set exactly when the flags are taken. Its clock is the leaf net of the register tree that clocks the finish
+register ``u_config.mbist_finished``. No clock gate drives that net, and the flop's arrival lies within 5 ps of
+the registers that launch into it and capture from it. The flop is not scan-tested, since its scan pins stay on
+the tie. The chains keep their length and balance. The RTL patch adds the register
+``u_config.mbist_result_done`` to ``rte_config`` and moves ``REVISION`` to 0x04, and the register map names the
+spare flop after the register in the netlist that the equivalence check compares with the synthesis of the
+patched RTL.
+
