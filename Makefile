@@ -338,8 +338,8 @@ MBIST_FAULT_LOG = $(wildcard $(MBIST_RUN)/$1/run.test=mbist_fault,*$2.log)
 mbist-table:
 	mkdir -p build/closure
 	python3 flow/mbist_table.py --out build/closure/mbist_table.rst \
-	  --run rtl=$(MBIST_RUN)/bench/run.test=mbist.log \
-	  --run gate=$(MBIST_RUN)/gatesim/final/run.test=mbist.seed1.log \
+	  --run rtl=$(MBIST_RUN)/bench/run.test=mbist,mbist_done.log \
+	  --run gate=$(MBIST_RUN)/gatesim/final/run.test=mbist,mbist_done.seed1.log \
 	  --run rtl_fault=$(call MBIST_FAULT_LOG,bench,) \
 	  --run gate_fault=$(call MBIST_FAULT_LOG,gatesim/final,.seed1)
 
