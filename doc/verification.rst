@@ -365,12 +365,13 @@ Surviving mutants
 -----------------
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
-same bench judged at ``u_engine0``. The mutants below survived every run of their level in the whole sign-off
-runs of release 1.5 (26 of 30 caught at the top, 29 of 30 in the partition, 20 of 20 control mutants at each),
-most of them because they change nothing that the interface document defines at the ports. They stay in the
-draw and count against its bar. The two mutants that took one pair from the pool, which survived before the
-interface gave the pool's capacity, now fail ``mbist_busy`` at both levels. The pool mutant of release 1.5 is
-caught by the partition's unit bench, which the locked bench can take over once it is changed again.
+same bench judged at ``u_engine0``. The released top of release 1.6 draws from the patched RTL. The mutants
+below survived every run of their level in the whole sign-off runs of release 1.6 (27 of 30 caught at the top, 29
+of 30 in the partition, 20 of 20 control mutants at each), because they change nothing that the interface
+document defines at the ports. They stay in the draw and count against its bar. The two mutants that took one
+pair from the pool, which survived before the interface gave the pool's capacity, fail ``mbist_busy`` at both
+levels. The pool mutant that survived in release 1.5 now fails ``pool_single``. No mutant of the draw falls in the
+logic of ``DONE``. A copy that sets it on a refused start and one without its reset both fail ``mbist_done``.
 
 .. list-table::
    :header-rows: 1
@@ -391,16 +392,10 @@ caught by the partition's unit bench, which the locked bench can take over once 
        ``2'b11`` long before the engines leave reset. The table writer writes E0 with a full mask, so every write is
        unchanged.
    * - top
-     - ``rte_config.sv`` line 202, ``start`` stuck at 1 in the load of ``start_tag``
+     - ``rte_config.sv`` line 202 (203 in the patched RTL), ``start`` stuck at 1 in the load of ``start_tag``
      - The tag of the memory test response then loads at every executed packet. No packet executes between a start
        and its response, so the response still carries the tag of the start.
    * - engine
      - ``rte_sram_64x64.sv`` line 36, the select of the write mask of B inverted
      - In operation the collar's mask is ``2'b11`` like the functional one. In the memory test B is written only in
        elements with the mask ``2'b11``, because the two mask elements apply to C alone.
-   * - top
-     - ``rte_extent_pool.sv`` line 111, ``written[p] && odd_unused`` stuck at 0 for pair 96 in ``u_engine3``
-     - A pair taken for a transfer whose first pair holds one extent then never sets its odd flag, so the pair
-       never returns to the pool. The bench never gives pair 96 to such a transfer. The unit bench's
-       ``pool_single`` run gives every pair to one-extent transfers and then fills the pool, and fails on this
-       mutant at the ports (the transfer on the pair never completes) and by the pool's own assertion.
