@@ -18,7 +18,7 @@ written in a session that loads its corner alone, from constraints without drivi
 own drivers time the inputs. The constraints of each mode are written by the timer after it has read the mode's
 constraints on the final database, so that every budget is a number and no file outside the views is sourced.
 
-.. list-table:: Views of ``make handoff`` on the databases of commit 4b5df7c
+.. list-table:: Views of ``make handoff``
    :header-rows: 1
 
    * - View
@@ -52,6 +52,56 @@ constraints on the final database, so that every budget is a number and no file 
 
 The kit has one set of extraction rules, so there is one SPEF for each level and every corner uses it. The
 file ``source.txt`` of each folder names the database and the commit that the views were written from.
+
+The views of release 1.6 were written by ``make handoff`` within the closure run on commit 69c0293, from that run's
+databases: the partition of release 1.5 and the routed top with release 1.6's metal-only change. Their SHA-256
+checksums follow, as ``build/handoff/manifest.sha256`` lists them (``source.txt`` aside, which holds the commit).
+
+.. list-table:: Checksums of the hand-off views of release 1.6
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``rte_engine/rte_engine.gds``
+     - ``1bf4819edd5e5162f2d2077dbee29806b24ce82f002b5da517493c1a6f44b15b``
+   * - ``rte_engine/rte_engine.lef``
+     - ``33ca9711e0b4308578f17a28dfd6cf000d19aa55f129b516440f03b4ff97a8ce``
+   * - ``rte_engine/rte_engine.spef``
+     - ``1cc8fc295f50ada54af2a59319cf169db4c77e092846dba40ba669a0c77a4fd3``
+   * - ``rte_engine/rte_engine.v``
+     - ``c70068378cb18cb55622f043f7fa80e1a0127a9ffc20a697061cfb48bd4f40ba``
+   * - ``rte_engine/rte_engine_ff.lib``
+     - ``5c75df2761fc99cbece914ed3cfa8723e1a20b666f7a0fab4e7739372120bde1``
+   * - ``rte_engine/rte_engine_func.sdc``
+     - ``73a2db94f5169fd2f9715cb39810af9a4c53a18589aa2d2977c3b600641a289d``
+   * - ``rte_engine/rte_engine_mbist.sdc``
+     - ``86cddc72dabbff2f8e385bcbb872292b8fd244a2f2160452342e9718732c228f``
+   * - ``rte_engine/rte_engine_shift.sdc``
+     - ``56c5e01c6537de09fceaa9fe948a36802f604ee018210eef09a9ed5da6b0519c``
+   * - ``rte_engine/rte_engine_ss.lib``
+     - ``124f8436407433a7cffcf0961adef83a509a2f74442dda85e14ad109b07c0a53``
+   * - ``rte_engine/rte_engine_tt.lib``
+     - ``6c7ca09f421e87077537a8f6d0a1c3ef48d8bc1c22042757f858a03e0dabf709``
+   * - ``rte_top/rte_top.gds``
+     - ``ddb11223d2693f7541737cde4a80af5d086b84d6c83c0efa7af0efec7f2bcb86``
+   * - ``rte_top/rte_top.lef``
+     - ``d03622e81fba9248d28091c3aca3015ff5643b678a38e6f0fa97624a0f88ec88``
+   * - ``rte_top/rte_top.spef``
+     - ``c01fb8555d8c0c810ad7f51bdaaf9f328868790a99eaa92567bc7991221033b8``
+   * - ``rte_top/rte_top.v``
+     - ``50cea3e0741b0ecfaf58def315305cb0b0483da6fc85f51b6c46e4744a9372b6``
+   * - ``rte_top/rte_top_ff.lib``
+     - ``493b75e523aedef9b1b828b0ed7edbb2e0878a467836c7d7940b44e546ab9bcb``
+   * - ``rte_top/rte_top_func.sdc``
+     - ``f45bd68e9059f80dae779944200ec82cc72f9a7d4f02f60b12a5fc83cdfadbc7``
+   * - ``rte_top/rte_top_mbist.sdc``
+     - ``8a41646ad8e50f053ef268647170dbcaf3f7d310ecd37735fd0edc09f806e943``
+   * - ``rte_top/rte_top_shift.sdc``
+     - ``3c35c06de05721a17128fa7b478484c51b7951b448ab510beab5f8e1d6e90782``
+   * - ``rte_top/rte_top_ss.lib``
+     - ``988fbb3809f5be9a6daf2e3a0995c80abafe72593e68d6e0c5ddb96ebbef5489``
+   * - ``rte_top/rte_top_tt.lib``
+     - ``c3711673d0c90d3198aa7ae4eb3955365ff97da1acf9a9d2316209ad48649f42``
 
 Outline and pins
 ----------------
@@ -168,9 +218,9 @@ Clock and reset
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
-timing view states. In the whole sign-off of ``rte_top`` in the closure run on commit 4b5df7c that mean arrival
-is 377.0 ps after the pin at SS, 284.2 ps at TT and 231.2 ps at FF, and the skew that sign-off reports at the
-port registers is 5.5 ps.
+timing view states. In the whole sign-off of the released top in the closure run on commit 69c0293 that mean
+arrival is 403.2 ps after the pin at SS, 304.6 ps at TT and 248.0 ps at FF, and the skew that sign-off reports at
+the port registers is 6.7 ps.
 
 ``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
 clocked by ``clk``, within the input budget of 625 ps, and must be held low for at least 16 cycles. The
@@ -346,7 +396,9 @@ derivation is in the specification (Bowenite-RTE specification, Constraints). Ev
 ``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
 extracted parasitics of both levels' sign-off runs, against the mean clock arrival at that placement's own
 registers (``runs/port_budgets.rst``). In the closure run of release 1.5 (commit 8fe40e1) all 192 lines pass,
-every one with at least +71.9 ps of setup and +37.5 ps of hold. The table gives the worst margin of each group
+every one with at least +71.9 ps of setup and +37.5 ps of hold. In that of release 1.6 (commit 69c0293), on the
+changed top, all 192 pass again with at least +71.9 ps and +37.3 ps, and no line's margin moves by more than
+1.1 ps. The table gives the worst margin of each group
 in ``func``.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)

@@ -86,3 +86,5 @@ engine_1_5_working,2026-12-24,rte_engine,whole sign-off (working build of 43e9a0
 top_1_5_working,2026-12-24,rte_top,whole sign-off (working build of 43e9a0a),58.8,0,16.7,,0,4893.1,30965
 closure_1_5_first,2026-12-24,both,make signoff from an empty build (commit 9fa530e; power breakdown fault item failed on its log name),58.8,0,16.7,,0,4893.1,30965
 closure_1_5,2026-12-24,both,make signoff with the release bars from an empty build (commit 8fe40e1; 20 of 20 items),58.8,0,16.7,,0,4893.1,30965
+metal_1_6_working,2026-12-24,rte_top,metal-only change and whole sign-off of the changed top (working build of 08c7000; record rows missing then recorded),57.5,0,16.7,,0,4893.1,30965
+closure_1_6,2026-12-24,both,make signoff with the release bars from an empty build: 1.5 base then 1.6 metal-only change (commit 69c0293; 25 of 25 items),57.5,0,16.7,,0,4893.1,30965
