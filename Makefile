@@ -10,6 +10,7 @@ endef
 include tools/tools.mk
 -include formal/model.mk
 -include flow/rte_top/top.mk
+-include flow/period.mk
 include ci.mk
 include flow/handoff.mk
 

@@ -234,6 +234,8 @@ model returns the old word inverted, so that logic which relies on it fails its 
 
 .. include:: spec/implementation.rst
 
+.. include:: spec/speed_grade.rst
+
 .. include:: spec/floorplan_top.rst
 
 .. include:: spec/spares.rst
