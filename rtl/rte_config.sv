@@ -97,6 +97,7 @@ module rte_config
   logic [15:0] cts_errors;
   logic [15:0] ack_errors;
   logic [BIST_FLAGS-1:0] mbist_result;
+  logic mbist_result_done;
   logic write_scratch;
   logic clear_cts_errors;
   logic clear_ack_errors;
@@ -155,7 +156,7 @@ module rte_config
         REG_CTS_ERRORS: read_data = {16'h0000, cts_errors};
         REG_ACK_ERRORS: read_data = {16'h0000, ack_errors};
         REG_MBIST_CONTROL: read_data = '0;
-        REG_MBIST_RESULT: read_data = {{(SLOT_BITS - BIST_FLAGS){1'b0}}, mbist_result};
+        REG_MBIST_RESULT: read_data = {{(SLOT_BITS - BIST_FLAGS - 1){1'b0}}, mbist_result_done, mbist_result};
         default: status = CONFIG_BAD_ADDRESS;
       endcase
     end else if (is_write) begin
@@ -219,6 +220,16 @@ module rte_config
       mbist_result <= '0;
     end else if (finish && !mbist_refused_held) begin
       mbist_result <= mbist_flags_held;
+    end
+  end
+
+  // done flag, set in the cycle in which the result register takes a run's flags, so that a refused start leaves
+  // it unchanged as it leaves the flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mbist_result_done <= 1'b0;
+    end else if (finish && !mbist_refused_held) begin
+      mbist_result_done <= 1'b1;
     end
   end
 

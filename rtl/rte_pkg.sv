@@ -66,7 +66,7 @@ package rte_pkg;
   localparam logic [7:0] REG_MBIST_CONTROL = 8'h04;
   localparam logic [7:0] REG_MBIST_RESULT = 8'h05;
   localparam logic [23:0] ID_BASE = 24'h52_5445;
-  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [7:0] REVISION = 8'h05;
   localparam logic [31:0] ID_VALUE = {ID_BASE, REVISION};
 
   // descriptor fields
