@@ -40,6 +40,10 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top -ignore_assertions {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# port budgets count from the registers' mean clock arrival, so the tree costs port paths nothing; with the
+# estimated tree the partition's north outputs alone set a period of 1,269 ps and relaxed every other path
+set_layout_estimate -figures {latency 0}
+
 synthesize -tradeoff 3 -stages $out/stages
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt

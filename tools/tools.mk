@@ -1,6 +1,6 @@
 # synthesis: gatesyn, layout: laypnr through the ORFS make flow, simulation: poppy, equivalence: eqcheck
 NUM_CORES := 8
-CLOCK_PERIOD_PS := 1250
+CLOCK_PERIOD_PS := 1111
 export NUM_CORES
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
