@@ -1,5 +1,5 @@
 # port budgets of the partition, from the top floorplan: every interface between the top and an engine is
-# registered at both ends; the split of the 1.25 ns period between the top and the partition follows the top's
+# registered at both ends; the split of the 1.111 ns period between the top and the partition follows the top's
 # paths to and from each edge, and the setup uncertainty is charged on both sides (the derivation is in the
 # implementation section of the specification)
 
@@ -13,18 +13,18 @@ output_ns = [0.0, 2.5]
 # every port in func and mbist; the top's spine buffers drive the inputs and load the outputs
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# scan outputs pass through the top to its pins with no register between, so they keep only 250 ps of the
-# 625 ps that the top's output budget leaves
+# scan outputs pass through the top to its pins with no register between, so they keep only 201 ps of the
+# 486 ps that the top's output budget leaves
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 1.0]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.91]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -33,8 +33,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.925]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.845]
+output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

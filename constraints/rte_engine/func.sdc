@@ -1,5 +1,5 @@
 # clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -32,35 +32,35 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # flits and acknowledgments, south edge: the top broadcasts them from its ingress registers in the south strip
-# to both columns, so it keeps 875 ps
-set_input_delay {*}$outside -max 875 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
+# to both columns, so it keeps 735 ps
+set_input_delay {*}$outside -max 735 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
 
 # descriptors and completions, north edge: the top's merge logic lies ahead of its registers, so it keeps
-# 900 ps; each output changes no earlier than 35 ps after the mean arrival, for the top's later capture clocks
-set_output_delay {*}$outside -max 900 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
+# 820 ps; each output changes no earlier than 35 ps after the mean arrival, for the top's later capture clocks
+set_output_delay {*}$outside -max 820 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
 set_output_delay {*}$outside -min -35 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
 
 # credits and status, east edge
-set_input_delay {*}$outside -max 625 [get_ports {desc_credit cpl_credit}]
+set_input_delay {*}$outside -max 555 [get_ports {desc_credit cpl_credit}]
 set_input_delay {*}$outside -min 0 [get_ports {desc_credit cpl_credit}]
-set_output_delay {*}$outside -max 625 [get_ports {flit_credit ack_credit idle busy}]
+set_output_delay {*}$outside -max 555 [get_ports {flit_credit ack_credit idle busy}]
 set_output_delay {*}$outside -min -35 [get_ports {flit_credit ack_credit idle busy}]
 
 # BIST bus, east edge
-set_input_delay {*}$outside -max 625 [get_ports bist_* -filter "direction == input"]
+set_input_delay {*}$outside -max 555 [get_ports bist_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports bist_* -filter "direction == input"]
-set_output_delay {*}$outside -max 625 [get_ports bist_fail[*]]
+set_output_delay {*}$outside -max 555 [get_ports bist_fail[*]]
 set_output_delay {*}$outside -min -35 [get_ports bist_fail[*]]
 
 # reset and test, east edge
-set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 555 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode}]
 # a chain's first flop is fed from the top's scan_in pin through the spine with no register between, so the
-# top keeps its own input budget of 625 ps and the spine, 925 ps in all
-set_input_delay {*}$outside -max 925 [get_ports scan_in[*]]
+# top keeps its own input budget of 625 ps and the spine, 845 ps in all
+set_input_delay {*}$outside -max 845 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 # a chain's last flop feeds the top's scan_out pin through the spine with no register between, so the
-# partition keeps 250 ps of the 625 ps that the top's own output budget leaves
-set_output_delay {*}$outside -max 1000 [get_ports scan_out[*]]
+# partition keeps 201 ps of the 486 ps that the top's own output budget leaves
+set_output_delay {*}$outside -max 910 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
