@@ -32,6 +32,14 @@ module rte_top
   logic reset;
   logic [ENGINES-1:0] engine_rst_n;
 
+  // the partitions' chains pass the top with no register, so they are gated by scan_en: in operation their
+  // ports hold 0 and carry no path between the partitions and the pins
+  logic [79:0] engine_scan_in;
+  logic [79:0] engine_scan_out;
+
+  assign engine_scan_in = scan_in[79:0] & {80{scan_en}};
+  assign scan_out[79:0] = engine_scan_out & {80{scan_en}};
+
   // engine interfaces
   logic [ENGINES-1:0] flit_valid;
   logic [FLIT_BITS-1:0] flit_data;
@@ -213,8 +221,8 @@ module rte_top
     .bist_fail(engine_fail[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[19:0]),
-    .scan_out(scan_out[19:0])
+    .scan_in(engine_scan_in[19:0]),
+    .scan_out(engine_scan_out[19:0])
   );
 
   rte_engine u_engine1 (
@@ -247,8 +255,8 @@ module rte_top
     .bist_fail(engine_fail[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[39:20]),
-    .scan_out(scan_out[39:20])
+    .scan_in(engine_scan_in[39:20]),
+    .scan_out(engine_scan_out[39:20])
   );
 
   rte_engine u_engine2 (
@@ -281,8 +289,8 @@ module rte_top
     .bist_fail(engine_fail[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[59:40]),
-    .scan_out(scan_out[59:40])
+    .scan_in(engine_scan_in[59:40]),
+    .scan_out(engine_scan_out[59:40])
   );
 
   rte_engine u_engine3 (
@@ -315,8 +323,8 @@ module rte_top
     .bist_fail(engine_fail[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[79:60]),
-    .scan_out(scan_out[79:60])
+    .scan_in(engine_scan_in[79:60]),
+    .scan_out(engine_scan_out[79:60])
   );
 
   // the top's own chains are stitched in the layout
