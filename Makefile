@@ -59,7 +59,7 @@ $(ENGINE)/floorplan/floorplan.odb: $(ENGINE_STAMPS)/floorplan.sha256
 	cp $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE)/floorplan/floorplan.sdc
 	cp $(ENGINE_RESULTS)/2_floorplan.odb $@
 
-$(eval $(call content,$(ENGINE_STAMPS)/place.sha256,$(ENGINE)/floorplan/floorplan.odb $(ENGINE_PLACE) \
+$(eval $(call content,$(ENGINE_STAMPS)/place.sha256,$(ENGINE)/floorplan/floorplan.odb $(ENGINE_PLACE) $(ENGINE_CONFIG) \
   $(wildcard constraints/rte_engine/*.sdc)))
 
 $(ENGINE)/place/place.odb: $(ENGINE_STAMPS)/place.sha256

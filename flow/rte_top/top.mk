@@ -4,8 +4,8 @@
 TOP_FLOW_DIR := flow/rte_top
 TOP_FLOW_FILES := $(TOP_FLOW_DIR)/config.mk flow/rte_engine/scan_swap.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,outline.tcl floorplan_post.tcl crossing.tcl regions.tcl partitions.tcl pdn.tcl \
-  fastroute.tcl scan_stitch.tcl pins.tcl global_place_post.tcl drivers.tcl unfence.tcl floorplan_pre.tcl spares.tcl \
-  revision.tcl) flow/spare_cells.tcl
+  fastroute.tcl scan_stitch.tcl pins.tcl global_place_post.tcl drivers.tcl reset_buffers.tcl unfence.tcl \
+  floorplan_pre.tcl spares.tcl revision.tcl) flow/spare_cells.tcl
 TOP_BUILD := build/topflow
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rte_top/base
@@ -59,9 +59,10 @@ $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 # placement, then timing repair of the placed design, then its timing, regions and DEF
-# placement and the tree time the partitions by their views, which the floorplan's database does not hold
+# placement and the tree time the partitions by their views, which the floorplan's database does not hold. The
+# flow's settings and hooks count here too, since a change to a placement hook leaves the floorplan as it was.
 $(eval $(call content,$(TOP_STAMPS)/place.sha256,$(TOP_BUILD)/floorplan/floorplan.odb $(TOP_FLOW_DIR)/place_report.tcl \
-  $(TOP_FLOW_DIR)/libraries.tcl $(TOP_VIEW_FILES)))
+  $(TOP_FLOW_DIR)/libraries.tcl $(TOP_VIEW_FILES) $(TOP_FLOW_FILES)))
 
 $(TOP_BUILD)/place/rte_top.def: $(TOP_STAMPS)/place.sha256
 	rm -rf $(TOP_BUILD)/place $(TOP_REPORTS) && mkdir -p $(TOP_BUILD)/place $(TOP_REPORTS)
@@ -106,7 +107,7 @@ endef
 cts-top: $(TOP_BUILD)/cts/rte_top.odb
 
 $(eval $(call content,$(TOP_STAMPS)/cts.sha256,$(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES) \
-  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl) $(TOP_VIEW_FILES)))
+  $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl config.mk) $(TOP_VIEW_FILES)))
 
 $(TOP_BUILD)/cts/rte_top.odb: $(TOP_STAMPS)/cts.sha256
 	rm -rf $(TOP_BUILD)/cts && mkdir -p $(TOP_BUILD)/cts
@@ -124,7 +125,7 @@ $(TOP_BUILD)/cts/rte_top.odb: $(TOP_STAMPS)/cts.sha256
 grt-top: $(TOP_BUILD)/grt/rte_top.odb
 
 $(eval $(call content,$(TOP_STAMPS)/grt.sha256,$(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl \
-  tools/noise_cures_off.tcl))
+  $(TOP_FLOW_DIR)/config.mk tools/noise_cures_off.tcl))
 
 $(TOP_BUILD)/grt/rte_top.odb: $(TOP_STAMPS)/grt.sha256
 	rm -rf $(TOP_BUILD)/grt && mkdir -p $(TOP_BUILD)/grt
