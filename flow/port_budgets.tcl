@@ -360,6 +360,27 @@ proc extreme {function pairs} {
   return $best
 }
 
+# an output that the top gates with a constant, as scan_en gates the chains in operation: every load of the
+# net outside the placement drives only constant outputs
+proc blocked {placement net} {
+  set outside {}
+  foreach pin [get_pins -quiet -leaf -of_objects $net] {
+    if {[get_property $pin direction] ne "input" || [string match $placement/* [get_full_name $pin]]} continue
+    lappend outside $pin
+  }
+  if {![llength $outside]} {
+    return 0
+  }
+  foreach pin $outside {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {![constant $output]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # latest and earliest arrival at the loads of an input, or the top's setup and hold required times at the
 # driver of an output, with the edge of each
 proc pin_times {placement name direction} {
@@ -400,6 +421,10 @@ proc pin_times {placement name direction} {
     }
     lassign [extreme min $late] setup setup_edge
     lassign [extreme max $early] hold hold_edge
+    if {$setup eq "none" && $hold eq "none" && [blocked $placement $net]} {
+      dict set times constant 1
+      return $times
+    }
   }
   dict set times setup $setup
   dict set times setup_edge $setup_edge
