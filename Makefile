@@ -333,7 +333,7 @@ signoff:
 
 # MBIST result per macro, from the whole sign-off run of the top: its bench on the RTL and its simulation of the
 # routed netlist, each with the march on every macro and with one macro's fault
-MBIST_RUN := build/signoff/rte_top_metal
+MBIST_RUN := build/signoff/rte_top
 MBIST_FAULT_LOG = $(wildcard $(MBIST_RUN)/$1/run.test=mbist_fault,*$2.log)
 
 mbist-table:
@@ -357,7 +357,7 @@ include flow/metal.mk
 
 # power by kind, unit and cell class, and each macro's enable duty, from the whole sign-off runs of both levels
 POWER_ENGINE_RUN := build/signoff/rte_engine
-POWER_TOP_RUN := build/signoff/rte_top_metal
+POWER_TOP_RUN := build/signoff/rte_top
 
 .PHONY: power-breakdown check-power-breakdown-fault
 

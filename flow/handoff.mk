@@ -30,8 +30,8 @@ handoff-engine: $(ENGINE_VIEWS)/rte_engine.lef
 	  $(ENGINE_MACRO_LIBS),constraints/rte_engine)
 	echo "$(ENGINE)/final/final.odb $$(git rev-parse --short HEAD)" > $(HANDOFF_ENGINE)/source.txt
 
-# the released top is the base's routed layout with its metal-only change
-RELEASED_TOP := build/metal/rte_top
+# the released top is the base's routed layout: the final database, DEF, parasitics and GDS of the top's flow
+RELEASED_TOP := $(TOP_BUILD)/final
 
 handoff-top: $(RELEASED_TOP)/rte_top.gds
 	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)

@@ -6,6 +6,13 @@ METAL_CORES := 4
 
 .PHONY: metal-top check-metal-fault metal-demo-top metal-demo-engine
 
+# $(call metal_needs,VARIABLE,TARGETS,WHAT): stops make before it builds anything when one of TARGETS is asked
+# for on the command line and VARIABLE is empty. A change's list, patch, map and sign-off run are its own and
+# have no default: release 1.6's, under eco/release_1_6, apply only to its own commit 69c0293 (the cells of
+# the 1.5 netlist, revision 0x03 before the change)
+metal_needs = $(if $(and $(filter $2,$(MAKECMDGOALS)),$(if $(strip $($1)),,none)),\
+  $(error $(firstword $(filter $2,$(MAKECMDGOALS))): no $3, give $1 on make's command line))
+
 $(METAL)/%: NUM_CORES := $(METAL_CORES)
 $(METAL)/%: export ENGINE_LEF := $(abspath $(ENGINE_LEF))
 $(METAL)/%: export ENGINE_LIB := $(abspath $(ENGINE_LIB))
@@ -32,8 +39,10 @@ endef
 
 # the top's change: database, netlist, DEF and parasitics, the reports of every mode, and the GDS
 METAL_TOP := $(METAL)/rte_top
-# a change's own list and patch, under eco/, given on make's command line
-METAL_TOP_CHANGES ?= eco/release_1_6/changes.eco
+# a change's own list and patch, under eco/, given on make's command line; there is no default
+METAL_TOP_CHANGES ?=
+$(call metal_needs,METAL_TOP_CHANGES,metal-top $(METAL_TOP)/rte_top.def $(METAL_TOP)/rte_top.gds check-revision-metal \
+  check-revision-metal-fault check-layout-metal check-vt-metal check-equivalence-metal metal-flop-timing,change list)
 
 metal-top: $(METAL_TOP)/rte_top.gds
 
@@ -106,7 +115,9 @@ $(METAL_DEMO_ENGINE)/rte_engine.gds: $(METAL)/stamps/demo_engine.sha256
 
 # the RTL of a change: a copy of the sources with the change's patch, its description for sign-off and its
 # synthesis, which equivalence compares with the changed layout
-METAL_PATCH ?= eco/release_1_6/rtl.patch
+METAL_PATCH ?=
+$(call metal_needs,METAL_PATCH,metal-rtl metal-synth $(METAL)/design.json $(METAL)/synth/netlist.v check-revision-metal \
+  check-revision-metal-fault check-equivalence-metal check-equivalence-metal-fault,RTL patch)
 METAL_RTL := $(METAL)/rtl
 METAL_SOURCES := $(patsubst rtl/%,$(METAL_RTL)/%,$(RTL))
 
@@ -155,13 +166,15 @@ check-vt-metal: $(METAL_TOP)/rte_top.def
 	python3 flow/vt_share.py rte_top $< 25
 
 # equivalence of the changed top with the synthesis of the patched RTL, each spare flop that the change uses
-# named after its register by the change's map
-METAL_MAP ?= eco/release_1_6/registers.map
+# named after its register by the change's map, given on make's command line like the list
+METAL_MAP ?=
+$(call metal_needs,METAL_MAP,check-equivalence-metal check-equivalence-metal-fault metal-flop-timing,register map)
 
 .PHONY: check-equivalence-metal check-equivalence-metal-fault
 
 # $(call metal_equivalence,DIR,ODB): the netlist without scan outputs and with the map's names, then the proof
 define metal_equivalence
+	test -n "$(METAL_MAP)" || { echo "equivalence: no register map, give METAL_MAP"; exit 1; }
 	DB=$2 MAP=$(METAL_MAP) OUT=$1/equivalence.v $(call router,$(TOP_FLOW_DIR)/equivalence_netlist.tcl,$1/equivalence_netlist.log)
 	$(call equivalence_metal,rte_top,$(METAL)/synth/netlist.v,$1/equivalence.v,$1/equivalence,$(METAL_SOURCES))
 endef
@@ -169,10 +182,12 @@ endef
 check-equivalence-metal: $(METAL_TOP)/rte_top.def $(METAL)/synth/netlist.v
 	$(call metal_equivalence,$(METAL_TOP),$(METAL_TOP)/rte_top.odb)
 
-# wrong change lists, each of which the proof must find unequal (exit 1, not a run without an answer)
+# wrong change lists, each of which the proof must find unequal (exit 1, not a run without an answer); those
+# under tests/cases/metal are release 1.6's list with one fault each, so they apply with its map on its base alone
 METAL_EQUIVALENCE_FAULTS := done_wrong_net done_no_reset
 
 check-equivalence-metal-fault: $(TOP_BUILD)/final/rte_top.odb $(METAL)/synth/netlist.v
+	test -n "$(METAL_MAP)" || { echo "check-equivalence-metal-fault: no register map, give METAL_MAP"; exit 1; }
 	for fault in $(METAL_EQUIVALENCE_FAULTS); do \
 	  dir=$(METAL)/equivalence_fault/$$fault; \
 	  rm -rf $$dir && mkdir -p $$dir; \
@@ -190,12 +205,15 @@ check-equivalence-metal-fault: $(TOP_BUILD)/final/rte_top.odb $(METAL)/synth/net
 	done
 
 # the spare flops' paths and clock skew in func and mbist at SS and FF, each corner in a session of its own, on
-# the parasitics of the changed top's sign-off run
-METAL_RUN ?= build/signoff/rte_top_metal
+# the parasitics of the changed top's sign-off run, with a configuration of the change's own
+METAL_RUN ?=
+$(call metal_needs,METAL_RUN,metal-flop-timing,sign-off run of the changed top)
 
 .PHONY: metal-flop-timing
 
 metal-flop-timing: $(METAL_TOP)/rte_top.def
+	test -n "$(METAL_RUN)" || { echo "metal-flop-timing: no sign-off run of the changed top, give METAL_RUN"; exit 1; }
+	test -n "$(METAL_MAP)" || { echo "metal-flop-timing: no register map, give METAL_MAP"; exit 1; }
 	test -s $(METAL_RUN)/parasitics/SS.spef && test -s $(METAL_RUN)/parasitics/FF.spef
 	rm -f $(METAL_TOP)/flop_timing.txt
 	for mode in func mbist; do \

@@ -28,31 +28,26 @@ signoff_whole() {
   tail -1 "$verdict" | grep -q "^SIGNOFF PASS "
 }
 
-# the base of release 1.5, then release 1.6's metal-only change of the top
+# both levels from RTL to GDS
 item engine_gds make final-engine views-engine
 item budget_view_fault make check-budget-view-fault
 item top_gds make gds-top
-item metal_top make metal-rtl metal-synth metal-top
-item metal_fault make check-metal-fault
-item metal_equivalence make check-equivalence-metal
-item metal_equivalence_fault make check-equivalence-metal-fault
 
-# sign-off of the partition and of the released top
+# sign-off of the partition and of the top
 item engine_signoff signoff_whole signoff/rte_engine.toml build/signoff/rte_engine
-item top_signoff signoff_whole signoff/rte_top_metal.toml build/signoff/rte_top_metal
-item metal_flop_timing make metal-flop-timing METAL_RUN=build/signoff/rte_top_metal
-item flat_timing make flat-timing FLAT_TOP_RUN=build/signoff/rte_top_metal
-item port_budgets make -j3 -k port-budgets FLAT_TOP_RUN=build/signoff/rte_top_metal
+item top_signoff signoff_whole signoff/rte_top.toml build/signoff/rte_top
+item flat_timing make flat-timing FLAT_TOP_RUN=build/signoff/rte_top
+item port_budgets make -j3 -k port-budgets FLAT_TOP_RUN=build/signoff/rte_top
 item engine_scan_shift make scan-engine
-item top_scan_shift make scan-metal
+item top_scan_shift make scan-top
 item engine_layout_targets make check-layout-engine-final
-item top_layout_targets make check-layout-metal
-item top_revision make check-revision-metal
-item revision_fault make check-revision-metal-fault
+item top_layout_targets make check-layout-top-final
+item top_revision make check-revision-top
+item revision_fault make check-revision-fault
 item engine_slvt make check-vt-engine
-item top_slvt make check-vt-metal
+item top_slvt make check-vt-top
 item engine_sram_setup make check-macro-slack-engine
-item mbist_per_macro make mbist-table MBIST_RUN=build/signoff/rte_top_metal
+item mbist_per_macro make mbist-table MBIST_RUN=build/signoff/rte_top
 item power_breakdown make power-breakdown
 item power_breakdown_fault make check-power-breakdown-fault
 item handoff make handoff

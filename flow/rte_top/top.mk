@@ -206,15 +206,15 @@ $(TOP_BUILD)/final/rte_top.gds: $(TOP_STAMPS)/gds.sha256
 
 picture-routed-top: doc/rte_top_layout.png
 
-# the released top: the base's routed layout with its metal-only change
-doc/rte_top_layout.png: build/metal/rte_top/rte_top.def $(TOP_FLOW_DIR)/picture_routed.tcl
+# the released top: the base's routed layout
+doc/rte_top_layout.png: $(TOP_BUILD)/final/rte_top.def $(TOP_FLOW_DIR)/picture_routed.tcl
 	DEF=$< OUT=$@ ENGINE_LEF=$(ENGINE_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/picture_routed.tcl \
-	  > build/metal/rte_top/picture.log 2>&1 || { tail -20 build/metal/rte_top/picture.log; exit 1; }
+	  > $(TOP_BUILD)/final/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
 
 # setup and hold across both levels in every mode at SS and FF, from the final netlist and the parasitics of
 # each level's sign-off run, whose extraction the partition's own views do not share
-FLAT_TOP_RUN ?= build/signoff/rte_top_metal
+FLAT_TOP_RUN ?= build/signoff/rte_top
 FLAT_ENGINE_RUN ?= build/signoff/rte_engine
 FLAT_INPUTS := $(foreach run,$(FLAT_TOP_RUN) $(FLAT_ENGINE_RUN),$(run)/layout/final.v $(run)/parasitics/SS.spef \
   $(run)/parasitics/FF.spef)
