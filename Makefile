@@ -352,6 +352,69 @@ check-mbist-table-fault:
 	  --run gate_fault=tests/cases/mbist_table/fault_two_flags.log > build/closure/mbist_table_fault.log
 	grep "^FAIL mbist: gate_fault: status 02 data 00003000" build/closure/mbist_table_fault.log
 
+# the clock period of the speed grade, 1,111 ps (900 MHz) in func and mbist: the create_clock of the func, mbist
+# and flow SDCs of both levels, those that flat timing reads, and the synthesis period, all in ps. Sign-off's own
+# figure period_ns reads the func clock alone, so an mbist SDC left at a slower clock would pass it.
+PERIOD_LIMIT_PS := 1111
+PERIOD_SDCS := $(foreach level,rte_engine rte_top,$(addprefix constraints/$(level)/,func.sdc mbist.sdc flow.sdc))
+# $(call check_period,ROOT): the check on the files under ROOT, or on the project's own when ROOT is empty
+check_period = python3 flow/check_period.py --limit $(PERIOD_LIMIT_PS) --root $(or $1,.) --flat flow/flat_timing.tcl \
+  --synth $(1:%=%/)tools/tools.mk $(addprefix $(1:%=%/),$(PERIOD_SDCS))
+
+.PHONY: check-period check-period-fault
+
+check-period:
+	$(call check_period,)
+
+# the check on copies of those files, first all at the limit, which it must pass, then each fault with one file
+# changed, which it must fail on that file alone with the fault's message
+PERIOD_FAULT := build/period_fault
+PERIOD_CLOCK_SED := s/^(create_clock .*-period )[0-9.]+/\1$(PERIOD_LIMIT_PS)/
+
+# $(call period_fault,NAME,FILE,COMMAND,MESSAGE): the copy at the limit with COMMAND run on FILE
+define period_fault
+	rm -rf $(PERIOD_FAULT)/$1 && cp -r $(PERIOD_FAULT)/pass $(PERIOD_FAULT)/$1
+	$3 $(PERIOD_FAULT)/$1/$2
+	test "$$(diff -r $(PERIOD_FAULT)/pass $(PERIOD_FAULT)/$1 | grep -c '^<\|^Only in')" = 1
+	! $(call check_period,$(PERIOD_FAULT)/$1) > $(PERIOD_FAULT)/$1.log 2>&1
+	grep "^FAIL" $(PERIOD_FAULT)/$1.log
+	test "$$(grep -c '^FAIL period: $(PERIOD_FAULT)/' $(PERIOD_FAULT)/$1.log)" = 1
+	grep '^FAIL period: $(PERIOD_FAULT)/$1/$2[ :]' $(PERIOD_FAULT)/$1.log | grep -qF -- '$4'
+	tail -1 $(PERIOD_FAULT)/$1.log | grep -q '^FAIL period: 1 of '
+endef
+
+# each fault's change of its file, and the message that names it
+period_slow := sed -i -E 's/-period $(PERIOD_LIMIT_PS) /-period 1250 /'
+period_synth_slow := sed -i -E 's/^(CLOCK_PERIOD_PS *:?= *).*/\11250/'
+period_no_clock := sed -i '/^create_clock /d'
+period_variable := sed -i -E 's/-period [0-9]+ /-period $$period /'
+period_ns := sed -i -E 's/-period [0-9]+ /-period 1.111 /'
+period_above := clk 1250 ps, above $(PERIOD_LIMIT_PS) ps
+period_synth_above := CLOCK_PERIOD_PS 1250 ps, above $(PERIOD_LIMIT_PS) ps
+period_in_ns := is below 100 ps, so not a period in ps
+
+check-period-fault:
+	rm -rf $(PERIOD_FAULT) && mkdir -p $(PERIOD_FAULT)/pass/tools
+	for sdc in $(PERIOD_SDCS); do \
+	  mkdir -p $(PERIOD_FAULT)/pass/$$(dirname $$sdc) && sed -E '$(PERIOD_CLOCK_SED)' $$sdc > $(PERIOD_FAULT)/pass/$$sdc || exit 1; \
+	  test "$$(diff $$sdc $(PERIOD_FAULT)/pass/$$sdc | grep '^[<>]' | grep -vc '^[<>] create_clock ')" = 0 || exit 1; \
+	  grep -q '^create_clock .*-period $(PERIOD_LIMIT_PS) ' $(PERIOD_FAULT)/pass/$$sdc || exit 1; \
+	done
+	sed -E 's/^(CLOCK_PERIOD_PS *:?= *).*/\1$(PERIOD_LIMIT_PS)/' tools/tools.mk > $(PERIOD_FAULT)/pass/tools/tools.mk
+	test "$$(diff tools/tools.mk $(PERIOD_FAULT)/pass/tools/tools.mk | grep '^[<>]' | grep -vc '^[<>] CLOCK_PERIOD_PS ')" = 0
+	$(call check_period,$(PERIOD_FAULT)/pass) > $(PERIOD_FAULT)/pass.log 2>&1 || { cat $(PERIOD_FAULT)/pass.log; exit 1; }
+	tail -1 $(PERIOD_FAULT)/pass.log
+	$(call period_fault,engine_func,constraints/rte_engine/func.sdc,$(period_slow),$(period_above))
+	$(call period_fault,top_func,constraints/rte_top/func.sdc,$(period_slow),$(period_above))
+	$(call period_fault,engine_mbist,constraints/rte_engine/mbist.sdc,$(period_slow),$(period_above))
+	$(call period_fault,top_mbist,constraints/rte_top/mbist.sdc,$(period_slow),$(period_above))
+	$(call period_fault,synthesis,tools/tools.mk,$(period_synth_slow),$(period_synth_above))
+	$(call period_fault,no_clock,constraints/rte_top/mbist.sdc,$(period_no_clock),has no create_clock)
+	$(call period_fault,variable,constraints/rte_engine/func.sdc,$(period_variable),is not a number)
+	$(call period_fault,in_ns,constraints/rte_engine/mbist.sdc,$(period_ns),$(period_in_ns))
+	$(call period_fault,unreadable,constraints/rte_top/flow.sdc,rm,be read (No such file or directory))
+	@echo "PASS check-period-fault: the copy at $(PERIOD_LIMIT_PS) ps passed, and each fault failed on its file alone"
+
 # metal-only changes on the base's routed databases, which need the variables of both levels above
 include flow/metal.mk
 

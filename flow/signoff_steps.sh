@@ -28,6 +28,10 @@ signoff_whole() {
   tail -1 "$verdict" | grep -q "^SIGNOFF PASS "
 }
 
+# the speed grade's clock period in every SDC of func and mbist, in flat timing's and in synthesis
+item clock_period make check-period
+item clock_period_fault make check-period-fault
+
 # both levels from RTL to GDS
 item engine_gds make final-engine views-engine
 item budget_view_fault make check-budget-view-fault
