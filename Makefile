@@ -415,6 +415,57 @@ check-period-fault:
 	$(call period_fault,unreadable,constraints/rte_top/flow.sdc,rm,be read (No such file or directory))
 	@echo "PASS check-period-fault: the copy at $(PERIOD_LIMIT_PS) ps passed, and each fault failed on its file alone"
 
+# sign-off's goal period_ns (signoff/rte_engine.toml, signoff/rte_top.toml) on a scratch configuration of each
+# level whose func mode reads a copy of the func SDC with a 1,250 ps clock. The figure is the slack check's, timed
+# on the routed layout, so the run is 'signoff run --only slack,goals' on each level's final DEF, and it must end
+# in SIGNOFF FAIL with the goal's item period_ns failed at 1.25 ns; the other goals' figures come from checks left
+# out, so their items have no figure. An early run judges no goal.
+PERIOD_GOAL_FAULT := build/period_goal_fault
+PERIOD_GOAL_CORES := 4
+
+.PHONY: check-period-goal-fault check-period-goal-fault-engine check-period-goal-fault-top
+
+check-period-goal-fault: check-period-goal-fault-engine check-period-goal-fault-top
+
+# $(call period_goal_sdc,LEVEL): the level's func SDC with its clock at 1,250 ps and nothing else changed
+define period_goal_sdc
+	rm -rf $(PERIOD_GOAL_FAULT)/$1 && mkdir -p $(PERIOD_GOAL_FAULT)/$1
+	sed -E 's/^(create_clock .*-period )[0-9.]+ /\11250 /' constraints/$1/func.sdc > $(PERIOD_GOAL_FAULT)/$1/func.sdc
+	grep -q '^create_clock -name clk -period 1250 ' $(PERIOD_GOAL_FAULT)/$1/func.sdc
+	test "$$(diff constraints/$1/func.sdc $(PERIOD_GOAL_FAULT)/$1/func.sdc | grep '^[<>]' | grep -vc '^[<>] create_clock ')" = 0
+endef
+
+# $(call period_goal_run,LEVEL,CONFIG): the run, its verdict and the goal's item in its report
+define period_goal_run
+	test "$$(cat $(PERIOD_GOAL_FAULT)/$1/*.toml | grep -c '"$(PERIOD_GOAL_FAULT)/$1/func.sdc"')" = 1
+	! grep -rq '"constraints/$1/func.sdc"' $(PERIOD_GOAL_FAULT)/$1/*.toml
+	signoff validate $2
+	! signoff run $2 --only slack,goals -j $(PERIOD_GOAL_CORES) --out $(PERIOD_GOAL_FAULT)/$1/run \
+	  > $(PERIOD_GOAL_FAULT)/$1/run.log 2>&1
+	tail -1 $(PERIOD_GOAL_FAULT)/$1/run.log | grep "^SIGNOFF FAIL "
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  item = [one for one in report["checks"]["goals"]["items"] if one["name"] == "period_ns"]; \
+	  print("verdict", report["verdict"], "figure period_ns", report["figures"].get("period_ns"), "goal", item); \
+	  sys.exit(0 if report["verdict"] == "FAIL" and report["figures"].get("period_ns") == 1.25 \
+	    and len(item) == 1 and item[0]["status"] == "fail" else 1)' $(PERIOD_GOAL_FAULT)/$1/run/report.json
+endef
+
+check-period-goal-fault-engine: $(ENGINE)/final/final.gds
+	$(call period_goal_sdc,rte_engine)
+	sed 's|"constraints/rte_engine/func.sdc"|"$(PERIOD_GOAL_FAULT)/rte_engine/func.sdc"|' signoff/rte_engine.toml \
+	  > $(PERIOD_GOAL_FAULT)/rte_engine/rte_engine.toml
+	$(call period_goal_run,rte_engine,$(PERIOD_GOAL_FAULT)/rte_engine/rte_engine.toml)
+
+# the top's modes are in the common file that its configuration includes, so the scratch one includes a copy
+check-period-goal-fault-top: $(TOP_BUILD)/final/rte_top.gds $(ENGINE_VIEWS)/rte_engine.lef
+	$(call period_goal_sdc,rte_top)
+	sed 's|"constraints/rte_top/func.sdc"|"$(PERIOD_GOAL_FAULT)/rte_top/func.sdc"|' signoff/rte_top.common.toml \
+	  > $(PERIOD_GOAL_FAULT)/rte_top/rte_top.common.toml
+	sed 's|"signoff/rte_top.common.toml"|"$(PERIOD_GOAL_FAULT)/rte_top/rte_top.common.toml"|' signoff/rte_top.toml \
+	  > $(PERIOD_GOAL_FAULT)/rte_top/rte_top.toml
+	grep -q '"$(PERIOD_GOAL_FAULT)/rte_top/rte_top.common.toml"' $(PERIOD_GOAL_FAULT)/rte_top/rte_top.toml
+	$(call period_goal_run,rte_top,$(PERIOD_GOAL_FAULT)/rte_top/rte_top.toml)
+
 # metal-only changes on the base's routed databases, which need the variables of both levels above
 include flow/metal.mk
 
