@@ -479,8 +479,8 @@ power-breakdown:
 	mkdir -p build/closure
 	python3 flow/power_breakdown.py --level engine --limits signoff/rte_engine.limits.toml $(POWER_ENGINE_RUN) \
 	  > build/closure/power_breakdown_engine.rst
-	python3 flow/power_breakdown.py --level top --partition $(POWER_ENGINE_RUN) $(POWER_TOP_RUN) \
-	  > build/closure/power_breakdown_top.rst
+	python3 flow/power_breakdown.py --level top --partition $(POWER_ENGINE_RUN) \
+	  --partition-limits signoff/rte_engine.limits.toml $(POWER_TOP_RUN) > build/closure/power_breakdown_top.rst
 	grep -c "list-table" build/closure/power_breakdown_engine.rst build/closure/power_breakdown_top.rst
 
 # the breakdown on a power table with a cut line, which it must refuse

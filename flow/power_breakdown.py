@@ -229,6 +229,14 @@ def read_stated(path, cells):
     return {cell: float(stated[cell]) for cell in cells}
 
 
+def stated_of(folder, limits):
+    rows = read_rows(folder)
+    views = read_views(folder, None)
+    cells = [row[0] for row in rows.values() if row[0] in views]
+    stated = read_stated(limits, set(cells))
+    return sum(stated[cell] for cell in cells)
+
+
 def unit_of(name, own):
     return name.split(".", 1)[0] if "." in name else own
 
@@ -399,6 +407,21 @@ def breakdown(args):
         parts.append(f"{len(partitions)} partition copies {partitions_mw:.3f} mW")
     lines += [f"Check: {' + '.join(parts)} = {expected:.3f} mW, against power_mw {total_mw:.3f} mW (agree).", ""]
 
+    # the stated macro power is a figure for the clock of the limits, which sign-off adds at any period
+    factor = args.stated_period_ns / figures["period_ns"]
+    partition_stated_mw = 0.0
+    if partitions:
+        if not args.partition_limits:
+            raise Failure("--level top needs --partition-limits, for the partition's stated macro power")
+        partition_stated_mw = stated_of(Path(args.partition), args.partition_limits)
+    all_stated_mw = stated_mw + partition_stated_mw * len(partitions)
+    if all_stated_mw and abs(factor - 1.0) > 1e-9:
+        extra_mw = all_stated_mw * (factor - 1.0)
+        lines += [f"The stated macro power, {all_stated_mw:.3f} mW in all, is set for a {args.stated_period_ns:g} ns "
+                  f"clock and added as it stands at {figures['period_ns']:g} ns. Scaled by the clock rate "
+                  f"(x {factor:.4f}) it is {all_stated_mw * factor:.3f} mW, and the level's power "
+                  f"{total_mw + extra_mw:.3f} mW, an estimate beside the {total_mw:.3f} mW that sign-off gives.", ""]
+
     # by unit
     order = sorted(by_unit, key=lambda unit: -by_unit[unit][4])
     body = []
@@ -491,6 +514,9 @@ def main():
     parser.add_argument("--limits", help="limits file with [power] macro_mw, for a level with memory macros")
     parser.add_argument("--partition", help="the partition's sign-off folder, for --level top")
     parser.add_argument("--run", help="name of the run, added to each table's title")
+    parser.add_argument("--partition-limits", help="the partition's limits file, for its stated macro power")
+    parser.add_argument("--stated-period-ns", type=float, default=1.25,
+                        help="the clock period for which the stated macro power is set")
     args = parser.parse_args()
     try:
         lines = breakdown(args)

@@ -40,6 +40,7 @@ item top_gds make gds-top
 # sign-off of the partition and of the top
 item engine_signoff signoff_whole signoff/rte_engine.toml build/signoff/rte_engine
 item top_signoff signoff_whole signoff/rte_top.toml build/signoff/rte_top
+item period_goal_fault make check-period-goal-fault
 item flat_timing make flat-timing FLAT_TOP_RUN=build/signoff/rte_top
 item port_budgets make -j3 -k port-budgets FLAT_TOP_RUN=build/signoff/rte_top
 item engine_scan_shift make scan-engine
