@@ -347,3 +347,58 @@ cycle.
      - low
      - The sentence names both conditions.
      - bench ``mbist`` and ``mbist_busy``
+
+Review of the 900 MHz speed grade
+---------------------------------
+
+The plan of release 2.0 (specification, 900 MHz speed grade) was read against the requirements and the locked
+limits before its first layout. The five findings below were each shown with a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Sign-off's ``period_ns`` is the ``func`` clock's alone, and the locked limit lets ``mbist`` run at up to
+       1,250 ps, so an ``mbist`` constraint file left at 1,250 ps passes sign-off.
+     - high
+     - A check of the project's own reads the clock of every ``func``, ``mbist`` and flow constraint file of
+       both levels, the files that flat timing reads and the synthesis period, and fails above 1,111 ps. Each
+       sign-off configuration adds a goal of at most 1.111 ns on ``period_ns``.
+     - ``make check-period``, and ``make check-period-fault`` with only the ``mbist`` file at 1,250 ps;
+       ``make check-period-goal-fault`` with the ``func`` file at 1,250 ps
+   * - P2
+     - A register stage on a channel between an engine and the top lengthens its credit loop: one more edge on
+       the descriptor path gives 4 descriptors in 5 cycles, 800 per 1,000 against the 980 of the limits, while
+       latency still passes.
+     - high
+     - Each added edge brings one more credit and one more receive entry. Release 2.0 closes without a register
+       stage on any channel, so every loop keeps its edges and credits.
+     - bench ``engine_rate`` and ``alternate`` on the RTL of release 2.0 (sign-off bench)
+   * - P3
+     - The locked bench fixes the drop of both readies after an accepted MBIST start, the handshake outputs'
+       response to ``rst_n`` and the macro paths, so a register stage on any of them fails it.
+     - high
+     - Those paths are closed by synthesis for the new clock, placement and buffering: the ``rst_n`` pin buffer
+       at the pin and a line of strong buffers to the north edge, no register stage.
+     - bench ``reset``, ``mbist``, ``mbist_busy`` and the fault runs on the RTL and both netlists of release
+       2.0 (sign-off bench and gate-level simulation)
+   * - P4
+     - At the new base, ``make metal-rtl`` applies release 1.6's patch, which fails on revision 0x05, and the
+       MBIST table and the power breakdown read the released top of release 1.6.
+     - medium
+     - Release 1.6's change, its configuration and its CI step are retired at HEAD, and the table and the
+       breakdown read the top's own sign-off run. Release 1.6 builds from its own commit.
+     - CI on the commit of the closure run
+   * - P5
+     - Sign-off adds the requirements' 1.4 and 0.9 mW a macro, set for 800 MHz, at any clock, so power and
+       drop at 900 MHz read about 0.75 mW low for each partition and 3 mW at the top.
+     - medium
+     - The figures are given as sign-off gives them, with the statement that they rest on that macro power, and
+       beside them the estimate with it scaled by 900/800.
+     - ``make power-breakdown``; README, Targets and results
