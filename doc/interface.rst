@@ -22,7 +22,7 @@ registers directly.
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz
+     - core clock, 900 MHz (800 MHz in release 1.6 and earlier)
    * - ``rst_n``
      - in
      - 1
@@ -50,7 +50,8 @@ registers directly.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 100, 100
-     - scan chains, 20 for each engine and 20 for the top
+     - scan chains, 20 for each engine and 20 for the top; the engines' chains (0 to 79) read 0 at
+       ``scan_out`` while ``scan_en`` is 0
 
 Handshake
 ~~~~~~~~~
@@ -162,7 +163,7 @@ response to the write that starts the memory BIST comes when the test ends.
    * - 0x00
      - ``ID``
      - read
-     - 0x52544504
+     - 0x52544505
      - block identifier, 0x525445 in bits 31 to 8 and the revision in bits 7 to 0
    * - 0x01
      - ``SCRATCH``
@@ -189,7 +190,7 @@ response to the write that starts the memory BIST comes when the test ends.
      - read
      - 0
      - bit ``5*k + m`` is the fail flag of macro *m* of engine *k* from the last completed run, and bit 20 is
-       ``DONE`` (release 1.6); a refused start leaves both unchanged
+       ``DONE`` (from release 1.6); a refused start leaves both unchanged
 
 ``DONE`` reads 1 once a memory BIST run has completed since reset, and 0 from reset until then. It is set in
 the cycle in which the result register takes a run's flags, so a refused start leaves it as it leaves the flags.
@@ -197,9 +198,9 @@ Software can therefore tell a pass of all 20 macros (flags 0, ``DONE`` 1) from a
 since reset (both 0). Bits 31 to 21 of ``MBIST_RESULT`` read 0. Releases 1.5 and earlier have no ``DONE`` bit,
 and bit 20 reads 0 there.
 
-The revision in the low byte of ``ID`` is 0x04 in release 1.6, set by a change of the metal layers alone. It was
-0x01 in release 1.3, 0x02 in release 1.4, which was also set by a change of the metal layers, and 0x03 in release
-1.5. A later change of the metal layers can set it again (see the integration notes, Metal-only changes), so
+The revision in the low byte of ``ID`` is 0x05 in release 2.0, which holds ``DONE`` as a register of its RTL. It
+was 0x01 in release 1.3, 0x02 in release 1.4, set by a change of the metal layers, 0x03 in release 1.5 and 0x04
+in release 1.6, whose ``DONE`` was also a change of the metal layers alone. A later change of the metal layers can set it again (see the integration notes, Metal-only changes), so
 software must compare bits 31 to 8 alone to find the block. A read returns the register in the response's data. A write to a register that can be written returns data 0
 and status ``OK``. A read or write of any other address, and a write to ``ID``, ``MBIST_RESULT`` or ``MBIST_CONTROL``
 with bit 0 clear, has no effect and returns status ``BAD_ADDRESS`` with data 0. Writes take effect in packet
