@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/period.mk
 include ci.mk
 include flow/handoff.mk
+-include flow/lef.mk
 
 .PHONY: FORCE budget-views-engine check-budget-view-fault signoff mbist-table check-mbist-table-fault check-vt-engine synth-engine floorplan-engine place-engine check-engine-place picture-engine synth-top ci-engine-place ci-equivalence cts-engine grt-engine route-engine eco-engine final-engine views-engine check-layout-engine-final picture-engine-final check-macro-slack-engine
 .DELETE_ON_ERROR:
