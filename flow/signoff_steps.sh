@@ -56,6 +56,8 @@ item mbist_per_macro make mbist-table MBIST_RUN=build/signoff/rte_top
 item power_breakdown make power-breakdown
 item power_breakdown_fault make check-power-breakdown-fault
 item handoff make handoff
+item top_lef make check-top-lef
+item top_lef_fault make check-top-lef-fault
 
 echo
 echo "make signoff:"
