@@ -32,13 +32,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # flits and acknowledgments, south edge: the top broadcasts them from its ingress registers in the south strip
-# to both columns, so it keeps 735 ps
-set_input_delay {*}$outside -max 735 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
+# to both columns, so it keeps 780 ps
+set_input_delay {*}$outside -max 780 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {flit_valid flit_data[*] ack_valid ack_data[*]}]
 
 # descriptors and completions, north edge: the top's merge logic lies ahead of its registers, so it keeps
-# 820 ps; each output changes no earlier than 35 ps after the mean arrival, for the top's later capture clocks
-set_output_delay {*}$outside -max 820 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
+# 845 ps; each output changes no earlier than 35 ps after the mean arrival, for the top's later capture clocks
+set_output_delay {*}$outside -max 845 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
 set_output_delay {*}$outside -min -35 [get_ports {desc_valid desc_data[*] cpl_valid cpl_data[*]}]
 
 # credits and status, east edge
