@@ -214,7 +214,7 @@ edges of the notch.
 Clock and reset
 ---------------
 
-``clk`` is the 800 MHz core clock, with a period of 1.25 ns. There is no other clock and no asynchronous input.
+``clk`` is the 900 MHz core clock, with a period of 1.111 ns (800 MHz and 1.25 ns up to release 1.6). There is no other clock and no asynchronous input.
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's

@@ -7,7 +7,7 @@ The block expands that list, issues one network write descriptor for each piece 
 acknowledgments that come back against each extent, and reports each finished transfer to the host queue
 manager. The NIC holds one block per port.
 
-The block is built in ASAP7 for one 800 MHz clock. Its top level, ``rte_top``, holds the port logic, the
+The block is built in ASAP7 for one 900 MHz clock (800 MHz up to release 1.6). Its top level, ``rte_top``, holds the port logic, the
 configuration registers, the memory BIST controller and four placements of one hardened partition,
 ``rte_engine``. What is seen at the ports is defined in the interface document (Bowenite-RTE interface); this
 document is the plan that implements it.
@@ -44,7 +44,7 @@ an engine.
 Clock, reset and modes
 ----------------------
 
-There is one clock, ``clk``, at 1.25 ns, with no other domain. Setup uncertainty is 35 ps and hold uncertainty
+There is one clock, ``clk``, at 1.111 ns, with no other domain. Setup uncertainty is 35 ps and hold uncertainty
 10 ps, with 5% on-chip variation. Setup is met at SS 0.63 V 100 C, hold at SS and FF.
 
 .. list-table:: Modes
@@ -57,13 +57,13 @@ There is one clock, ``clk``, at 1.25 ns, with no other domain. Setup uncertainty
      - BIST select
      - Timed
    * - ``func``
-     - 1.25 ns
+     - 1.111 ns
      - 0
      - 0
      - 0
      - functional paths and scan capture
    * - ``mbist``
-     - 1.25 ns
+     - 1.111 ns
      - 0
      - 0
      - 1

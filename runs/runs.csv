@@ -89,3 +89,7 @@ closure_1_5,2026-12-24,both,make signoff with the release bars from an empty bui
 metal_1_6_working,2026-12-24,rte_top,metal-only change and whole sign-off of the changed top (working build of 08c7000; record rows missing then recorded),57.5,0,16.7,,0,4893.1,30965
 closure_1_6,2026-12-24,both,make signoff with the release bars from an empty build: 1.5 base then 1.6 metal-only change (commit 69c0293; 25 of 25 items),57.5,0,16.7,,0,4893.1,30965
 period_1111_study,2026-12-24,both (flat),sign-off timing at 1111 ps (release 1.5 base),-95.3,,,,,,
+grade_1111_engine,2026-12-24,rte_engine,sign-off timing (1111 ps),13.2,,8.5,,,,33072
+grade_1111_top_first,2026-12-24,rte_top,sign-off timing (1111 ps),-81.7,,14.4,,,,
+grade_1111_top_reset_pin_buffer,2026-12-24,rte_top,sign-off timing (1111 ps),-48.5,,11.4,,,,
+grade_1111_top_reset_line,2026-12-24,rte_top,sign-off timing (1111 ps),3.0,,10.9,,,,

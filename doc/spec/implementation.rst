@@ -192,6 +192,11 @@ to ``scan_out[i]``, replacing the tie that holds ``scan_out[i]`` low in the RTL.
 The flow constraints leave ``scan_en`` and ``test_mode`` free, so the repair steps build the scan enable tree and
 time the shift paths at the functional clock.
 
+At the top, the engines' chain ports are gated by ``scan_en`` (an AND gate on each ``scan_in`` toward an engine
+and on each ``scan_out`` from it), so in operation they hold 0 and carry no path between the partitions and the
+west pins. Those chains pass the top with no register, and at 1,111 ps the 625 ps of output budget at the pins
+leave too little for the partition's last flop and the spine.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -206,11 +211,11 @@ the port drivers and loads are the same in all of them.
      - Held by case analysis
      - Port budget (ps)
    * - ``func``
-     - 1,250
+     - 1,111
      - ``scan_en`` 0, ``test_mode`` 0, the level's BIST select 0
      - see below
    * - ``mbist``
-     - 1,250
+     - 1,111
      - ``scan_en`` 0, ``test_mode`` 0, the level's BIST select 1
      - see below
    * - ``shift``
@@ -218,7 +223,7 @@ the port drivers and loads are the same in all of them.
      - ``scan_en`` 1, ``test_mode`` 1
      - 2,500 on every port, but 5,000 on the partition's chain ports (see below)
    * - ``flow``
-     - 1,250
+     - 1,111
      - nothing
      - as ``func``
 
@@ -251,15 +256,15 @@ their hold checks. No path is declared false.
 
 Every interface between the top and an engine is registered at the sending side and at the receiving side, so a
 path that crosses the partition edge has one register-to-pin part and one pin-to-register part, and the two
-parts share the 1,250 ps period. Each side's constraints charge the 35 ps of setup uncertainty, so the two parts
-keep 35 ps more margin than one path needs. The first plan gave each side half of the period. The routed top of
-release 1.0 showed that the top's part is the longer one on two edges (``make port-budgets``, port budget
-record of that release): the broadcast of flits and acknowledgments from the ingress registers in the south strip
-to both columns arrived up to 765 ps after the mean clock arrival at a placement, and the top's merge logic
-behind the descriptor and completion pins needed up to 834 ps before its registers, where the partition's own
-part of those paths took at most 260 ps and 360 ps. The split now follows the floorplan. Each port group gets,
-as its input or output delay, the top's measured part plus about half of what the two parts leave of the
-period, rounded to 25 ps:
+parts share the 1,111 ps period. Each side's constraints charge the 35 ps of setup uncertainty. The split
+follows the floorplan: each port group gets, as its input or output delay, the top's measured part plus about
+half of what the two parts leave of the period. For release 2.0 the parts were measured on the first layouts at
+1,111 ps (``make port-budgets``, and the partition's own slack at its ports): the broadcast of flits and
+acknowledgments from the south strip reached the lower pair 706 ps after the mean clock arrival and the upper
+pair about 755 ps after it, where the partition's own part took 272 ps; the top's merge logic behind the
+descriptor and completion pins needed up to about 835 ps, where the partition's part took 220 ps. The chains'
+ports, which the top gates with ``scan_en`` (Scan), carry no functional path at the top, so their budgets hold
+for the partition alone.
 
 .. list-table:: Partition port budgets in ``func`` and ``mbist``
    :header-rows: 1
@@ -268,23 +273,26 @@ period, rounded to 25 ps:
      - Input or output delay, max / min (ps)
      - Reason
    * - ``flit_*``, ``ack_valid``, ``ack_data`` (south)
-     - 875 / 0
+     - 780 / 0
      - the top's broadcast from the south strip
    * - ``desc_*``, ``cpl_*`` (north)
-     - 900 / -35
+     - 845 / -35
      - the top's merge logic ahead of its registers
    * - ``desc_credit``, ``cpl_credit``, ``bist_*`` inputs, ``rst_n``, ``scan_en``, ``test_mode`` (east)
-     - 625 / 0
+     - 555 / 0
      - registered in the top near the spine; the even split holds
    * - ``flit_credit``, ``ack_credit``, ``idle``, ``busy``, ``bist_fail`` (east)
-     - 625 / -35
+     - 555 / -35
      - as above
    * - ``scan_in``
-     - 925 / 0
+     - 845 / 0
      - fed from the top's pins, whose own input budget is 625 ps, through the spine with no register
    * - ``scan_out``
-     - 1,000 / 0
+     - 910 / 0
      - feeds the top's pins through the spine with no register, which keep 625 ps of output budget
+
+Release 1.6 and earlier, at 1,250 ps, gave the top 875 ps on the south inputs, 900 ps on the north outputs,
+625 ps on the east ports, 925 ps on ``scan_in`` and 1,000 ps on ``scan_out``.
 
 The output minimum of -35 ps means that no output of the partition changes earlier than 35 ps after the mean
 clock arrival at its registers. The top's capture registers at the east and north edges are clocked up to 16 ps
@@ -306,7 +314,10 @@ Flow
 
 Synthesis reads the RTL, the slow-corner libraries of the three thresholds and the macros' typical view, and
 keeps every register under its RTL name and polarity. It builds for a free period that gains nothing below
-1,250 ps, since a build at the given clock judged the clock out of reach and relaxed every path. The layout flow
+1,111 ps, since a build at the given clock judged the clock out of reach and relaxed every path. Its estimate of
+the layout takes no clock tree latency, because port delays count from the registers' mean clock arrival: with
+the estimated tree, the partition's north outputs alone set a period of 1,269 ps, and the sums of the decode and
+of the merge were built as ripple chains. The layout flow
 then takes the netlist through these stages, and keeps a database after each of them. A stage starts from the
 database that the stage before it saved, so a change restarts the flow at the stage that it touches.
 
