@@ -361,21 +361,48 @@ proc extreme {function pairs} {
 }
 
 # an output that the top gates with a constant, as scan_en gates the chains in operation: every load of the
-# net outside the placement drives only constant outputs
-proc blocked {placement net} {
-  set outside {}
-  foreach pin [get_pins -quiet -leaf -of_objects $net] {
-    if {[get_property $pin direction] ne "input" || [string match $placement/* [get_full_name $pin]]} continue
-    lappend outside $pin
-  }
-  if {![llength $outside]} {
+# net outside the placement, followed through buffers and inverters, drives only constant outputs
+proc blocked_load {pin depth} {
+  set cell [get_cells -of_objects $pin]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {![llength $outputs]} {
     return 0
   }
-  foreach pin $outside {
-    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-      if {![constant $output]} {
+  set open {}
+  foreach output $outputs {
+    if {![constant $output]} {
+      lappend open $output
+    }
+  }
+  if {![llength $open]} {
+    return 1
+  }
+  if {$depth >= 8 || ![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+    return 0
+  }
+  foreach output $open {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {![llength $loads]} {
+      return 0
+    }
+    foreach load $loads {
+      if {![blocked_load $load [expr {$depth + 1}]]} {
         return 0
       }
+    }
+  }
+  return 1
+}
+
+proc blocked {pin} {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+    -filter "is_hierarchical == 0 && direction == input"]
+  if {![llength $loads]} {
+    return 0
+  }
+  foreach load $loads {
+    if {![blocked_load $load 0]} {
+      return 0
     }
   }
   return 1
@@ -421,7 +448,7 @@ proc pin_times {placement name direction} {
     }
     lassign [extreme min $late] setup setup_edge
     lassign [extreme max $early] hold hold_edge
-    if {$setup eq "none" && $hold eq "none" && [blocked $placement $net]} {
+    if {$setup eq "none" && $hold eq "none" && [blocked $pin]} {
       dict set times constant 1
       return $times
     }
