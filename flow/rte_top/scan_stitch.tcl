@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chains 20
 set first_port 80
 set max_length 400
@@ -89,6 +90,20 @@ foreach place $places count $split {
     $buffer setDoNotTouch 1
     if {$group ne "NULL"} {
       $group addInst $buffer
+    }
+
+    # two delay buffers after the port buffer: flat timing counts the input's budget from the mean clock arrival
+    # of both levels, not of the top alone, and there the first flop missed hold by 5.4 ps at FF. The chain's
+    # input has the whole shift period and no functional use, so the delay costs nothing.
+    foreach step {0 1} {
+      set delay [odb::dbInst_create $block $delay_buffer "scan_in_delay_${port}_$step"]
+      [$delay findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_in_delayed_${port}_$step"]
+      [$delay findITerm Y] connect $previous
+      $delay setDoNotTouch 1
+      if {$group ne "NULL"} {
+        $group addInst $delay
+      }
     }
 
     # QN to SI along the run
