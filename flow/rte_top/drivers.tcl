@@ -32,6 +32,7 @@ proc pin_centre {net engine} {
 }
 
 set moved 0
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *_driver $name]} {
@@ -57,3 +58,30 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "drivers: $moved cells put at the feet of their climbs"
+
+# the inverter or buffer that feeds a bit's column drivers goes beside the register that drives it, in the south
+# strip: where the register's net also reads in the north, the placer had put it there, and the bit went up the
+# spine and back down before it climbed (-17.3 ps at sign-off on a flit bit to u_engine3). Put between the drivers
+# instead, the 568 of them crowded the strip at the spine to 153% in global routing.
+set feeders 0
+foreach inst [$block getInsts] {
+  if {![string match *_driver [$inst getName]]} continue
+  set feeder ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    }
+  }
+  if {$feeder eq "" || [dict exists $placed $feeder] || ![regexp {^(INV|BUF)} [[$feeder getMaster] getName]]} continue
+  set source ""
+  foreach iterm [[[$feeder findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq "" || [lindex [$source getLocation] 1] > $driver_y} continue
+  $feeder setLocation {*}[$source getLocation]
+  dict set placed $feeder 1
+  incr feeders
+}
+puts "drivers: $feeders inverters and buffers put beside the registers that feed the column drivers"
