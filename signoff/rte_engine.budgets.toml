@@ -42,8 +42,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["flit_valid", "flit_data*", "ack_valid", "ack_data*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.875]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.78]
+output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -52,8 +52,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["desc_valid", "desc_data*", "cpl_valid", "cpl_data*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.625]
-output_ns = [-0.035, 0.9]
+input_ns = [0.0, 0.555]
+output_ns = [-0.035, 0.845]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -61,8 +61,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["flit_credit", "ack_credit", "idle", "busy", "bist_fail*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.625]
-output_ns = [-0.035, 0.625]
+input_ns = [0.0, 0.555]
+output_ns = [-0.035, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
