@@ -53,3 +53,12 @@ set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en test_mode scan_in
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 625 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# chains: in operation scan_en holds the engines' chain ports at 0 through their gates, and in shift the
+# chains run at 10 ns. The flow leaves scan_en free, so it times them over nine cycles as in shift, not at the
+# functional clock, where they read up to -498.6 ps and took the repair from every other path. The mode
+# constraints time the same paths with no exception.
+set_multicycle_path -setup 9 -from [get_ports scan_in*]
+set_multicycle_path -hold 8 -from [get_ports scan_in*]
+set_multicycle_path -setup 9 -to [get_ports scan_out*]
+set_multicycle_path -hold 8 -to [get_ports scan_out*]

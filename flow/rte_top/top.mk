@@ -161,7 +161,7 @@ $(TOP_BUILD)/route/rte_top.odb: $(TOP_STAMPS)/route.sha256
 
 # the last violations are mended on the routed database, with margins that cover the difference between the
 # flow's extraction and sign-off's
-TOP_ECO_MARGINS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=12
 
 eco-top: $(TOP_BUILD)/eco/rte_top.odb
 
