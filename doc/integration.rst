@@ -328,12 +328,13 @@ Port budgets of rte_engine
 
 The table below gives, for each port group of ``rte_engine``, the budget of the partition's constraints and what
 the routed top leaves of it. The budgets count from the mean clock arrival at the partition's own registers.
-Every interface between the top and an engine is registered at both ends, and the split of the 1.25 ns period
-between the two sides follows the top's floorplan: the top keeps 875 ps for its broadcast of flits and
-acknowledgments from the south strip, and 900 ps for its merge logic behind the descriptor and completion pins;
-the east-edge ports, registered in the top near the spine, keep the even 625 ps. The chains' ports pass through
-the top to its own scan pins with no register between, so ``scan_in`` gets the top's 625 ps and the spine
-(925 ps), and ``scan_out`` leaves the partition 250 ps (1,000 ps of output delay). No output but the chains'
+Every interface between the top and an engine is registered at both ends, and the split of the 1.111 ns period
+between the two sides follows the top's floorplan: the top keeps 780 ps for its broadcast of flits and
+acknowledgments from the south strip, and 845 ps for its merge logic behind the descriptor and completion pins;
+the east-edge ports, registered in the top near the spine, keep 555 ps, about half. The chains' ports pass
+through the top to its own scan pins with no register between, and the top gates them with ``scan_en``, so in
+``func`` and ``mbist`` they carry no path at the top; the partition keeps 845 ps of input delay on ``scan_in`` and
+910 ps of output delay on ``scan_out``. No output but the chains'
 changes earlier than 35 ps after the mean clock arrival (a minimum output delay of -35 ps), since the top's
 capture registers are clocked after the partition's mean. The setup uncertainty is charged on both sides. The
 derivation is in the specification (Bowenite-RTE specification, Constraints). Every input is timed with a
@@ -350,47 +351,47 @@ derivation is in the specification (Bowenite-RTE specification, Constraints). Ev
    * - south, in
      - ``flit_valid``, ``flit_data``, ``ack_valid``, ``ack_data``
      - south
-     - 875 / 0
+     - 780 / 0
      - 2,500 / 0
    * - north, out
      - ``desc_valid``, ``desc_data``, ``cpl_valid``, ``cpl_data``
      - north, near the spine
-     - 900 / -35
+     - 845 / -35
      - 2,500 / -35
    * - east, in
      - ``desc_credit``, ``cpl_credit``
      - east
-     - 625 / 0
+     - 555 / 0
      - 2,500 / 0
    * - east, out
      - ``flit_credit``, ``ack_credit``, ``idle``, ``busy``
      - east
-     - 625 / -35
+     - 555 / -35
      - 2,500 / -35
    * - BIST, in
      - ``bist_*`` inputs (19)
      - east
-     - 625 / 0
+     - 555 / 0
      - 2,500 / 0
    * - BIST, out
      - ``bist_fail[4:0]``
      - east
-     - 625 / -35
+     - 555 / -35
      - 2,500 / -35
    * - reset and test, in
      - ``rst_n``, ``scan_en``, ``test_mode``
      - east
-     - 625 / 0
+     - 555 / 0
      - 2,500 / 0
    * - scan in
      - ``scan_in[19:0]``
      - east
-     - 925 / 0
+     - 845 / 0
      - 5,000 / 0
    * - scan out
      - ``scan_out[19:0]``
      - east
-     - 1,000 / 0
+     - 910 / 0
      - 5,000 / 0
 
 ``make port-budgets`` checks each placement in one OpenSTA session a mode and corner, on the final netlists and
@@ -463,7 +464,8 @@ Scan
 
 The block has 100 scan chains. ``scan_in[20k+19:20k]`` and ``scan_out[20k+19:20k]`` carry the 20 chains of
 ``u_engine``\ *k*, and bits 99 to 80 carry the 20 chains of the top. A partition's chain runs from the top's pin
-to the partition and back through buffers alone. Shift runs with ``scan_en`` and ``test_mode`` at 1 and ``clk``
+to the partition and back through buffers and one AND gate at each end, which ``scan_en`` opens: while
+``scan_en`` is 0 the partition's chain ports hold 0 and ``scan_out[79:0]`` reads 0 (from release 2.0). Shift runs with ``scan_en`` and ``test_mode`` at 1 and ``clk``
 at up to 100 MHz. ``test_mode`` opens all clock gates and holds the write and read enables of the macros low,
 so that shifting cannot write an SRAM. Both must be 0 in operation and during the memory BIST. Capture is timed
 in ``func``.
@@ -660,9 +662,14 @@ revision 0x03 in its RTL. Release 1.6 is the routed top of release 1.5 with a me
 ``n03`` (specification, Spare and revision cells). ``make check-equivalence-metal`` proves the changed netlist
 equal to the synthesis of the patched RTL. The partition is that of release 1.5.
 
-The flop of ``DONE`` is not scan-tested. Its scan pins stay on the group's tie, so no chain passes it, and the
-chains of release 1.5 keep their length and order. A stuck fault on the flop or its five gates is not seen by
-scan, and only a read of ``MBIST_RESULT`` after a memory BIST run shows it.
+In release 1.6 the flop of ``DONE`` was not scan-tested: its scan pins stayed on the group's tie, so no chain
+passed it. Release 2.0 is a new base of both levels at 900 MHz, with ``DONE`` a register of the configuration
+unit's RTL, placed, clocked and stitched into a chain like the others, and revision 0x05 in the RTL. Its spare
+groups are placed again by the same scripts. Release 1.6's change list and patch name cells of the release 1.5
+netlist and are not applied at release 2.0; release 1.6 builds from its own commit (69c0293). The scratch changes
+of both levels apply to the release 2.0 base as they stand, since they name spare cells and registers by their
+RTL paths (``make metal-demo-top metal-demo-engine``: 12 edits each, 0 cells changed, 0 routing violations), and
+the stage still refuses a change list with a resized cell (``make check-metal-fault``).
 
 Not checked
 -----------

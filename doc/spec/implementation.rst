@@ -232,6 +232,12 @@ derated by 5% early and late, and the macros, which have a typical view only, by
 input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Port delays count from the mean clock
 arrival at the registers, with 0 as the least delay but on the partition's outputs (see below).
 
+The top's flow constraints leave ``scan_en`` free and time the chain ports (from ``scan_in``, to ``scan_out``)
+over nine cycles, as in shift. In ``func`` and ``mbist`` those ports are held by the gates that ``scan_en`` closes,
+and in ``shift`` they have 10 ns, so no mode that sign-off reads has a path that the exception serves; at the
+functional clock they had read -498.6 ps in the flow and taken the repair from every other path. The mode
+constraints time the same paths with no exception.
+
 The BIST select that each level holds is its own register. In the partition it is the collar's copy of
 ``bist_select`` (``u_collar.select``), and at the top it is the controller's register (``u_mbist.bist_select``).
 Both are found by name, and the case analysis sits on the output of the scan flop, which is QN, so the held
