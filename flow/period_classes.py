@@ -134,8 +134,9 @@ def read(folder):
     return [row_of(check) for check in report["checks"]]
 
 
-def table(label, level, rows):
-    rows = [row for row in rows if failing(level, row)]
+def table(label, level, rows, every=False):
+    if not every:
+        rows = [row for row in rows if failing(level, row)]
     classes = {}
     for row in rows:
         classes.setdefault(classify(level, row), []).append(row)
@@ -169,6 +170,7 @@ def table(label, level, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+")
+    parser.add_argument("--all", action="store_true", help="every endpoint read, not only the failing ones")
     arguments = parser.parse_args()
     for run in arguments.runs:
         if "=" not in run:
@@ -177,7 +179,7 @@ def main():
         level = label.split()[0]
         if level not in ("engine", "top", "flat"):
             fail(f"{label} does not start with engine, top or flat")
-        table(label, level, read(folder))
+        table(label, level, read(folder), arguments.all)
 
 
 main()

@@ -115,6 +115,73 @@ Flat timing
   pin buffers. The clear-to-send inputs read 9.5 ps less in flat timing than at the top alone, for the same
   reason, until the top's ECO kept 25 ps in hand.
 
+Before and after, by class
+--------------------------
+
+Worst setup slack of each class of the period study in flat timing at 1,111 ps, ``func`` at SS: before is the
+release 1.5 base (``runs/period_1111_study.rst``), after is the layouts of the closure run, which equal those of the
+working build byte for byte (``flow/period_analysis.tcl`` on the sign-off runs of the last layouts, read by
+``flow/period_classes.py --all``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before (ps)
+     - After (ps)
+     - What closed it
+   * - top I/O, clear-to-send
+     - -95.3
+     - +17.9
+     - synthesis and repair at the clock; the chain ports taken from the flow's functional timing; ECO margin
+   * - decode
+     - -66.2
+     - +46.7
+     - synthesis for 1,111 ps (no ripple chains), repair and Vt
+   * - top I/O, acknowledgments
+     - -58.0
+     - +53.6
+     - as for clear-to-send
+   * - walker
+     - -56.3
+     - +74.4
+     - synthesis and repair at the clock
+   * - reset
+     - -47.9
+     - +140.2
+     - ``rst_n``'s pin buffer at the pin and the line of buffers to the north edge
+   * - top I/O, descriptors
+     - -47.2
+     - +19.0
+     - as for clear-to-send
+   * - pool
+     - -23.5
+     - +95.0
+     - synthesis and repair at the clock
+   * - extent queue
+     - -19.9
+     - +134.5
+     - synthesis for 1,111 ps
+   * - acknowledgment merge
+     - -18.0
+     - +107.6
+     - synthesis and repair at the clock
+   * - top I/O, completions
+     - -16.6
+     - +14.1
+     - as for clear-to-send
+   * - table writer
+     - -13.2
+     - +81.9
+     - synthesis and repair at the clock
+   * - out of macros (60 ps target)
+     - -7.6
+     - +109.4
+     - synthesis for 1,111 ps (the count add is no longer a ripple chain)
+
+Spine climbs, partition edges, the MBIST controller, the collar and every path into the macros keep over
+150 ps.
+
 Attempts that did not help
 --------------------------
 
