@@ -179,8 +179,8 @@ working build byte for byte (``flow/period_analysis.tcl`` on the sign-off runs o
      - +109.4
      - synthesis for 1,111 ps (the count add is no longer a ripple chain)
 
-Spine climbs, partition edges, the MBIST controller, the collar and every path into the macros keep over
-150 ps.
+Spine climbs, partition edges, the MBIST controller, the collar and every path into the macros keep at least
+140 ps.
 
 Attempts that did not help
 --------------------------
