@@ -283,9 +283,10 @@ are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.
 ``random`` with ``+seed=1 +seeds=2``, which runs seeds 1 and 2, and the pairs ``mbist,mbist_done`` and
 ``mbist_busy,pool_single``.
 
-The model expects ``DONE`` where the package's revision is 0x04 or later, so the same bench runs on the RTL of
-release 1.5, where bit 20 reads 0, and on that of release 1.6 (``make metal-rtl``), which sign-off of the
-released top reads. The revision in ``ID`` also comes from the package, and only its upper 24 bits come from the
+The model expects ``DONE`` where the package's revision is 0x04 or later, so the same bench ran on the RTL of
+release 1.5, where bit 20 reads 0, on that of release 1.6, whose ``DONE`` was a metal-only change, and runs on
+that of release 2.0 (revision 0x05), where ``DONE`` is a register of the RTL. The bench and the model are those
+of commit 08c7000 and were not changed for release 2.0. The revision in ``ID`` also comes from the package, and only its upper 24 bits come from the
 interface document.
 
 Figures
@@ -358,8 +359,9 @@ Not checked
 * A ``DONE`` that is set at the start of a test rather than at its end looks the same at the ports, since a read
   behind a start is answered after the test. The refusals of the sign-off entries see flags of 0 alone, and a
   refusal with flags set is checked only with ``+sram_fault`` on ``mbist_done``, which no sign-off entry runs.
-* The flop of ``DONE`` is a spare flop with its scan pins on the tie, so it is in no chain and the scan shift
-  simulation does not reach it.
+* The gates that ``scan_en`` closes on the engines' chain ports at the top (release 2.0) are seen open by the scan
+  shift simulation, which shifts through them. That they hold the ports at 0 while ``scan_en`` is 0 is checked by
+  no run: the bench holds scan at 0 and does not read ``scan_out``, and equivalence takes the scan outputs off.
 
 Surviving mutants
 -----------------
