@@ -367,13 +367,14 @@ Surviving mutants
 -----------------
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
-same bench judged at ``u_engine0``. The released top of release 1.6 draws from the patched RTL. The mutants
-below survived every run of their level in the whole sign-off runs of release 1.6 (27 of 30 caught at the top, 29
-of 30 in the partition, 20 of 20 control mutants at each), because they change nothing that the interface
+same bench judged at ``u_engine0``. The mutants below survived every run of their level in the whole sign-off
+runs of the release 2.0 closure run, commit e4f4d7b (27 of 30 caught at the top, 29 of 30 in the partition, 20 of
+20 control mutants at each, as in release 1.6), because they change nothing that the interface
 document defines at the ports. They stay in the draw and count against its bar. The two mutants that took one
 pair from the pool, which survived before the interface gave the pool's capacity, fail ``mbist_busy`` at both
-levels. The pool mutant that survived in release 1.5 now fails ``pool_single``. No mutant of the draw falls in the
-logic of ``DONE``. A copy that sets it on a refused start and one without its reset both fail ``mbist_done``.
+levels. The pool mutant that survived in release 1.5 now fails ``pool_single``. No mutant of release 2.0's draw
+falls in the logic of ``DONE``. In release 1.6 a copy that set it on a refused start and one without its reset
+both failed ``mbist_done``; those copies were not made again for the RTL register.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +395,7 @@ logic of ``DONE``. A copy that sets it on a refused start and one without its re
        ``2'b11`` long before the engines leave reset. The table writer writes E0 with a full mask, so every write is
        unchanged.
    * - top
-     - ``rte_config.sv`` line 202 (203 in the patched RTL), ``start`` stuck at 1 in the load of ``start_tag``
+     - ``rte_config.sv`` line 203 (202 before ``DONE`` was added), ``start`` stuck at 1 in the load of ``start_tag``
      - The tag of the memory test response then loads at every executed packet. No packet executes between a start
        and its response, so the response still carries the tag of the start.
    * - engine
