@@ -7,6 +7,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-F
                    re.S)
 # the repair steps also use clock inverters (CKINVDC) in scan nets, so they are followed like any inverter
 FOLLOWED = re.compile(r"^(BUF|INV|HB|CKINV)")
+# the top gates each engine's chain ports with scan_en in an AND2, which passes the chain in shift
+GATED = re.compile(r"^AND2")
 INVERTING = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDF")
 
@@ -110,6 +112,10 @@ class Tracer:
             if FOLLOWED.match(master):
                 for net in pin_bits(pins, "A"):
                     self.loads[net].append(("gate", master, name, pins))
+            elif GATED.match(master):
+                for net in pin_bits(pins, "A") + pin_bits(pins, "B"):
+                    if net != "scan_en":
+                        self.loads[net].append(("gate", master, name, pins))
             elif SCAN_FLOP.match(master):
                 for net in pin_bits(pins, "SI"):
                     self.loads[net].append(("flop", master, name, pins))
