@@ -53,55 +53,57 @@ constraints on the final database, so that every budget is a number and no file 
 The kit has one set of extraction rules, so there is one SPEF for each level and every corner uses it. The
 file ``source.txt`` of each folder names the database and the commit that the views were written from.
 
-The views of release 1.6 were written by ``make handoff`` within the closure run on commit 69c0293, from that run's
-databases: the partition of release 1.5 and the routed top with release 1.6's metal-only change. Their SHA-256
-checksums follow, as ``build/handoff/manifest.sha256`` lists them (``source.txt`` aside, which holds the commit).
+The views of release 2.0 were written by ``make handoff`` within the closure run on commit e4f4d7b, from that run's
+databases, which equal those of the working build byte for byte. Their SHA-256 checksums follow, as
+``build/handoff/manifest.sha256`` lists them (``source.txt`` aside, which holds the commit). The top's LEF of that
+run does not keep release 1.6's pins (Not checked), so it is not a drop-in view yet. Release 1.6's views are those
+of commit 69c0293.
 
-.. list-table:: Checksums of the hand-off views of release 1.6
+.. list-table:: Checksums of the hand-off views of release 2.0
    :header-rows: 1
 
    * - View
      - SHA-256
    * - ``rte_engine/rte_engine.gds``
-     - ``1bf4819edd5e5162f2d2077dbee29806b24ce82f002b5da517493c1a6f44b15b``
+     - ``8603f9990d4e36dd7623b1b6fde8e00c9ed3199df053af0f95dc8471d4392edd``
    * - ``rte_engine/rte_engine.lef``
      - ``33ca9711e0b4308578f17a28dfd6cf000d19aa55f129b516440f03b4ff97a8ce``
    * - ``rte_engine/rte_engine.spef``
-     - ``1cc8fc295f50ada54af2a59319cf169db4c77e092846dba40ba669a0c77a4fd3``
+     - ``b486cad5106c783f0df3415735e1c5a65bca80e36df35e2351d753b2d24a549a``
    * - ``rte_engine/rte_engine.v``
-     - ``c70068378cb18cb55622f043f7fa80e1a0127a9ffc20a697061cfb48bd4f40ba``
+     - ``365ad76d04d081c693b6c71374b53a89635581dcba70de29d6a88caaf8e8117b``
    * - ``rte_engine/rte_engine_ff.lib``
-     - ``5c75df2761fc99cbece914ed3cfa8723e1a20b666f7a0fab4e7739372120bde1``
+     - ``74ef7ce2a0f8d78eb39db3b078eb1a753f1b16b7dca372277090f522521e8f8c``
    * - ``rte_engine/rte_engine_func.sdc``
-     - ``73a2db94f5169fd2f9715cb39810af9a4c53a18589aa2d2977c3b600641a289d``
+     - ``fe89ee1f1d507235c906ab9137e4892ae893cb1e9b64c230e181d6a50fabb393``
    * - ``rte_engine/rte_engine_mbist.sdc``
-     - ``86cddc72dabbff2f8e385bcbb872292b8fd244a2f2160452342e9718732c228f``
+     - ``ef44b76ef0dd06e57f80ca9a0dbca616e8cbbef3483e1125e271d5e8f9862c4c``
    * - ``rte_engine/rte_engine_shift.sdc``
-     - ``56c5e01c6537de09fceaa9fe948a36802f604ee018210eef09a9ed5da6b0519c``
+     - ``c428d62ad150a2d06ca50646d81c073f590b205db12a65a6736b246e4c3be434``
    * - ``rte_engine/rte_engine_ss.lib``
-     - ``124f8436407433a7cffcf0961adef83a509a2f74442dda85e14ad109b07c0a53``
+     - ``3a55b869ecc83488ecbae73e90952df223b0598de7e0bcc193e59a525452d5d4``
    * - ``rte_engine/rte_engine_tt.lib``
-     - ``6c7ca09f421e87077537a8f6d0a1c3ef48d8bc1c22042757f858a03e0dabf709``
+     - ``e29e5223543fe44a6b8932b46ec33a10a7f67e6d9f0c13721fed6a85618aff14``
    * - ``rte_top/rte_top.gds``
-     - ``ddb11223d2693f7541737cde4a80af5d086b84d6c83c0efa7af0efec7f2bcb86``
+     - ``cec54295fd33fa4fc729c4b0013cd3a043263dfd721783fd8f3b1d0721da466e``
    * - ``rte_top/rte_top.lef``
-     - ``d03622e81fba9248d28091c3aca3015ff5643b678a38e6f0fa97624a0f88ec88``
+     - ``b39c82f4eacc12ac858ce5744507a8503b9fc6f508c96a35a5ce1162dc3a5a06``
    * - ``rte_top/rte_top.spef``
-     - ``c01fb8555d8c0c810ad7f51bdaaf9f328868790a99eaa92567bc7991221033b8``
+     - ``6cdfb87d4f2c67a83d9735c30b72980f3bae13c9bfa7e613c80606e9845f9d4e``
    * - ``rte_top/rte_top.v``
-     - ``50cea3e0741b0ecfaf58def315305cb0b0483da6fc85f51b6c46e4744a9372b6``
+     - ``240781be00c38fd8eb5faf58bd1ef11fa724b6242759ccd1f899fc6dee817cd5``
    * - ``rte_top/rte_top_ff.lib``
-     - ``493b75e523aedef9b1b828b0ed7edbb2e0878a467836c7d7940b44e546ab9bcb``
+     - ``443714ed58d5f79a202c2a351d18f61ad59faff9b5cb9959f50fbe7a3da3e142``
    * - ``rte_top/rte_top_func.sdc``
-     - ``f45bd68e9059f80dae779944200ec82cc72f9a7d4f02f60b12a5fc83cdfadbc7``
+     - ``bdc1c725926783f08c67e646b364d11c955cb1e6b9182f3e7d9930d27831154e``
    * - ``rte_top/rte_top_mbist.sdc``
-     - ``8a41646ad8e50f053ef268647170dbcaf3f7d310ecd37735fd0edc09f806e943``
+     - ``4cc20cbacb1cbfe0678ff8d3b408e6cfa35d45d3859bd9f6952367a9a6575b92``
    * - ``rte_top/rte_top_shift.sdc``
-     - ``3c35c06de05721a17128fa7b478484c51b7951b448ab510beab5f8e1d6e90782``
+     - ``0a12715b039cdf56ca54b91817173751a9410ee61ea946f23f09dec413f3d692``
    * - ``rte_top/rte_top_ss.lib``
-     - ``988fbb3809f5be9a6daf2e3a0995c80abafe72593e68d6e0c5ddb96ebbef5489``
+     - ``5b64e8d1baabcab9b8fcc97b28acdf9e28f3a767ffeaaa464e7ea8b8d1876e89``
    * - ``rte_top/rte_top_tt.lib``
-     - ``c3711673d0c90d3198aa7ae4eb3955365ff97da1acf9a9d2316209ad48649f42``
+     - ``7124e3f788e2353ccc68f8f00f44651741ddd820c1726cda182142a0f9baaf30``
 
 Outline and pins
 ----------------
@@ -218,9 +220,10 @@ Clock and reset
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
-timing view states. In the whole sign-off of the released top in the closure run on commit 69c0293 that mean
-arrival is 403.2 ps after the pin at SS, 304.6 ps at TT and 248.0 ps at FF, and the skew that sign-off reports at
-the port registers is 6.7 ps.
+timing view states. In the whole sign-off of the top in the closure run of release 2.0 on commit e4f4d7b that mean
+arrival is 378.4 ps after the pin at SS, 286.3 ps at TT and 233.2 ps at FF, and the skew that sign-off reports at
+the port registers is 7.0 ps at SS (9.7 ps at FF). In the partition the mean arrival is 217.7 ps at SS, with 16.1 ps
+of skew at its port registers.
 
 ``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
 clocked by ``clk``, within the input budget of 625 ps, and must be held low for at least 16 cycles. The
@@ -562,16 +565,17 @@ The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the b
 analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` in the closure run of release 1.5 finds 0.95% on VDD, worst in ``u_engine3``,
-and 0.83% on VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed bumps. The whole
-sign-off of ``rte_engine`` in the same run finds 0.47% on VDD and 0.43% on VSS in the partition, both worst at
-macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come to at most
-1.42% on VDD and 1.27% on VSS.
+3%. The whole sign-off of ``rte_top`` in the closure run of release 2.0 (commit e4f4d7b) finds 1.02% on VDD, worst
+in ``u_engine3``, and 0.90% on VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed
+bumps. The whole sign-off of ``rte_engine`` in the same run finds 0.51% on VDD and 0.47% on VSS in the partition,
+both worst at macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come
+to at most 1.54% on VDD and 1.37% on VSS (1.42% and 1.27% in release 1.5). These rest on the macro power that
+sign-off adds, set for 800 MHz; scaled to 900 MHz it would add about 0.75 mW a partition.
 
 The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
 cell delays, so glitch power is left out.
 
-.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the closure run of release 1.5
+.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the closure run of release 2.0 at 900 MHz
    :header-rows: 1
 
    * - Level
@@ -580,29 +584,33 @@ cell delays, so glitch power is left out.
      - Switching
      - Leakage
      - Macros
-     - Release 1.4
+     - With stated macro power scaled to 900 MHz
+     - Release 1.5 (800 MHz)
    * - ``rte_engine``
+     - 20.12
+     - 12.17
+     - 1.24
+     - 0.71
+     - 16.24
+     - 20.87
      - 18.66
-     - 10.88
-     - 1.09
-     - 0.68
-     - 15.18
-     - 35.78
    * - ``rte_top``
-     - 80.11
-     - 3.51
-     - 1.91
+     - 86.77
+     - 4.11
+     - 2.13
      - 0.07
-     - 74.63
-     - 153.88
+     - 80.47
+     - 89.78
+     - 80.11
 
 In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
 15.18 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
 128-word macro and 0.9 mW for each 64-word one), which is not split by kind. The macros' share rests on the kit's
 timing view, which charges the clock pins 1.345 pJ on every edge and holds no other model of their power, so the
 saving of the gated macro clocks (specification, Power and clock gating) is measured on that view. At the top,
-the macros are the four partitions, each counted with the 18.66 mW of the partition's run and not split by kind,
-so the top's own logic takes the 5.49 mW of internal, switching and leakage power. The macros' power is an
+the macros are the four partitions, each counted with the 20.12 mW of the partition's run and not split by kind,
+so the top's own logic takes the 6.31 mW of internal, switching and leakage power. The stated 6.0 mW a partition
+is set for 800 MHz and sign-off adds it as it stands at 900 MHz; the column beside scales it by 900/800. The macros' power is an
 estimate at both levels.
 
 Metal-only changes
@@ -675,6 +683,11 @@ Not checked
 -----------
 
 The hand-off views and the sign-off runs do not cover the following, and the chip team must judge each of them:
+
+* The top of release 2.0 does not yet keep release 1.6's pins: against release 1.6's LEF abstract, 766 of its 966
+  pins moved along their edges and 74 changed size (``make check-top-lef`` in the closure run), while the outline
+  and the M8 and M9 obstructions are unchanged. The pin placer spreads each edge's pins by the new netlist's
+  connectivity within the same edge regions.
 
 * The SRAM macros have a typical-corner view only. Their timing at SS and FF is scaled by a derate of 10%, so
   each slack on a path through a macro, and each figure of power and drop, is an estimate.

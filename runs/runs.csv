@@ -93,3 +93,4 @@ grade_1111_engine,2026-12-24,rte_engine,sign-off timing (1111 ps),13.2,,8.5,,,,3
 grade_1111_top_first,2026-12-24,rte_top,sign-off timing (1111 ps),-81.7,,14.4,,,,
 grade_1111_top_reset_pin_buffer,2026-12-24,rte_top,sign-off timing (1111 ps),-48.5,,11.4,,,,
 grade_1111_top_reset_line,2026-12-24,rte_top,sign-off timing (1111 ps),3.0,,10.9,,,,
+closure_2_0,2026-12-25,both,make signoff with the release bars (commit e4f4d7b; 22 of 25 items; SIGNOFF PASS at both levels),16.5,0,14.4,,0,5075.7,31938

@@ -1,0 +1,140 @@
+Closure run of release 2.0
+==========================
+
+``make signoff`` ran on commit e4f4d7b with ``SIGNOFF_RELEASE=1``, in a fresh clone beside the locked limits, with
+an empty build folder and an empty home folder, in 110 minutes. It built both levels from RTL to GDS at 1,111 ps,
+signed off the partition and the top under the release bars, ran the project's own checks and wrote the hand-off
+views. Both whole sign-off runs passed. Three of the project's 25 items failed, so release 2.0 is not signed off
+and is not tagged.
+
+::
+
+   PASS clock_period (1 s)
+   PASS clock_period_fault (1 s)
+   PASS engine_gds (171 s)
+   PASS budget_view_fault (1 s)
+   PASS top_gds (174 s)
+   PASS engine_signoff (788 s)
+   PASS top_signoff (1285 s)
+   PASS period_goal_fault (452 s)
+   PASS flat_timing (954 s)
+   PASS port_budgets (2674 s)
+   PASS engine_scan_shift (3 s)
+   FAIL top_scan_shift (7 s), see build/closure/top_scan_shift.log
+   PASS engine_layout_targets (11 s)
+   PASS top_layout_targets (19 s)
+   PASS top_revision (5 s)
+   PASS revision_fault (4 s)
+   PASS engine_slvt (1 s)
+   PASS top_slvt (1 s)
+   PASS engine_sram_setup (4 s)
+   PASS mbist_per_macro (0 s)
+   PASS power_breakdown (5 s)
+   PASS power_breakdown_fault (0 s)
+   PASS handoff (18 s)
+   FAIL top_lef (1 s), see build/closure/top_lef.log
+   FAIL top_lef_fault (0 s), see build/closure/top_lef_fault.log
+
+The whole sign-off runs ended ``SIGNOFF PASS rte_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` and ``SIGNOFF PASS rte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, with
+lock, goals (the period goal among them) and record among the passed checks. An earlier start on commit ba738f3
+was stopped, since its record of figures still held those of release 1.6, and one on commit 2dd49bf before it,
+since the design descriptions still ran the bench at 1.25 ns, which the partition's power check refused.
+
+Failed items
+------------
+
+``top_scan_shift``
+  The project's chain trace followed buffers and inverters only, so it stopped every engine chain at the AND gate
+  by which the top now gates the chain's ports with ``scan_en``:
+
+  ::
+
+     FAIL chain 0: stops after 0 flops
+     FAIL scan top: the chains of the top's netlist are not whole
+
+  Commit e177dd6 follows those gates. On the working build, whose layouts equal the closure run's byte for byte,
+  ``make scan-top`` then passes (100 chains, up to 353 flops, shifted from seed 1), and ``make scan-engine-fault``
+  still rejects both of its faulty copies. The item was not run again within a closure run.
+
+``top_lef`` and ``top_lef_fault``
+  The top keeps release 1.6's outline and its M8 and M9 obstructions, but not its pins:
+
+  ::
+
+     pins moved: 766
+     pins resized: 74
+     outline changed: 0
+     obstructions M8 changed: 0
+     obstructions M9 changed: 0
+
+  The pin placer spreads each edge's pins within the regions that ``flow/rte_top/pins.tcl`` gives, by the
+  connectivity of the netlist, so the new netlist moved them along their edges. The fault target builds its copy
+  from the same LEF, so it counted 767 changes and not the one that it expects. The fix is to place every pin at
+  the position of release 1.6's abstract and to close the top again with them; that needs a new layout of the
+  top and a new closure run, and was not done in this run.
+
+Figures
+-------
+
+.. list-table:: Main figures of the closure run (release 1.5 in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - ``rte_engine``
+     - ``rte_top``
+   * - clock in func and mbist
+     - 1,111 ps (1,250)
+     - 1,111 ps (1,250)
+   * - power at the workload, TT
+     - 20.12 mW (18.66)
+     - 86.77 mW (80.11)
+   * - setup slack, SS (ps)
+     - 27.1 (30.2)
+     - 16.5 (58.8)
+   * - hold slack, FF (ps)
+     - 5.4 (8.3)
+     - 14.4 (16.7)
+   * - setup slack in ``shift``, SS (ps)
+     - 4,766
+     - 6,909
+   * - static drop, VDD and VSS
+     - 0.51% and 0.47%
+     - 1.02% and 0.90%
+   * - cells, synthesized and routed
+     - 27,187 and 32,974
+     - 14,495 and 31,938
+   * - mutants caught, all and control
+     - 29 of 30 and 20 of 20
+     - 27 of 30 and 20 of 20
+   * - lines and branches reached
+     - 99.8% and 99.5%
+     - 99.7% and 99.5%
+   * - mean clock arrival at SS and skew at the port registers (ps)
+     - 217.7 and 16.1
+     - 378.4 and 7.0
+   * - flat timing, setup at SS and hold at FF (ps)
+     - 14.1 and 8.3 (44.0 and 8.3)
+     -
+   * - port budgets, 192 of 192 lines, worst margin, setup and hold (ps)
+     - 73.2 and 26.0 (71.9 and 37.3)
+     -
+   * - MBIST, cycles from start to response, RTL and routed netlist
+     -
+     - 3,102, every macro flagged alone in the fault run
+
+.. list-table:: Layouts of the closure run
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - top, ``build/topflow/final/rte_top.def``
+     - ``650cce60d51cea6e9849f9b90ee6a477c2de1245a333a76463242d0ae40ec18f``
+   * - top, ``build/topflow/final/rte_top.gds``
+     - ``cec54295fd33fa4fc729c4b0013cd3a043263dfd721783fd8f3b1d0721da466e``
+   * - partition, ``build/flow/rte_engine/final/final.gds``
+     - ``8603f9990d4e36dd7623b1b6fde8e00c9ed3199df053af0f95dc8471d4392edd``
+
+The hand-off views come from the run's ``handoff`` item, and the integration notes list their checksums. CI ran
+on a clean clone of commit 430bf89 (18 of 18 steps, 20 min 33 s); the commits after it change the design
+descriptions' clock, the recorded figures, the chain trace and documents.
