@@ -29,8 +29,9 @@ partition alone signed off its timing at the first layout:
    figures: period_ns=1.111 setup_slack_ns=0.013237 hold_slack_ns=0.008485
 
 Every class of the partition closed with it, the decode, walker, pool, queue, merge and writer paths and the
-paths out of the SRAMs among them. The SRAM paths keep 93.5 ps into the macros and 83.1 ps out of them
-(``make check-macro-slack-engine``), and 7.9% of the partition's cells are SLVT (6.7% in release 1.5).
+paths out of the SRAMs among them. At that layout the SRAM paths kept 93.5 ps into the macros and 83.1 ps out of
+them, and 7.9% of the partition's cells were SLVT; at the closure run's layout they keep 107.7 ps and 96.1 ps
+(``make check-macro-slack-engine``), with 12.2% SLVT (6.7% in release 1.5).
 
 Port budgets
 ------------
