@@ -49,6 +49,8 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)fastroute.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl
+# every pin where release 1.6 has it, read from the abstract of its LEF that the pin check compares against
+export TOP_PIN_REFERENCE = $(PROJECT_DIR)/signoff/rte_top_1_6.abstract
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -5,7 +5,7 @@ TOP_FLOW_DIR := flow/rte_top
 TOP_FLOW_FILES := $(TOP_FLOW_DIR)/config.mk flow/rte_engine/scan_swap.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,outline.tcl floorplan_post.tcl crossing.tcl regions.tcl partitions.tcl pdn.tcl \
   fastroute.tcl scan_stitch.tcl pins.tcl global_place_post.tcl drivers.tcl reset_buffers.tcl unfence.tcl \
-  floorplan_pre.tcl spares.tcl revision.tcl) flow/spare_cells.tcl
+  floorplan_pre.tcl spares.tcl revision.tcl) flow/spare_cells.tcl signoff/rte_top_1_6.abstract
 TOP_BUILD := build/topflow
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rte_top/base
