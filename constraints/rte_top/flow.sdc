@@ -62,3 +62,9 @@ set_multicycle_path -setup 9 -from [get_ports scan_in*]
 set_multicycle_path -hold 8 -from [get_ports scan_in*]
 set_multicycle_path -setup 9 -to [get_ports scan_out*]
 set_multicycle_path -hold 8 -to [get_ports scan_out*]
+
+# scan_en and test_mode: every mode holds them by case analysis, so sign-off times no path from them. Left free
+# at the functional clock, their trees to every flop read down to -176.2 ps in 4,593 endpoints, and the repair
+# stopped on them while five functional endpoints stayed short; the flow times them over nine cycles too.
+set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]

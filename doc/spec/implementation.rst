@@ -236,7 +236,11 @@ The top's flow constraints leave ``scan_en`` free and time the chain ports (from
 over nine cycles, as in shift. In ``func`` and ``mbist`` those ports are held by the gates that ``scan_en`` closes,
 and in ``shift`` they have 10 ns, so no mode that sign-off reads has a path that the exception serves; at the
 functional clock they had read -498.6 ps in the flow and taken the repair from every other path. The mode
-constraints time the same paths with no exception.
+constraints time the same paths with no exception. Paths from ``scan_en`` and ``test_mode`` are timed over nine
+cycles in the flow as well: every mode holds both by case analysis, shift included, so sign-off times no path
+from them, and the nine cycles (9,999 ps) keep their trees within the 10 ns shift clock at which the tester
+changes them. At the functional clock they had read down to -176.2 ps at 4,593 endpoints in the routed top,
+and the layout repair had stopped on them while five functional endpoints stayed short.
 
 The BIST select that each level holds is its own register. In the partition it is the collar's copy of
 ``bist_select`` (``u_collar.select``), and at the top it is the controller's register (``u_mbist.bist_select``).
