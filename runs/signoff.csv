@@ -23,15 +23,15 @@ rte_top,bench_descriptors_per_kcycle,1000
 rte_top,bench_engine_descriptors_per_kcycle,999
 rte_top,bench_mbist_cycles,3144
 rte_top,bench_pool_extents_without_ack,254
-rte_top,cell_area_um2,5075.68
+rte_top,cell_area_um2,4589.2
 rte_top,core_area_um2,96224.5
 rte_top,die_area_um2,96344.4
 rte_top,excepted_endpoints,0
 rte_top,exceptions,8
-rte_top,hold_slack_ns,0.014435
+rte_top,hold_slack_ns,0.011512
 rte_top,period_ns,1.111
-rte_top,power_mw,86.7742
-rte_top,setup_slack_ns,0.016464
+rte_top,power_mw,86.407
+rte_top,setup_slack_ns,0.028679
 rte_top,synth_cells,14495
 rte_top,timed_endpoints,45507
-rte_top,wire_length_um,638110
+rte_top,wire_length_um,664138
