@@ -89,6 +89,21 @@ Top level
      - +16.5
      - +14.4
      - ``cpl_ready`` to ``u_egress.u_cpl_output.u_fifo.count[1]``
+   * - ``grade_1111_pins_1_6_first``
+     - every pin at release 1.6's place, the 80 pins on M6 one grid step wide (0.070 um)
+     - +20.6
+     - +11.7
+     - ``cts_data[32]`` to ``u_ingress.ack_ready``
+   * - ``grade_1111_pins_1_6``
+     - the same with release 1.6's own rectangles (0.069 um on M6)
+     - +3.7
+     - +12.0
+     - ``cpl_ready`` to ``u_egress.u_cpl_output.u_fifo.count[1]``
+   * - ``grade_1111_flow_test_ports``
+     - the flow times paths from ``scan_en`` and ``test_mode`` over nine cycles
+     - +28.7
+     - +11.5
+     - ``scan_in[84]`` to a completion queue entry
 
 Reset
   The placer had put ``rst_n``'s one pin buffer midway between its loads in the south strip and at the north
@@ -103,6 +118,27 @@ Chains
   The flow constraints, which leave ``scan_en`` free, still timed them at the functional clock (-498.6 ps) until
   they were given nine cycles, as in shift. Before that the repair spent itself on them; after it the top gained
   15 ps.
+
+Pins of release 1.6
+  The first closure run (``runs/closure_2_0.rst``) found 766 of the top's 966 pins moved along their edges and
+  74 resized against release 1.6, since the pin placer had spread each edge's pins within a region by the new
+  netlist's connectivity. Every signal pin now takes its layer, position and size from the abstract of release
+  1.6's LEF that the pin check compares against. Placing a pin centres it on the grid, which made the 80 pins of
+  odd width on M6 (0.069 um) one grid step wider; those are drawn again with release 1.6's rectangle. At the
+  first placement the pins of release 1.6 cost nothing: the functional paths kept +29.0 ps in the flow's timing
+  before the clock tree (+18.9 ps with the pins of the first closure run). After routing, the small change of
+  the M6 pins moved the placement enough that the top's repair left five descriptor and completion endpoints short in the flow's timing
+  (-17.8 ps at ``u_engine1/desc_valid`` to ``u_egress.u_desc_output.out_data[111]``) and sign-off read +3.7 ps.
+
+Test ports in the flow
+  The flow constraints leave ``scan_en`` and ``test_mode`` free, so that shift and BIST paths get hold repair.
+  At the functional clock their trees to every flop read down to -176.2 ps at 4,593 endpoints of the routed top
+  (4,579 from ``scan_en``, 14 from ``test_mode``, 5 functional), and the routed repair, which sets far-behind
+  ends apart and stops where it falls short of its target, resized 32 cells and stopped. Every mode holds both
+  ports by case analysis, shift included, so sign-off times no path from them; the flow now times them over nine
+  cycles (9,999 ps, within the 10 ns shift clock), as it does the chain ports. The flow's timing of the routed
+  top went from -176.2 to +58.2 ps, its budget-view ``func`` timing from -17.8 to +21.0 ps, and sign-off setup
+  from +3.7 to +28.7 ps.
 
 Climbs
   Where an ingress register's net also reads in the north (the configuration unit), the placer had put the
