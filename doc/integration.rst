@@ -53,11 +53,12 @@ constraints on the final database, so that every budget is a number and no file 
 The kit has one set of extraction rules, so there is one SPEF for each level and every corner uses it. The
 file ``source.txt`` of each folder names the database and the commit that the views were written from.
 
-The views of release 2.0 were written by ``make handoff`` within the closure run on commit e4f4d7b, from that run's
-databases, which equal those of the working build byte for byte. Their SHA-256 checksums follow, as
-``build/handoff/manifest.sha256`` lists them (``source.txt`` aside, which holds the commit). The top's LEF of that
-run does not keep release 1.6's pins (Not checked), so it is not a drop-in view yet. Release 1.6's views are those
-of commit 69c0293.
+The views of release 2.0 were written by ``make handoff`` within the release closure run on commit 5d722b2, from
+that run's databases, which equal those of the working build byte for byte. Their SHA-256 checksums follow, as
+``build/handoff/manifest.sha256`` lists them (``source.txt`` aside, which holds the commit). The top's LEF keeps
+release 1.6's 966 pins, outline and M8 and M9 obstructions (``make check-top-lef`` in the same run: 0 pins moved,
+resized, renamed, added or removed), so the top is a drop-in for release 1.6's place on the chip. Release 1.6's
+views are those of commit 69c0293.
 
 .. list-table:: Checksums of the hand-off views of release 2.0
    :header-rows: 1
@@ -85,25 +86,25 @@ of commit 69c0293.
    * - ``rte_engine/rte_engine_tt.lib``
      - ``e29e5223543fe44a6b8932b46ec33a10a7f67e6d9f0c13721fed6a85618aff14``
    * - ``rte_top/rte_top.gds``
-     - ``cec54295fd33fa4fc729c4b0013cd3a043263dfd721783fd8f3b1d0721da466e``
+     - ``a14bdb8d8ce573d73d543ef08dddddebccebf79ff467148a7e6a4f0c318945b8``
    * - ``rte_top/rte_top.lef``
-     - ``b39c82f4eacc12ac858ce5744507a8503b9fc6f508c96a35a5ce1162dc3a5a06``
+     - ``d03622e81fba9248d28091c3aca3015ff5643b678a38e6f0fa97624a0f88ec88``
    * - ``rte_top/rte_top.spef``
-     - ``6cdfb87d4f2c67a83d9735c30b72980f3bae13c9bfa7e613c80606e9845f9d4e``
+     - ``88b05f679f78c761cd03630a591bea7c075f7b6aac66681f14973eb70eee1fef``
    * - ``rte_top/rte_top.v``
-     - ``240781be00c38fd8eb5faf58bd1ef11fa724b6242759ccd1f899fc6dee817cd5``
+     - ``1ce46545088a98c750ae9ac906b2954718951ed426291ae94c75bf4443cd247d``
    * - ``rte_top/rte_top_ff.lib``
-     - ``443714ed58d5f79a202c2a351d18f61ad59faff9b5cb9959f50fbe7a3da3e142``
+     - ``73c3b58178ca2585f935ccff7a4afe33257b39ae7a1a55241532ea7aee07999f``
    * - ``rte_top/rte_top_func.sdc``
-     - ``bdc1c725926783f08c67e646b364d11c955cb1e6b9182f3e7d9930d27831154e``
+     - ``aebe021d5b579dbe51f14e6b207d1ee89f983751aa23fdc98d49960871fa6c32``
    * - ``rte_top/rte_top_mbist.sdc``
-     - ``4cc20cbacb1cbfe0678ff8d3b408e6cfa35d45d3859bd9f6952367a9a6575b92``
+     - ``b7e80a456cb68ee2c94d4fc03376868ae3e8750ed590a28c911ec576d1e01e2b``
    * - ``rte_top/rte_top_shift.sdc``
-     - ``0a12715b039cdf56ca54b91817173751a9410ee61ea946f23f09dec413f3d692``
+     - ``caaa8a53aa4875ff70b9b287a4f7c75c00e45a0900a4783af99d0d1323841af5``
    * - ``rte_top/rte_top_ss.lib``
-     - ``5b64e8d1baabcab9b8fcc97b28acdf9e28f3a767ffeaaa464e7ea8b8d1876e89``
+     - ``4a68494ba2f80b1f9be741f4ece022fe1cbdd1b279923ba5b421e19733b6399e``
    * - ``rte_top/rte_top_tt.lib``
-     - ``7124e3f788e2353ccc68f8f00f44651741ddd820c1726cda182142a0f9baaf30``
+     - ``c54ca7bd90542a0c977568980b346fc0411b4cf904fec4e8d70cb2f7e7b79215``
 
 Outline and pins
 ----------------
@@ -117,11 +118,13 @@ The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh over
 take M1 to M6 under their outlines, and the top crosses them on M7. Chip-level routing can cross the block
 on M8 and M9 only where the supply mesh leaves tracks free, and is best kept off it.
 
-Every pin lies on the die edge, on a track of its layer. The table gives the pins of the routed top (final
-database of the top's layout flow), with coordinates from the south-west corner of the die. The bits of a bus
-are not placed in bit order, so the LEF of the hand-off gives the place of each pin.
+Every pin lies on the die edge, on a track of its layer, where release 1.6 has it: the top's layout flow places
+each pin with the layer, position and size of release 1.6's LEF abstract, and ``make check-top-lef`` compares the
+hand-off LEF with that abstract (0 pins moved, resized, renamed, added or removed). The table gives the pins with
+coordinates of their centres from the south-west corner of the die. The bits of a bus are not placed in bit
+order, so the LEF of the hand-off gives the place of each pin.
 
-.. list-table:: Pins of the routed top
+.. list-table:: Pins of the routed top, as in release 1.6
    :header-rows: 1
 
    * - Ports
@@ -133,12 +136,12 @@ are not placed in bit order, so the LEF of the hand-off gives the place of each 
      - south
      - M5
      - 512
-     - x 65.964 to 104.940 and 117.036 to 146.220, clear of the spine
+     - x 79.116 to 104.940 and 117.036 to 155.916, clear of the spine
    * - ``cts_valid``, ``cts_ready``
      - south
      - M5
      - 2
-     - x 99.468 and 99.564
+     - x 82.476 and 82.956
    * - ``clk``
      - south
      - M5
@@ -149,26 +152,26 @@ are not placed in bit order, so the LEF of the hand-off gives the place of each 
      - M5
      - 1
      - x 112.044
-   * - ``ack_ready``, ``ack_valid``
+   * - ``ack_valid``, ``ack_ready``
      - south
      - M5
      - 2
-     - x 146.316 and 146.412
+     - x 72.300 and 73.548
    * - ``ack_data``
      - south
      - M5
      - 48
-     - x 148.044 to 159.660
+     - x 52.908 to 62.412
    * - ``desc_data``
      - north
      - M5
      - 128
-     - x 19.788 to 159.372
+     - x 19.500 to 159.372: 110 from 22.572 to 53.580, 14 from 156.492 to 159.372, 4 between
    * - ``desc_valid``, ``desc_ready``
      - north
      - M5
      - 2
-     - x 159.084 and 159.180
+     - x 158.028 and 158.124
    * - ``cpl_valid``, ``cpl_ready``
      - north
      - M5
@@ -183,7 +186,7 @@ are not placed in bit order, so the LEF of the hand-off gives the place of each 
      - west
      - M4, M6
      - 80
-     - y 0.780 to 11.628
+     - y 1.936 to 15.760
    * - ``scan_in[99:94]``, ``scan_out[99:94]``, the top's chains in the south strip
      - west
      - M4, M6
@@ -193,17 +196,17 @@ are not placed in bit order, so the LEF of the hand-off gives the place of each 
      - west
      - M6
      - 1
-     - y 151.568
+     - y 158.096
    * - ``scan_in[79:40]``, ``scan_out[79:40]``, chains of ``u_engine2`` and ``u_engine3``
      - west
      - M4, M6
      - 80
-     - y 153.804 to 162.448
+     - y 158.028 to 162.448
    * - ``scan_en``
      - west
      - M6
      - 1
-     - y 160.272
+     - y 161.296
    * - ``scan_in[93:80]``, ``scan_out[93:80]``, the top's chains in the north region
      - west
      - M4, M6
@@ -220,9 +223,9 @@ Clock and reset
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
-timing view states. In the whole sign-off of the top in the closure run of release 2.0 on commit e4f4d7b that mean
-arrival is 378.4 ps after the pin at SS, 286.3 ps at TT and 233.2 ps at FF, and the skew that sign-off reports at
-the port registers is 7.0 ps at SS (9.7 ps at FF). In the partition the mean arrival is 217.7 ps at SS, with 16.1 ps
+timing view states. In the whole sign-off of the top in the release closure run of release 2.0 on commit 5d722b2
+that mean arrival is 379.8 ps after the pin at SS, 288.5 ps at TT and 235.9 ps at FF, and the skew that sign-off
+reports at the port registers is 9.5 ps at SS (10.6 ps at FF). In the partition the mean arrival is 217.7 ps at SS, with 16.1 ps
 of skew at its port registers.
 
 ``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
@@ -402,8 +405,9 @@ extracted parasitics of both levels' sign-off runs, against the mean clock arriv
 registers (``runs/port_budgets.rst``). In the closure run of release 1.5 (commit 8fe40e1) all 192 lines pass,
 every one with at least +71.9 ps of setup and +37.5 ps of hold. In that of release 1.6 (commit 69c0293), on the
 changed top, all 192 pass again with at least +71.9 ps and +37.3 ps, and no line's margin moves by more than
-1.1 ps. The table gives the worst margin of each group
-in ``func``.
+1.1 ps. In the release closure run of release 2.0 (commit 5d722b2), at 1,111 ps with the budgets above, all 192
+lines pass, every timed one with at least +72.8 ps of setup and +29.6 ps of hold. The table gives the worst margin of
+each group in ``func`` in that run; in ``func`` the partitions' chain outputs are constant, since ``scan_en`` is 0.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
    :header-rows: 1
@@ -414,45 +418,45 @@ in ``func``.
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +216.3 / +66.9
-     - +205.6 / +64.6
-     - +194.7 / +68.6
-     - +174.1 / +65.5
+     - +227.7 / +80.2
+     - +238.2 / +83.5
+     - +204.9 / +86.4
+     - +212.3 / +92.2
    * - north, out
-     - +102.7 / +53.3
-     - +71.9 / +53.2
-     - +183.3 / +48.5
-     - +142.7 / +47.4
+     - +72.8 / +44.3
+     - +119.3 / +45.6
+     - +125.4 / +33.8
+     - +138.4 / +29.6
    * - east, in
-     - +274.3 / +128.6
-     - +274.3 / +143.8
-     - +376.7 / +64.8
-     - +332.3 / +77.6
+     - +178.8 / +145.6
+     - +234.2 / +133.4
+     - +283.0 / +77.6
+     - +297.5 / +80.1
    * - east, out
-     - +233.0 / +88.0
-     - +258.8 / +90.9
-     - +236.4 / +63.0
-     - +224.6 / +77.0
+     - +131.7 / +68.5
+     - +159.9 / +63.7
+     - +190.8 / +63.1
+     - +177.5 / +79.7
    * - BIST, in
-     - +176.7 / +127.8
-     - +175.4 / +127.8
-     - +331.0 / +59.5
-     - +329.9 / +59.7
+     - +190.9 / +130.3
+     - +190.9 / +130.3
+     - +264.0 / +55.2
+     - +263.7 / +63.2
    * - BIST, out
-     - +258.6 / +93.7
-     - +302.2 / +77.1
-     - +394.7 / +67.8
-     - +382.9 / +56.7
-   * - reset, test and scan in
-     - +90.6 / +50.7
-     - +82.9 / +51.4
-     - +92.9 / +40.7
-     - +103.9 / +38.2
+     - +183.5 / +90.9
+     - +236.2 / +67.8
+     - +250.1 / +80.2
+     - +236.4 / +90.0
+   * - reset and test, in
+     - +240.5 / +119.7
+     - +362.9 / +72.7
+     - +226.4 / +142.2
+     - +209.3 / +138.2
    * - scan out
-     - +108.7 / +83.3
-     - +90.0 / +85.7
-     - +173.3 / +80.4
-     - +149.6 / +83.9
+     - constant
+     - constant
+     - constant
+     - constant
 
 The top's layout flow reads budget views of the partition (``make budget-views-engine``): its slow and fast
 timing views with every boundary table moved so that it gives the port's budget, setup at SS and hold at FF, so
@@ -565,7 +569,7 @@ The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the b
 analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` in the closure run of release 2.0 (commit e4f4d7b) finds 1.02% on VDD, worst
+3%. The whole sign-off of ``rte_top`` in the release closure run of release 2.0 (commit 5d722b2) finds 1.02% on VDD, worst
 in ``u_engine3``, and 0.90% on VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed
 bumps. The whole sign-off of ``rte_engine`` in the same run finds 0.51% on VDD and 0.47% on VSS in the partition,
 both worst at macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come
@@ -575,7 +579,7 @@ sign-off adds, set for 800 MHz; scaled to 900 MHz it would add about 0.75 mW a p
 The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
 cell delays, so glitch power is left out.
 
-.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the closure run of release 2.0 at 900 MHz
+.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the release closure run of release 2.0 (commit 5d722b2) at 900 MHz
    :header-rows: 1
 
    * - Level
@@ -595,12 +599,12 @@ cell delays, so glitch power is left out.
      - 20.87
      - 18.66
    * - ``rte_top``
-     - 86.77
-     - 4.11
-     - 2.13
-     - 0.07
+     - 86.41
+     - 3.75
+     - 2.16
+     - 0.03
      - 80.47
-     - 89.78
+     - 89.41
      - 80.11
 
 In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
@@ -609,7 +613,7 @@ In the partition, internal, switching and leakage power are those of the Liberty
 timing view, which charges the clock pins 1.345 pJ on every edge and holds no other model of their power, so the
 saving of the gated macro clocks (specification, Power and clock gating) is measured on that view. At the top,
 the macros are the four partitions, each counted with the 20.12 mW of the partition's run and not split by kind,
-so the top's own logic takes the 6.31 mW of internal, switching and leakage power. The stated 6.0 mW a partition
+so the top's own logic takes the 5.94 mW of internal, switching and leakage power. The stated 6.0 mW a partition
 is set for 800 MHz and sign-off adds it as it stands at 900 MHz; the column beside scales it by 900/800. The macros' power is an
 estimate at both levels.
 
@@ -683,11 +687,6 @@ Not checked
 -----------
 
 The hand-off views and the sign-off runs do not cover the following, and the chip team must judge each of them:
-
-* The top of release 2.0 does not yet keep release 1.6's pins: against release 1.6's LEF abstract, 766 of its 966
-  pins moved along their edges and 74 changed size (``make check-top-lef`` in the closure run), while the outline
-  and the M8 and M9 obstructions are unchanged. The pin placer spreads each edge's pins by the new netlist's
-  connectivity within the same edge regions.
 
 * The SRAM macros have a typical-corner view only. Their timing at SS and FF is scaled by a derate of 10%, so
   each slack on a path through a macro, and each figure of power and drop, is an estimate.

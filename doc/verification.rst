@@ -368,7 +368,7 @@ Surviving mutants
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
 same bench judged at ``u_engine0``. The mutants below survived every run of their level in the whole sign-off
-runs of the release 2.0 closure run, commit e4f4d7b (27 of 30 caught at the top, 29 of 30 in the partition, 20 of
+runs of the release 2.0 closure run, commit 5d722b2 (27 of 30 caught at the top, 29 of 30 in the partition, 20 of
 20 control mutants at each, as in release 1.6), because they change nothing that the interface
 document defines at the ports. They stay in the draw and count against its bar. The two mutants that took one
 pair from the pool, which survived before the interface gave the pool's capacity, fail ``mbist_busy`` at both

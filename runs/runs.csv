@@ -93,7 +93,8 @@ grade_1111_engine,2026-12-24,rte_engine,sign-off timing (1111 ps),13.2,,8.5,,,,3
 grade_1111_top_first,2026-12-24,rte_top,sign-off timing (1111 ps),-81.7,,14.4,,,,
 grade_1111_top_reset_pin_buffer,2026-12-24,rte_top,sign-off timing (1111 ps),-48.5,,11.4,,,,
 grade_1111_top_reset_line,2026-12-24,rte_top,sign-off timing (1111 ps),3.0,,10.9,,,,
-closure_2_0,2026-12-25,both,make signoff with the release bars (commit e4f4d7b; 22 of 25 items; SIGNOFF PASS at both levels),16.5,0,14.4,,0,5075.7,31938
+closure_2_0,2026-12-25,both,make signoff with the release bars as the first run (commit e4f4d7b; 22 of 25 items; SIGNOFF PASS at both levels),16.5,0,14.4,,0,5075.7,31938
 grade_1111_pins_1_6_first,2026-12-25,rte_top,sign-off timing (1111 ps),20.6,,11.7,,,,
 grade_1111_pins_1_6,2026-12-25,rte_top,sign-off timing (1111 ps),3.7,,12.0,,,,
 grade_1111_flow_test_ports,2026-12-25,rte_top,sign-off timing (1111 ps),28.7,,11.5,,,,
+closure_2_0_release,2026-12-25,both,make signoff with the release bars from an empty build (commit 5d722b2; 25 of 25 items; SIGNOFF PASS at both levels),28.7,0,11.5,,0,4589.2,28250

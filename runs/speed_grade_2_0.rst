@@ -144,7 +144,9 @@ Climbs
   Where an ingress register's net also reads in the north (the configuration unit), the placer had put the
   inverter that feeds the bit's column drivers there, so the bit went up the spine and back down before it
   climbed. Each such feeder now stands beside its register. The worst far-end slew of a climb is 275.5 ps against
-  the partition pin's 319.8 ps, a margin of 13.9%.
+  the partition pin's 319.8 ps, a margin of 13.9%. At the layouts of the release closure run it is 286.8 ps at
+  ``u_engine2/flit_data[391]``, a margin of 33.0 ps or 10.3%, which still meets the 10% that the grade asks but
+  with 1.0 ps in hand (sign-off's electrical check, ``func`` at SS).
 
 Flat timing
   The top's own scan inputs missed hold by up to 5.4 ps at FF in flat timing in every mode, since flat timing
@@ -156,9 +158,11 @@ Before and after, by class
 --------------------------
 
 Worst setup slack of each class of the period study in flat timing at 1,111 ps, ``func`` at SS: before is the
-release 1.5 base (``runs/period_1111_study.rst``), after is the layouts of the closure run, which equal those of the
-working build byte for byte (``flow/period_analysis.tcl`` on the sign-off runs of the last layouts, read by
-``flow/period_classes.py --all``).
+release 1.5 base (``runs/period_1111_study.rst``), after is the layouts of the release closure run on commit
+5d722b2, which equal those of the working build byte for byte (``flow/period_analysis.tcl`` with ``SLACK_MAX=150``
+on the working build's whole sign-off runs of those layouts, read by ``flow/period_classes.py --all``). The top's
+own scan inputs, a class of their own, keep +30.7 ps (``scan_in[84]`` to a completion queue entry's scan input),
+the worst endpoint of flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +173,16 @@ working build byte for byte (``flow/period_analysis.tcl`` on the sign-off runs o
      - What closed it
    * - top I/O, clear-to-send
      - -95.3
-     - +17.9
-     - synthesis and repair at the clock; the chain ports taken from the flow's functional timing; ECO margin
+     - +79.8
+     - synthesis and repair at the clock; the chain ports, ``scan_en`` and ``test_mode`` taken from the flow's
+       functional timing; ECO margin
    * - decode
      - -66.2
      - +46.7
      - synthesis for 1,111 ps (no ripple chains), repair and Vt
    * - top I/O, acknowledgments
      - -58.0
-     - +53.6
+     - +100.8
      - as for clear-to-send
    * - walker
      - -56.3
@@ -185,11 +190,11 @@ working build byte for byte (``flow/period_analysis.tcl`` on the sign-off runs o
      - synthesis and repair at the clock
    * - reset
      - -47.9
-     - +140.2
+     - +137.7
      - ``rst_n``'s pin buffer at the pin and the line of buffers to the north edge
    * - top I/O, descriptors
      - -47.2
-     - +19.0
+     - +100.0
      - as for clear-to-send
    * - pool
      - -23.5
@@ -205,7 +210,7 @@ working build byte for byte (``flow/period_analysis.tcl`` on the sign-off runs o
      - synthesis and repair at the clock
    * - top I/O, completions
      - -16.6
-     - +14.1
+     - +95.8
      - as for clear-to-send
    * - table writer
      - -13.2
