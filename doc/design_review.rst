@@ -394,7 +394,8 @@ limits before its first layout. The five findings below were each shown with a c
      - medium
      - Release 1.6's change, its configuration and its CI step are retired at HEAD, and the table and the
        breakdown read the top's own sign-off run. Release 1.6 builds from its own commit.
-     - CI on the commit of the closure run
+     - CI, 18 of 18 steps on a clean clone of commit 1d4d273, whose build equals that of the release closure
+       run's commit 5d722b2; that run's ``mbist_per_macro`` and ``power_breakdown`` items on ``build/signoff/rte_top``
    * - P5
      - Sign-off adds the requirements' 1.4 and 0.9 mW a macro, set for 800 MHz, at any clock, so power and
        drop at 900 MHz read about 0.75 mW low for each partition and 3 mW at the top.

@@ -164,7 +164,10 @@ quarter of every layer's capacity kept back for detailed routing.
 Pins
 ~~~~
 
-Every pin lies on the die edge on a track of its layer.
+Every pin lies on the die edge on a track of its layer, where release 1.6 has it. From release 2.0 the layout
+flow takes each pin's layer, position and size from the abstract of release 1.6's LEF, the one that the top's LEF
+is compared against, so that the chip's floorplan takes the new base unchanged. The stretches below are those of
+that abstract.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +208,9 @@ Every pin lies on the die edge on a track of its layer.
      - 28
      - y 289.6 to 433.4
 
-The top's scan pins follow the region of their chains, which the stitch decides after a first global placement.
+In release 1.6 the top's scan pins followed the region of their chains, which the stitch decides after a first
+global placement; the stitch of release 2.0 gives its chains the same regions, 14 in the north region and 6 in
+the south strip, so each chain's pins stand on the west edge of its region.
 
 Power grid
 ~~~~~~~~~~

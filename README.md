@@ -139,7 +139,7 @@ a link to a cache folder; every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 20 min 33 s on a clean clone of commit 430bf89 with an empty HOME while other runs shared the machine (18 steps): the clock period check and its fault, function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
+| `make ci` | the test command, 11 min 45 s on a clean clone of commit 1d4d273 with an empty HOME (18 of 18 steps passed): the clock period check and its fault, function, coverage and mutants at both levels, the partition's unit bench, the four-state X check, the partition to its hand-off views with its checks, equivalence, scan shift, early sign-off of both levels, and the faults that the project's own checks must reject |
 | `make signoff` | both levels from RTL to GDS, the period check and its faults, the whole sign-off of the partition and of the top (under the release bars with `SIGNOFF_RELEASE=1`), flat timing, the port budget check, scan shift, layout targets, revision, SLVT share, SRAM setup slack, the MBIST table, the power breakdown, the hand-off views and the comparison of the top's LEF with release 1.6's, one line an item (113 minutes on commit 5d722b2) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode for both levels (see the integration notes) |
 | `make views-engine`, `make gds-top` | the partition, then the top, from RTL to GDS (the top's flow reads the partition's budget views, `make budget-views-engine`) |
