@@ -42,8 +42,8 @@ levels, faults`` and ``SIGNOFF PASS rte_top: 30 passed; not applicable: frozen, 
 lock, goals (the period goal among them) and record among the passed checks.
 
 What changed since the first run (below): the chain trace follows the top's ``scan_en`` gates (commit e177dd6);
-the top's flow places every pin at release 1.6's place, with its size (commit 59f93bb); and the top's flow
-constraints time paths from ``scan_en`` and ``test_mode`` over nine cycles (commit 2f30901), which gave the
+the top's flow places every pin at release 1.6's place, with its size (commit 3954269); and the top's flow
+constraints time paths from ``scan_en`` and ``test_mode`` over nine cycles (commit 6a580a4), which gave the
 routed repair back to the functional paths (``runs/speed_grade_2_0.rst``, Pins of release 1.6 and Test ports in
 the flow). The partition's layout is unchanged: its final DEF and GDS equal the first run's.
 
@@ -204,7 +204,7 @@ Failed items of the first run
 
   The pin placer spread each edge's pins within the regions that the top's pin script then gave, by the
   connectivity of the netlist, so the new netlist moved them along their edges. The fault target builds its copy
-  from the same LEF, so it counted 767 changes and not the one that it expects. Since commit 59f93bb the flow
+  from the same LEF, so it counted 767 changes and not the one that it expects. Since commit 3954269 the flow
   places every pin with the layer, position and size of release 1.6's abstract, and both items passed in the
   release closure run.
 
