@@ -240,6 +240,8 @@ interface document (Bowenite-RTE interface, Reset) sets these rules:
 * The block then behaves as after power-up. All contexts are free, the queues are empty, the registers hold their
   reset values and ``MBIST_RESULT`` is 0. The generations and the memories' contents are kept, and no operation
   relies on the contents.
+* The generation registers have no reset. A four-state simulation that returns acknowledgments must start the 64
+  generation registers of each engine (``u_contexts``) at known values.
 * A reset cuts all open transfers. No descriptor or completion of a cut transfer follows, and its late
   acknowledgments are rejected, each with an error completion that ``ACK_ERRORS`` counts.
 

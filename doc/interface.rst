@@ -83,7 +83,7 @@ first flit carries the header, whose slot 0 gives the kind.
    * - 15:10
      - zero
    * - 9:0
-     - extent count (clear-to-send) or register address in bits 7:0 (configuration)
+     - extent count (clear-to-send) or register address in bits 7:0, bits 9:8 ignored (configuration)
 
 Fields marked zero are ignored. A flit whose kind is not 1, 2 or 3 is taken as a one-flit message and answered
 with an error completion of cause ``BAD_KIND``.
@@ -271,7 +271,9 @@ Acknowledgments
 
 Each acknowledgment answers one descriptor, copies its tag, generation, slot and index, and gives its length.
 The transmit side must send exactly one acknowledgment for each descriptor.
-Acknowledgments may come in any order and at any time after their descriptors. An acknowledgment is applied when
+Acknowledgments may come in any order and at any time after their descriptors. An acknowledgment must not wait
+for a later descriptor, because an engine issues the rest of a long transfer only as acknowledgments free its
+extent slots (see Latency and rate). An acknowledgment is applied when
 its context is open, its generation is the context's, its slot holds an extent of that transfer with its index,
 its length is not 0, and its length does not exceed the bytes of the extent not yet acknowledged. Applying it
 subtracts its length from that count. An extent whose count reaches zero has retired. A failed write still
@@ -287,8 +289,9 @@ arbitrary, so the generation of an open is the one of the previous open of that 
 of a transfer that a reset cut off, or of an earlier use of the tag, is answered ``CONTEXT_FREE`` or
 ``STALE_GENERATION`` as long as fewer than 256 later opens of the tag precede its arrival. A duplicate
 acknowledgment breaks the rule above. It is answered ``COUNT_UNDERFLOW`` or ``NOT_IN_TRANSFER`` once it exceeds
-what remains of its extent, or once the extent has retired. One that arrives earlier and fits the remaining count
-is applied, and the transfer then completes early or never, until a reset.
+what remains of its extent, or once the extent has retired, or ``CONTEXT_FREE`` once the earlier one has completed
+the transfer. One that arrives earlier and fits the remaining count is applied, and the transfer then completes
+early or never, until a reset.
 
 Completions
 -----------
@@ -348,7 +351,8 @@ gets exactly one completion, transfer or error, and its context is free from the
 is queued, so a clear-to-send that reuses the tag after the completion has left the block is accepted.
 
 The order of completions is free, except that configuration responses keep the order of their packets, and a
-transfer's completion leaves after every acknowledgment of that transfer that was accepted before it.
+transfer's completion leaves after the error completions of the acknowledgments of that transfer accepted before
+the one that completes it.
 
 Latency and rate
 ----------------
@@ -369,7 +373,7 @@ port shows the descriptor or completion, with no other traffic and ``ready`` hel
 The descriptor port issues one descriptor a cycle while ``desc_ready`` is 1 and any engine has one to issue.
 Each engine issues at most one a cycle. One engine alone, with every extent taking one descriptor, transfers of 4
 to 512 extents and each acknowledgment returned a few cycles after its descriptor at one a cycle, issues at least
-980 descriptors in every 1,000 cycles once its extent slots are all in use.
+980 descriptors in every 1,000 cycles from its 600th descriptor on.
 
 Each engine keeps 256 extent slots, taken in pairs (slots 2k and 2k+1) by consecutive extents of one transfer. A
 slot is in use from the decode of its extent until the extent has retired and the pair's other extent has too,
@@ -396,11 +400,12 @@ Requests that meet
      - all are applied; the transfer completes once, after the last
    * - an acknowledgment and the extent it names being retired by an earlier one
      - the later acknowledgment sees the retired extent and is rejected ``NOT_IN_TRANSFER`` or
-       ``COUNT_UNDERFLOW``; which one is free
+       ``COUNT_UNDERFLOW``, which one is free, or ``CONTEXT_FREE`` once the earlier one has completed the transfer
    * - a clear-to-send whose count is 0 or above 512 on an open tag
      - rejected ``TAG_BUSY``, ``NO_EXTENTS`` or ``TOO_MANY_EXTENTS``; which cause is free
-   * - a read of an error counter and an error completion that leaves at the edge that accepts the read
-     - the read returns the count with or without that completion; which one is free
+   * - a read of an error counter while error completions leave
+     - the read returns the count at one edge between the edge that accepts it and the edge at which its response
+       leaves; which edge is free
    * - an acknowledgment that closes a transfer and a clear-to-send that reuses its tag
      - the clear-to-send is accepted if its header is read after the completion is queued, else rejected
        ``TAG_BUSY``
@@ -465,6 +470,9 @@ The test writes and reads every word of all 20 macros with a March C- sequence o
 background, and checks the write mask of each engine's C macro. It takes fewer than 20,000 cycles from the edge
 at which ``ack_ready`` falls to the response. The response has status ``OK`` when no macro failed and
 ``MBIST_FAILED`` otherwise, and its data holds the fail flags in the layout of ``MBIST_RESULT``, with bit 20
-clear. ``MBIST_RESULT`` takes the same flags and sets ``DONE``. The engines are then as after reset, but for the memories' contents, and the ports reopen.
+clear. ``MBIST_RESULT`` takes the same flags and sets ``DONE``. The engines are then as after reset, but for the
+memories' contents, and the ports reopen. ``SCRATCH`` and the error counters keep their values.
+After the test, as after a refusal, the ports reopen as the response is queued, without waiting for it to leave
+the completion port.
 
 While the test runs, ``desc_valid`` is 0 and no completion other than its own response leaves the block.
