@@ -43,6 +43,8 @@ item top_signoff signoff_whole signoff/rte_top.toml build/signoff/rte_top
 item period_goal_fault make check-period-goal-fault
 item flat_timing make flat-timing FLAT_TOP_RUN=build/signoff/rte_top
 item port_budgets make -j3 -k port-budgets FLAT_TOP_RUN=build/signoff/rte_top
+item port_budget_faults make -j2 -k check-budget-fault check-budget-hold-fault FLAT_TOP_RUN=build/signoff/rte_top
+item flat_timing_faults make -j2 -k check-flat-fault check-flat-unclocked-fault FLAT_TOP_RUN=build/signoff/rte_top
 item engine_scan_shift make scan-engine
 item top_scan_shift make scan-top
 item engine_layout_targets make check-layout-engine-final

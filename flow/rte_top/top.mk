@@ -321,13 +321,13 @@ $(TOP_BUILD)/budgets/%.log: $(TOP_STAMPS)/budgets.sha256
 	  || { grep "^budget.*FAIL" $@.new; exit 1; }
 	mv $@.new $@
 
-# the check on a copy of the partition's func constraints whose credit inputs keep 200 ps instead of 625 ps,
+# the check on a copy of the partition's func constraints whose credit inputs keep 200 ps, whatever their budget,
 # which the top's credit paths into u_engine0 must miss
 check-budget-fault: $(TOP_STAMPS)/budgets.sha256
 	rm -rf $(TOP_BUILD)/budget_fault && mkdir -p $(TOP_BUILD)/budget_fault
-	sed '/desc_credit cpl_credit/s/-max 625/-max 200/' constraints/rte_engine/func.sdc \
+	sed -E '/desc_credit cpl_credit/s/-max [0-9.]+/-max 200/' constraints/rte_engine/func.sdc \
 	  > $(TOP_BUILD)/budget_fault/func.sdc
-	test "$$(grep -c -- '-max 200' $(TOP_BUILD)/budget_fault/func.sdc)" = 1
+	test "$$(diff constraints/rte_engine/func.sdc $(TOP_BUILD)/budget_fault/func.sdc | grep -c '^>.*-max 200 ')" = 1
 	! MODE=func CORNER=SS ENGINE_SDC=$(TOP_BUILD)/budget_fault/func.sdc SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
 	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/SS.spef \
@@ -340,7 +340,7 @@ check-budget-fault: $(TOP_STAMPS)/budgets.sha256
 check-budget-hold-fault: $(TOP_STAMPS)/budgets.sha256
 	rm -rf $(TOP_BUILD)/budget_hold_fault && mkdir -p $(TOP_BUILD)/budget_hold_fault
 	sed '/bist_fail/s/-min -35/-min 35/' constraints/rte_engine/func.sdc > $(TOP_BUILD)/budget_hold_fault/func.sdc
-	test "$$(grep -c -- '-min 35 ' $(TOP_BUILD)/budget_hold_fault/func.sdc)" = 1
+	test "$$(diff constraints/rte_engine/func.sdc $(TOP_BUILD)/budget_hold_fault/func.sdc | grep -c '^>.*-min 35 ')" = 1
 	! MODE=func CORNER=FF ENGINE_SDC=$(TOP_BUILD)/budget_hold_fault/func.sdc SEQ_LIB_DIR=$(FLAT_SEQ_DIR) \
 	  TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v \
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/FF.spef ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/FF.spef \
