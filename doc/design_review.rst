@@ -194,7 +194,7 @@ answered in the specification and then in the RTL.
      - With several descriptors per extent, or with failed writes, reservations of B grow and a waiting open
        could wait without bound.
      - medium
-     - An open that has waited two cycles holds admission, so every open is written by its fourth cycle. The
+     - An open that has waited 16 cycles holds admission, so every open is written by its 18th cycle. The
        specification states the rate with more than one descriptor per extent as lower.
    * - S6.7
      - A pair cancelled as a reserved successor never got its left flag when the transfer ended in the pair

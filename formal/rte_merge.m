@@ -9,7 +9,8 @@ const
   ACKNOWLEDGMENTS : 3;
   FAILED_WRITES : 1;
   INIT_LIMIT : 2;
-  OPEN_LIMIT : 3;
+  OPEN_WAIT : 2;
+  OPEN_LIMIT : OPEN_WAIT + 1;
 
 -- environment
 const
@@ -175,7 +176,7 @@ var
 
   -- decode's slots, the finish that decode has still to send, the initialise slot and the queue head
   open_slot : Open;
-  open_waited : 0..2;
+  open_waited : 0..OPEN_WAIT;
   finish_slot : Finish;
   pending_finish : Finish;
   init_slot : Initialise;
@@ -306,7 +307,7 @@ end;
 function takes_acknowledgment() : boolean;
 begin
   return head.valid & !takes_finish() & !(FINISH_HOLD & finish_waits()) & !init_hold
-    & !(OPEN_HOLD & open_slot.valid & open_waited = 2 & !open_writes())
+    & !(OPEN_HOLD & open_slot.valid & open_waited = OPEN_WAIT & !open_writes())
     & !(open_slot.valid & open_slot.context = head.context)
     & !(INIT_PRIORITY & init_slot.valid);
 end;
@@ -791,7 +792,7 @@ begin
     reference_acknowledge(operation);
   end;
   cover "acknowledgment held for an initialise operation" head.valid & !take_acknowledgment & init_hold;
-  cover "admission held for an open that waited two cycles" open_slot.valid & open_waited = 2 & !open_write;
+  cover "admission held for a waiting open" open_slot.valid & open_waited = OPEN_WAIT & !open_write;
   cover "acknowledgment held for a finish" !MISMATCH & !TRUNCATION | take_finish & head.valid;
   cover "finish completed the transfer" !TRUNCATION | modify_stage.kind = FINISH & close;
 
@@ -857,7 +858,7 @@ begin
   init_hold := INIT_HOLD & init_slot.valid & take_c & !init_hold;
   if !open_slot.valid | open_write then
     open_waited := 0;
-  elsif open_waited != 2 then
+  elsif open_waited != OPEN_WAIT then
     open_waited := open_waited + 1;
   end;
   if open_write then

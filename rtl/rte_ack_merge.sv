@@ -78,6 +78,11 @@ module rte_ack_merge
 
   localparam int QUEUE_DEPTH = 4;
 
+  // Transfers served in turn return the acknowledgments of their odd extents back to back, each reserving B's write
+  // port, so an open waits out such a run before it holds admission. A shorter wait costs admission cycles, the
+  // acknowledgments back up and the runs grow.
+  localparam int OPEN_WAIT = 16;
+
   // acknowledgment queue
   logic head_valid;
   logic [ACK_BITS-1:0] head;
@@ -102,7 +107,7 @@ module rte_ack_merge
   logic finish_plain;
   logic finish_waits;
   logic open_hold;
-  logic [1:0] open_waited;
+  logic [4:0] open_waited;
   logic take_finish;
   logic take_ack;
   logic [6:0] head_pair;
@@ -240,7 +245,7 @@ module rte_ack_merge
     end
   end
 
-  // an open that has waited two cycles for B's write port holds admission while it still cannot be written
+  // an open that has waited OPEN_WAIT cycles for B's write port holds admission while it still cannot be written
   always_ff @(posedge clk) begin
     if (rst) begin
       open_waited <= '0;
@@ -248,12 +253,12 @@ module rte_ack_merge
     else if (!open_valid || open_write) begin
       open_waited <= '0;
     end
-    else if (open_waited != 2'd2) begin
-      open_waited <= open_waited + 2'd1;
+    else if (open_waited != 5'(OPEN_WAIT)) begin
+      open_waited <= open_waited + 5'd1;
     end
   end
 
-  assign open_hold = open_valid && open_waited == 2'd2 && !open_write;
+  assign open_hold = open_valid && open_waited == 5'(OPEN_WAIT) && !open_write;
 
   // admission, from registers only
   // a finish without mismatch or truncation changes nothing that is read, so it is dropped at once
@@ -542,10 +547,21 @@ module rte_ack_merge
     end
   end
 
-  // an initialise operation loses the port at most twice in a row, and an open waits at most three cycles
+  // an initialise operation loses the port at most twice in a row, and an open waits at most OPEN_WAIT + 1 cycles
+  int unsigned open_stalled;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b0 || !(open_valid && !open_write)) begin
+      open_stalled <= 0;
+    end
+    else begin
+      open_stalled <= open_stalled + 1;
+    end
+  end
+
   init_waits_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(init_lost && $past(init_lost) && $past(init_lost, 2)));
-  open_waits_three: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    !(open_valid && !open_write && $past(open_valid && !open_write) && $past(open_valid && !open_write, 2) && $past(open_valid && !open_write, 3)));
+  open_wait_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    !(open_valid && !open_write && open_stalled > OPEN_WAIT));
   init_index_even: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(init_valid && init_index[0]));
 
   // only a reserved acknowledgment changes B, and no count wraps

@@ -464,7 +464,7 @@ which
 
 * a finish that must read B waits in decode's slot,
 * an open of its context waits in decode's slot,
-* an open has waited two cycles and cannot be written in this one,
+* an open has waited 16 cycles and cannot be written in this one,
 * the initialise slot lost C's write port in the previous cycle, unless admission was held for the same reason in
   that cycle, or
 * the completion queue has no room left after the operation in the modify stage.
@@ -474,7 +474,7 @@ addresses follow the queue head.
 
 An open needs no read. It is written into B straight from decode's slot, in any cycle in which the modify stage
 holds neither a finish nor an acknowledgment for which B's write port is reserved. The hold of an open that has
-waited two cycles frees the port in the next cycle, so every open is written by its fourth cycle in the slot,
+waited 16 cycles frees the port in the next cycle, so every open is written by its 18th cycle in the slot,
 whatever the acknowledgments reserve. A finish of a message with neither a truncation nor a length mismatch
 changes nothing that the merge reads later, because the count of the transfer reaches 0 only when every extent of
 the header's count has retired, which needs every extent decoded. The merge takes such a finish from decode's slot
@@ -577,8 +577,12 @@ acknowledgment takes 1.5 C writes a descriptor and 1 + 2/*n* B writes and admiss
 to two descriptors in three cycles. Now C takes 0.5 writes a descriptor, B one read and ceil(*n*/2)/*n* writes by
 acknowledgments (0.6 at *n* = 5, 0.5 for an even *n*), and admission one cycle, so none of them holds the walker
 below one descriptor a cycle. The later acknowledgment of each pair reserves B's write port, whatever the order of
-the two, and opens use 1/*n* of the cycles, at most 0.8 of the cycles together for 4 or more extents, so an open
-finds a free cycle within a few.
+the two, and opens use 1/*n* of the cycles, at most 0.8 of the cycles together for 4 or more extents. The walker
+serves its transfers in turn, so the acknowledgments of the odd extents of several transfers can arrive back to
+back, each with B reserved, and an open waits out such a run for a free cycle. It holds admission only after 16
+cycles, because a wait shorter than the runs costs an admission cycle for each open. The acknowledgments would
+then back up, all 64 contexts fill with transfers waiting for them, the walker serve more transfers in turn and
+the runs grow, and with four-extent transfers the engine would stay well below one descriptor a cycle.
 
 Other workloads reserve more, because a reservation follows the flag of the other extent and not the retirement.
 With *d* descriptors an extent every acknowledgment of the later extent of a pair reserves B, and an extent alone

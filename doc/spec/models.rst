@@ -191,7 +191,7 @@ where an extent that has retired beside a partner that has not is still counted.
 Covers show a word forwarded from an acknowledgment and from an initialise operation, a context entry forwarded, a
 retirement of the admission edge sampled, a lone extent retired, a failed write applied, a transfer completed by an
 acknowledgment, a copy rejected while its pair waits for its initialise operation, an acknowledgment held for an
-initialise operation, admission held for an open that has waited two cycles and a finish sent with the next header.
+initialise operation, admission held for a waiting open and a finish sent with the next header.
 With truncation and a mismatch they show a cancelled reservation, a terminator as the first code, a transfer
 completed by its finish and an acknowledgment held for a finish.
 
@@ -226,9 +226,13 @@ write to B is therefore never used, and the model cannot show that it matters.
    * - acknowledgments
      - 3, or 2 in ``merge-finish`` and 4 in ``merge-no-open-hold``
      - any
-   * - failed writes
+      * - failed writes
      - 1, or none in ``merge-finish``, ``merge-no-open-hold`` and the finish runs
      - any
+   * - cycles an open waits before it holds admission (``OPEN_WAIT``)
+     - 2
+     - 16
+
 
 A terminator and a length mismatch are offered only in ``merge-finish`` and in the runs that fail on a finish. The
 model leaves out acknowledgments of length 0, extent indices (the owner stands for both), the queue entries behind
@@ -437,8 +441,9 @@ The models fixed the following points, which the RTL must keep.
    the acknowledgment two cycles behind.
 8. C's write port goes to an acknowledgment that leaves bytes in its extent, and otherwise to the initialise
    operation. A lost port holds admission once, so the initialise operation waits at most two cycles. An open that
-   has waited two cycles holds admission while it still cannot be written, so it is written by its fourth cycle in
-   the slot.
+      has waited ``OPEN_WAIT`` cycles holds admission while it still cannot be written, so it is written by cycle
+   ``OPEN_WAIT`` + 2 in the slot. The engine waits 16 cycles and the model 2, because the model's few
+   acknowledgments never hold the port longer.
 9. An acknowledgment is rejected as stale as long as fewer than 256 later opens of its tag precede its arrival.
 10. A copy of an acknowledgment is rejected only once its extent has retired. A copy that arrives earlier is applied
     like the original, so the transmit side must send exactly one acknowledgment for each descriptor.
