@@ -135,12 +135,24 @@ completion word follow in hexadecimal.
        while both transfers issue
      - latency targets, R13, R8, rate of the descriptor port, round robin past its wrap
    * - ``engine_rate``
-     - transfers of 4 and of 64 extents of one descriptor each, mixed at random, all on engine 0, ``desc_ready`` at
-       1, every acknowledgment returned 4 cycles after its descriptor, one a cycle in descriptor order. A new
-       message is queued whenever engine 0 owes fewer than 600 descriptors
-     - prints ``FIGURE engine_descriptors_per_kcycle``, and fails when engine 0 owed fewer than 256 descriptors at
-       any cycle of the window
+     - Two parts on engine 0 alone, with one descriptor an extent, ``desc_ready`` and ``cpl_ready`` at 1 and every
+       acknowledgment returned in descriptor order, one a cycle. First, transfers of 4 and of 64 extents mixed at
+       random, each acknowledgment 4 cycles after its descriptor, and a new message queued whenever engine 0 owes
+       fewer than 600 descriptors. Then, after a reset of 16 cycles, the four-extent case of ``engine_steady`` with
+       acknowledgments after 5 cycles
+     - prints the worst 1,000-cycle window of each part on a line of its own and ``FIGURE
+       engine_descriptors_per_kcycle`` as the lower of the two. Fails when either is below 980, or when engine 0
+       owed fewer than 256 descriptors at any cycle of the first part's window
      - single-engine rate target
+   * - ``engine_steady``
+     - After a reset of 16 cycles, transfers of ``+extents=N`` extents (default 4) of 1 to 4,096 bytes each on
+       engine ``+engine=K`` (default 0) alone, ``desc_ready`` and ``cpl_ready`` at 1. Every acknowledgment is
+       offered exactly ``+ack_delay=D`` cycles (default 5) after the edge that took its descriptor, in descriptor
+       order and one a cycle, and held until it is taken. A context gets its next message as soon as its
+       completion has left, while fewer than 40 flits wait at the port
+     - prints the fewest descriptors taken in 1,000 consecutive cycles from cycle 3,000 to cycle 14,999 after the
+       reset, the window's first cycle and the descriptors of the whole span, and fails below 980
+     - single-engine rate target for each transfer size
    * - ``config``
      - 240 random register reads and writes, with random data in the fields marked zero, interleaved with
        transfers and bad kinds, ``cpl_ready`` random
@@ -278,10 +290,16 @@ the completion that leaves one edge later shows that the clear takes effect at t
 passes one completion a cycle, so the 131,070 errors that saturate both counters take at least as many cycles.
 
 The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. It sends no
-acknowledgment, because the generation registers hold unknown data until their first open. The sign-off entries
+acknowledgment, because the generation registers hold unknown data until their first open. ``engine_steady`` is
+not a sign-off run either, since its four-extent case is the second part of ``engine_rate``. The sign-off entries
 are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.u_macro`` (flag 12),
 ``random`` with ``+seed=1 +seeds=2``, which runs seeds 1 and 2, and the pairs ``mbist,mbist_done`` and
 ``mbist_busy,pool_single``.
+
+The script ``tests/rate/sweep.sh`` builds the bench once with Verilator and runs ``engine_steady`` on engine 0 for
+transfers of 4, 5, 6, 7, 8, 9, 12, 16, 31, 32, 63, 64, 127, 128, 200, 254, 255, 256, 300, 511 and 512 extents,
+each with D of 3, 4, 5 and 6, four runs at a time. It writes a table of the worst windows and fails when a case is
+below 980 or a run ends without its window and ``BENCH PASS``. CI runs it.
 
 The model expects ``DONE`` where the package's revision is 0x04 or later, so the same bench ran on the RTL of
 release 1.5, where bit 20 reads 0, on that of release 1.6, whose ``DONE`` was a metal-only change, and runs on
@@ -317,8 +335,10 @@ Figures
      - the edge that takes the response
    * - ``engine_descriptors_per_kcycle``
      - ``engine_rate``
-     - descriptors taken in a window of 3,000 cycles that opens at the edge after the 600th descriptor
-     - per 1,000 cycles
+     - the fewest descriptors taken in 1,000 consecutive cycles, within the first part's window of 3,000 cycles
+       that opens at the edge after the 600th descriptor, and within cycles 3,000 to 14,999 after the second
+       part's reset
+     - the lower of the two parts
    * - ``pool_extents_without_ack``
      - ``mbist_busy``
      - extents of engine 0 that left as descriptors while every acknowledgment was held
@@ -337,8 +357,12 @@ Not checked
 * ``long`` prints the number of extents that a 300-extent transfer issues with every acknowledgment held, and
   does not check it. The count is checked in ``mbist_busy``, on the first fill of the extent slots of engine 0
   after reset.
-* ``engine_rate`` cannot see at the ports when the extent slots of engine 0 are all in use. Its window opens after
-  600 descriptors, and the rate is counted over the whole window rather than over every 1,000 cycles in it.
+* ``engine_rate`` and ``engine_steady`` cannot see at the ports when the extent slots of the engine are all in
+  use. The windows are taken to start after the slots have filled: after 600 descriptors in the first part of
+  ``engine_rate``, and 3,000 cycles after the reset with fixed transfer sizes.
+* With four extents a transfer, the extent slots of an engine can hold the transfers of all its 64 contexts, so the
+  clear-to-send port can run out of flits. ``engine_steady`` and the second part of ``engine_rate`` print the
+  cycles without a flit on offer and the fewest flits waiting, and check neither.
 * The interface leaves the choice of extent slots to the engine. The acknowledgments of ``errors`` that name the
   slots of an earlier transfer rely on the engine giving the same pairs to the next transfers, and the duplicate
   that arrives back to back with a partial acknowledgment relies on meeting that transfer's first pair in one of

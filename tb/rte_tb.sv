@@ -134,6 +134,7 @@ module rte_tb;
   int backlog_lowest;
   int offer_idle_cycles;
   bit pool_pairs[EXTENT_PAIRS];
+  int rate_taken[$];
 
   // error counters, 0 for CTS_ERRORS and 1 for ACK_ERRORS
   longint counted_errors[2];
@@ -148,6 +149,11 @@ module rte_tb;
 
   localparam int EXTENTS_WITHOUT_ACK = 254;
   localparam int GENERATION_OPENS = 260;
+  localparam int KCYCLE_WINDOW = 1000;
+  localparam int RATE_LOWEST = 980;
+  localparam int STEADY_FIRST = 3000;
+  localparam int STEADY_END = 15000;
+  localparam int STEADY_QUEUED_FLITS = 40;
 
   // clock
   initial begin
@@ -2245,16 +2251,44 @@ module rte_tb;
     finish_run();
   endtask
 
+  // the fewest descriptors in KCYCLE_WINDOW consecutive cycles of rate_taken, and the index of the first
+  function int worst_window(output int start);
+    int sum;
+    int worst;
+    sum = 0;
+    start = 0;
+    if (rate_taken.size() < KCYCLE_WINDOW)
+      return -1;
+    for (int i = 0; i < KCYCLE_WINDOW; i++)
+      sum += rate_taken[i];
+    worst = sum;
+    for (int i = KCYCLE_WINDOW; i < rate_taken.size(); i++) begin
+      sum += rate_taken[i] - rate_taken[i - KCYCLE_WINDOW];
+      if (sum < worst) begin
+        worst = sum;
+        start = i - KCYCLE_WINDOW + 1;
+      end
+    end
+    return worst;
+  endfunction
+
   // Engine 0 alone, one descriptor an extent, acknowledgments 4 cycles after their descriptors in order. The window
-  // opens after 600 descriptors, when the pool has filled.
+  // opens after 600 descriptors, when the pool has filled. The four-extent case of engine_steady follows after a
+  // reset, and the figure is the lower of the two worst windows.
   task automatic test_engine_rate();
     int tag;
+    int mix;
+    int mix_start;
+    int steady;
     longint window_cycles;
+    longint counted;
     watchdog = cycle + 20000;
     set_transmit(4, 4, 0, 0, 0);
     ack_in_order = 1;
     window_cycles = 3000;
     backlog_lowest = -1;
+    rate_taken.delete();
+    counted = desc_count;
     while (desc_window_end == 0 || cycle < desc_window_end) begin
       if (desc_window_end == 0 && desc_count >= 600) begin
         desc_window_start = cycle + 1;
@@ -2274,13 +2308,103 @@ module rte_tb;
           send(random_transfer(tag, chance(50) ? 64 : 4, 3));
       end
       @(negedge clk);
+      if (desc_window_end != 0 && cycle >= desc_window_start && cycle < desc_window_end)
+        rate_taken.push_back(int'(desc_count - counted));
+      counted = desc_count;
     end
     wait_quiet(5000);
+    mix = worst_window(mix_start);
     $display("engine_rate: %0d descriptors in %0d cycles from cycle %0d, at least %0d descriptors owed by engine 0, %0d cycles without a flit on offer",
              desc_window_count, window_cycles, desc_window_start, backlog_lowest, offer_idle_cycles);
-    $display("FIGURE engine_descriptors_per_kcycle %0d", desc_window_count * 1000 / window_cycles);
+    $display("engine_rate: transfers of 4 and 64 extents, worst window %0d descriptors in %0d cycles from cycle %0d", mix,
+             KCYCLE_WINDOW, desc_window_start + mix_start);
     if (backlog_lowest < EXTENT_SLOTS)
       fail($sformatf("engine_rate: engine 0 was owed only %0d descriptors in the window, less than a full pool", backlog_lowest));
+    if (mix < RATE_LOWEST)
+      fail($sformatf("engine_rate: transfers of 4 and 64 extents gave %0d descriptors in the %0d cycles from cycle %0d, fewer than %0d",
+                     mix, KCYCLE_WINDOW, desc_window_start + mix_start, RATE_LOWEST));
+
+    // four extents, acknowledgments after 5 cycles
+    steady_rate(0, 4, 5, steady);
+    $display("FIGURE engine_descriptors_per_kcycle %0d", (mix < steady) ? mix : steady);
+    finish_run();
+  endtask
+
+  // One engine alone with transfers of one size, one descriptor an extent, and each acknowledgment offered a fixed
+  // delay after its descriptor. A context takes its next message as soon as its completion has left.
+  task automatic steady_rate(int engine, int extents, int delay, output int worst);
+    int tag;
+    int next_context;
+    int worst_start;
+    int span_count;
+    int offer_idle;
+    int queued_lowest;
+    longint after;
+    longint counted;
+    apply_reset(16);
+    wait_ready(20);
+    watchdog = cycle + STEADY_END + 20000;
+    set_transmit(delay, delay, 0, 0, 0);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    ack_in_order = 1;
+    cts_gap_percent = 0;
+    rate_taken.delete();
+    next_context = 0;
+    offer_idle = 0;
+    queued_lowest = -1;
+    counted = desc_count;
+    after = cycle - release_edge;
+
+    // traffic and the count of each cycle
+    while (after < STEADY_END - 1) begin
+      for (int i = 0; i < CONTEXTS && cts_flits.size() < STEADY_QUEUED_FLITS; i++) begin
+        tag = ((next_context + i) % CONTEXTS) * ENGINES + engine;
+        if (tag_queued[tag] == 0 && !tag_reserved[tag] && model.tag_current[tag] < 0) begin
+          send(random_transfer(tag, extents, 3));
+          next_context = tag / ENGINES + 1;
+        end
+      end
+      @(negedge clk);
+      after = cycle - release_edge;
+      if (after >= STEADY_FIRST) begin
+        rate_taken.push_back(int'(desc_count - counted));
+        if (cts_valid !== 1'b1)
+          offer_idle++;
+        if (queued_lowest < 0 || cts_flits.size() < queued_lowest)
+          queued_lowest = cts_flits.size();
+      end
+      counted = desc_count;
+    end
+
+    // figures
+    worst = worst_window(worst_start);
+    span_count = rate_taken.sum();
+    $display("%s: engine %0d, %0d extents a transfer, acknowledgments %0d cycles after their descriptors", test_name, engine, extents,
+             delay);
+    $display("%s: worst window %0d descriptors in %0d cycles from cycle %0d after reset, %0d descriptors in cycles %0d to %0d, %0d cycles without a flit on offer, at least %0d flits waiting",
+             test_name, worst, KCYCLE_WINDOW, STEADY_FIRST + worst_start, span_count, STEADY_FIRST, STEADY_END - 1, offer_idle,
+             queued_lowest);
+    if (worst < RATE_LOWEST)
+      fail($sformatf("%s: engine %0d with %0d extents a transfer and acknowledgments after %0d cycles issued %0d descriptors in the %0d cycles from cycle %0d after reset, fewer than %0d",
+                     test_name, engine, extents, delay, worst, KCYCLE_WINDOW, STEADY_FIRST + worst_start, RATE_LOWEST));
+  endtask
+
+  task automatic test_engine_steady();
+    int engine;
+    int extents;
+    int delay;
+    int worst;
+    if (!$value$plusargs("engine=%d", engine))
+      engine = 0;
+    if (!$value$plusargs("extents=%d", extents))
+      extents = 4;
+    if (!$value$plusargs("ack_delay=%d", delay))
+      delay = 5;
+    if (engine < 0 || engine >= ENGINES || extents < 1 || extents > MAX_EXTENTS || delay < 1) begin
+      fail($sformatf("engine_steady: +engine=%0d +extents=%0d +ack_delay=%0d out of range", engine, extents, delay));
+      finish_now();
+    end
+    steady_rate(engine, extents, delay, worst);
     finish_run();
   endtask
 
@@ -2561,6 +2685,7 @@ module rte_tb;
       "mbist_done": test_mbist_done();
       "pool_single": test_pool_single();
       "engine_rate": test_engine_rate();
+      "engine_steady": test_engine_steady();
       "xcheck": test_xcheck();
       default: begin
         fail($sformatf("unknown test %s", test_name));
