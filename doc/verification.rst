@@ -270,9 +270,13 @@ completion word follow in hexadecimal.
        is free. The run fails unless the opens of generations 0x00 and 0x01 were among those checked
      - R9, generations across their wrap
    * - ``xcheck``
-     - one small transfer and a register read, no acknowledgment
-     - ``cts_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are never unknown after reset
-     - four-state check after reset
+     - Two rounds of one transfer of 1 to 3 extents on each engine, the second round on the tags of the first, with
+       a register read in the first round. ``desc_ready`` and ``cpl_ready`` are at 1, and every acknowledgment
+       returns 2 to 6 cycles after its descriptor, with the descriptor's fields and status 0
+     - ``cts_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are never unknown after reset. The
+       descriptors and completions taken are exactly those that the messages owe, and every transfer completes
+       with status ``OK``
+     - four-state check after reset, with acknowledgments
 
 The interface bounds neither the time to a refusal nor the reopening of the ports after it, so ``mbist_busy``
 uses bounds of its own (200 and 16 cycles). The ports are seen to reopen only by a flit and an acknowledgment
@@ -289,9 +293,15 @@ at the port and lets it go at the edge that accepts the clear, so that the two m
 the completion that leaves one edge later shows that the clear takes effect at that edge. The completion port
 passes one completion a cycle, so the 131,070 errors that saturate both counters take at least as many cycles.
 
-The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. It sends no
-acknowledgment, because the generation registers hold unknown data until their first open. ``engine_steady`` is
-not a sign-off run either, since its four-extent case is the second part of ``engine_rate``. The sign-off entries
+The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. The script
+``tools/xcheck.sh`` runs it on the RTL with the context tables of all four engines (``u_contexts``) started from
+random two-state values, so that their 256 generation registers, which have no reset, are known from power-up.
+Every other register and memory starts unknown. ``XCHECK_START_SEED`` (default 1) selects the start values. With
+``XCHECK_GENERATIONS=unknown`` the script runs the same case with the context tables unknown as well. The
+generation compare of the acknowledgment merge is then unknown from the first acknowledgment, the handshake
+outputs go unknown and the run fails with ``control output unknown``. CI runs both cases, and passes the second
+only when it fails with that message. ``engine_steady`` is not a sign-off run either, since its four-extent
+case is the second part of ``engine_rate``. The sign-off entries
 are the other runs, ``mbist_fault`` with ``+sram_fault=rte_tb.dut.u_engine2.u_c.u_macro`` (flag 12),
 ``random`` with ``+seed=1 +seeds=2``, which runs seeds 1 and 2, and the pairs ``mbist,mbist_done`` and
 ``mbist_busy,pool_single``.
@@ -371,6 +381,8 @@ Not checked
   from power-up.
 * The content of the memories after a memory test, and the write mask element of the test, are seen only through
   the response flags.
+* The ``xcheck`` run simulates the context tables in two states, so an input that is unknown outside a table reads
+  0 inside it. An unknown that reaches a context table is seen only through the other outputs of the engine.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked here.
 * A reset during the memory test is checked only for the outputs, the result register and the traffic after it.
 * The register clock gates of release 1.5 were not proved equal to the ungated RTL of release 1.4. The bench, its

@@ -328,8 +328,7 @@ module rte_tb;
       alternate_start = cycle;
     if (alternate_start != 0)
       alternate_count++;
-    if (!xcheck)
-      transmit(seen);
+    transmit(seen);
   endfunction
 
   // the counter that an error cause advances, or -1
@@ -2656,17 +2655,56 @@ module rte_tb;
     finish_run();
   endtask
 
+  // Two rounds of one transfer on each engine, the second on the tags of the first. Every acknowledgment returns,
+  // so the run needs the generation registers started at known values.
   task automatic test_xcheck();
-    int tag;
+    rte_message message;
+    completion_t seen;
+    int tags[ENGINES];
+    int pieces;
+    int transfers;
+    int completed;
+    int waited;
     xcheck = 1;
     watchdog = cycle + 2000;
-    hold_all_acks = 1;
-    send_random_transfer(0, 3, 3, tag);
-    send_config(KIND_CONFIG_READ, REG_ID, 0);
-    wait_cycles(200);
-    if (model.descriptors != 3 || model.completions != 1)
-      fail($sformatf("xcheck: %0d descriptors and %0d completions seen, expected 3 and 1", model.descriptors, model.completions));
-    finish_now();
+    set_transmit(2, 6, 0, 0, 0);
+    set_receivers(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    pieces = 0;
+    transfers = 0;
+    completed = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (round == 0)
+          tags[engine] = pick_tag(engine);
+        message = random_transfer(tags[engine], random_range(1, 3), 0);
+        foreach (message.codes[k])
+          pieces += (int'(message.codes[k][15:0]) + MAX_PAYLOAD - 1) / MAX_PAYLOAD;
+        send(message);
+        transfers++;
+      end
+      if (round == 0)
+        send_config(KIND_CONFIG_READ, REG_ID, 0);
+
+      // count transfer completions with status OK
+      waited = 0;
+      while ((model.descriptors < pieces || completed < transfers) && waited < 600) begin
+        @(negedge clk);
+        if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
+          seen = cpl_data;
+          if (seen.kind == CPL_TRANSFER && seen.status == STATUS_OK)
+            completed++;
+        end
+        waited++;
+      end
+    end
+
+    wait_quiet(500);
+    $display("xcheck: %0d transfers of %0d descriptors sent, %0d descriptors taken, %0d transfers completed with status OK, %0d completions in all",
+             transfers, pieces, model.descriptors, completed, model.completions);
+    if (model.descriptors != pieces || completed != transfers || model.completions != transfers + 1)
+      fail($sformatf("xcheck: %0d descriptors, %0d transfer completions with status OK and %0d completions in all, expected %0d, %0d and %0d",
+                     model.descriptors, completed, model.completions, pieces, transfers, transfers + 1));
+    finish_run();
   endtask
 
   task automatic run_one();
