@@ -313,9 +313,10 @@ below 980 or a run ends without its window and ``BENCH PASS``. CI runs it.
 
 The model expects ``DONE`` where the package's revision is 0x04 or later, so the same bench ran on the RTL of
 release 1.5, where bit 20 reads 0, on that of release 1.6, whose ``DONE`` was a metal-only change, and runs on
-that of release 2.0 (revision 0x05), where ``DONE`` is a register of the RTL. The bench and the model are those
-of commit 08c7000 and were not changed for release 2.0. The revision in ``ID`` also comes from the package, and only its upper 24 bits come from the
-interface document.
+that of release 2.0 and 2.1 (revision 0x05), where ``DONE`` is a register of the RTL. The model is that of commit
+08c7000. The bench of release 2.1 adds ``engine_steady``, the second part of ``engine_rate`` and the
+acknowledgments of ``xcheck`` to that of commit 08c7000. The revision in ``ID`` also comes from the package, and
+only its upper 24 bits come from the interface document.
 
 Figures
 -------
