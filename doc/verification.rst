@@ -178,11 +178,15 @@ completion word follow in hexadecimal.
        that use's generation and once with the open one. Last, in 16 rounds, a transfer of four extents retires its
        first pair with the rest held, and a transfer of two extents on another tag of the engine follows. A partial
        acknowledgment of extent 2 and a duplicate of extent 0 arrive back to back, from 4 cycles before the second
-       header to 11 cycles after it, one cycle later in each round
+       header to 11 cycles after it, one cycle later in each round. Finally, on engine 1, a transfer of 64 extents
+       has every acknowledgment held and failed, and all 64 are returned back to back. Four cycles after their
+       release, a transfer of one extent and then a further one, each on its own tag of the engine, are sent
      - generation plus one on reuse, error counters exact while idle and after the slots of each engine, the
        transfer on the other tag completed within 300 cycles of its last flit, the open tag within 100 cycles of
-       its last acknowledgment
-     - R5, R9, error causes, requests that meet, reused extent slots
+       its last acknowledgment. The further transfer's first descriptor leaves within 31 cycles of its header, and
+       the failed acknowledgments are still taken 40 cycles after the header ahead of it
+     - R5, R9, error causes, requests that meet, reused extent slots, an open that waits for the acknowledgment
+       merge
    * - ``long``
      - A 512-extent message. A held acknowledgment while 700 extents stream through the same engine. A 512-extent
        message decoded while 120 held acknowledgments are returned to that engine. A 300-extent transfer whose
@@ -293,6 +297,15 @@ at the port and lets it go at the edge that accepts the clear, so that the two m
 the completion that leaves one edge later shows that the clear takes effect at that edge. The completion port
 passes one completion a cycle, so the 131,070 errors that saturate both counters take at least as many cycles.
 
+A failed acknowledgment reserves the write port of the acknowledgment context memory, so the last part of ``errors``
+keeps that port reserved in every cycle while the first of the two later headers opens. The merge writes every open
+by its 18th cycle in decode's slot (Bowenite-RTE specification, Acknowledgment merge), and decode takes no other
+header of the engine before then. The further header therefore waits at most 18 cycles and then meets the 13-cycle
+latency of an idle engine, which gives the bound of 31 cycles. In the ``errors`` run on the RTL of release 2.1 the first descriptor of the further transfer
+leaves 26 cycles after its header, and the failed acknowledgments are taken for 60 cycles after the first header. The run prints the last two figures. A merge whose
+open never holds admission leaves the open waiting to the end of the stream, which fails both this bound and the
+merge's assertion on the open wait.
+
 The ``xcheck`` run is meant for the four-state simulator and is not one of the sign-off runs. The script
 ``tools/xcheck.sh`` runs it on the RTL with the context tables of all four engines (``u_contexts``) started from
 random two-state values, so that their 256 generation registers, which have no reset, are known from power-up.
@@ -314,9 +327,9 @@ below 980 or a run ends without its window and ``BENCH PASS``. CI runs it.
 The model expects ``DONE`` where the package's revision is 0x04 or later, so the same bench ran on the RTL of
 release 1.5, where bit 20 reads 0, on that of release 1.6, whose ``DONE`` was a metal-only change, and runs on
 that of release 2.0 and 2.1 (revision 0x05), where ``DONE`` is a register of the RTL. The model is that of commit
-08c7000. The bench of release 2.1 adds ``engine_steady``, the second part of ``engine_rate`` and the
-acknowledgments of ``xcheck`` to that of commit 08c7000. The revision in ``ID`` also comes from the package, and
-only its upper 24 bits come from the interface document.
+08c7000. The bench of release 2.1 adds ``engine_steady``, the second part of ``engine_rate``, the
+acknowledgments of ``xcheck`` and the open among failed acknowledgments of ``errors`` to that of commit 08c7000.
+The revision in ``ID`` also comes from the package, and only its upper 24 bits come from the interface document.
 
 Figures
 -------
@@ -378,6 +391,8 @@ Not checked
   slots of an earlier transfer rely on the engine giving the same pairs to the next transfers, and the duplicate
   that arrives back to back with a partial acknowledgment relies on meeting that transfer's first pair in one of
   its rounds. Neither can be seen at the ports. The expected causes do not depend on either.
+* The wait of an open in decode's slot cannot be seen at the ports. ``errors`` sees it only through the first
+  descriptor of the header behind it, and the merge's assertion bounds it in simulation.
 * Seed 2 of ``random`` starts from the state that seed 1 and a reset leave, with generations carried on, and not
   from power-up.
 * The content of the memories after a memory test, and the write mask element of the test, are seen only through

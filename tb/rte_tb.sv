@@ -105,6 +105,7 @@ module rte_tb;
   longint header_cycle[256];
   longint first_desc_cycle[256];
   longint last_ack_cycle;
+  longint tag_ack_cycle[256];
   longint transfer_cpl_cycle[256];
   longint desc_count;
   longint desc_window_start;
@@ -253,6 +254,7 @@ module rte_tb;
         model.ack(ack_data, cycle);
         sent_acks.push_back(ack_data);
         last_ack_cycle = cycle;
+        tag_ack_cycle[ack_data[7:0]] = cycle;
       end
       if (ack_valid === 1'b1 && ack_ready !== 1'b1)
         ack_stall++;
@@ -1085,6 +1087,57 @@ module rte_tb;
     tag_reserved[other] = 0;
   endtask
 
+  // The 64 held acknowledgments of one transfer all fail, so each reserves B, and they are returned back to back.
+  // A header of the same engine opens while they arrive and a further header waits behind it in decode.
+  task automatic open_behind_reserved_acks(int engine);
+    int stream;
+    int opened;
+    int behind;
+    longint start_count;
+    longint released;
+    longint latency;
+    stream = pick_tag(engine);
+    tag_reserved[stream] = 1;
+    opened = pick_tag(engine);
+    tag_reserved[opened] = 1;
+    behind = pick_tag(engine);
+    tag_reserved[behind] = 1;
+
+    hold_all_acks = 1;
+    ack_fail_percent = 100;
+    start_count = desc_count;
+    send(short_extents(stream, 64));
+    wait_descriptors(start_count + 64, 600);
+    hold_all_acks = 0;
+    ack_fail_percent = 0;
+
+    ack_in_order = 1;
+    released = cycle;
+    void'(release_acks(stream, -1, -1));
+    wait_cycles(4);
+    send(short_extents(opened, 1));
+    send(short_extents(behind, 1));
+    wait_completion(stream, released, 400);
+    wait_completion(behind, released, 400);
+    wait_quiet(500);
+    ack_in_order = 0;
+
+    // The open ahead is written by its 18th cycle in decode's slot, after which the further header sees the 13 cycles
+    // of an idle engine, so its first descriptor must leave within 31 cycles of the edge that took its header.
+    latency = first_desc_cycle[behind] - header_cycle[behind];
+    $display("open behind reserved acknowledgments, engine %0d: first descriptor %0d cycles after the further header, last reserving acknowledgment %0d cycles after the open's header",
+             engine, latency, tag_ack_cycle[stream] - header_cycle[opened]);
+    if (first_desc_cycle[behind] <= released || latency > 31)
+      fail($sformatf("tag %02h: first descriptor %0d cycles after its header, behind an open among reserving acknowledgments, bound 31",
+                     behind, latency));
+    if (tag_ack_cycle[stream] < header_cycle[opened] + 40)
+      fail($sformatf("tag %02h: the reserving acknowledgments ended %0d cycles after the open's header, fewer than 40", stream,
+                     tag_ack_cycle[stream] - header_cycle[opened]));
+    tag_reserved[stream] = 0;
+    tag_reserved[opened] = 0;
+    tag_reserved[behind] = 0;
+  endtask
+
   task automatic test_errors();
     rte_message message;
     ack_t old;
@@ -1315,6 +1368,9 @@ module rte_tb;
       reused_slot_acks(engine);
       taken_slot_acks(engine, 16);
     end
+
+    // an open among back-to-back reserving acknowledgments
+    open_behind_reserved_acks(1);
     finish_run();
   endtask
 
