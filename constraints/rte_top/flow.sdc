@@ -54,21 +54,29 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*
 set_output_delay {*}$outside -max 625 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
-# engines' chains: in operation scan_en holds the engines' chain ports at 0 through their gates, and in shift the
-# chains run at 10 ns. The flow leaves scan_en free, so it times them over nine cycles as in shift, not at the
-# functional clock, where they read up to -498.6 ps and took the repair from every other path. The top's own
-# chains (scan_in[99:80], scan_out[99:80]) keep the functional clock, at which the func and mbist constraints
-# time them with no exception.
-set engine_chain_in {}
-set engine_chain_out {}
-for {set bit 0} {$bit < 80} {incr bit} {
-  lappend engine_chain_in scan_in\[$bit\]
-  lappend engine_chain_out scan_out\[$bit\]
+# chains: in operation scan_en holds the engines' chain ports at 0 through their gates, and in shift the chains run
+# at 10 ns. The flow leaves scan_en free, so up to the detailed route it times every chain port over nine cycles as
+# in shift, not at the functional clock, where the engines' chains read up to -498.6 ps and took the repair from
+# every other path. The routed repair (TOP_CHAINS_AT_CLOCK=1) times the top's own chains, scan_in[99:80] and
+# scan_out[99:80], at the functional clock, as func and mbist do with no exception. Timed so from placement on,
+# they left the detailed route with 37 shorts.
+if {[info exists ::env(TOP_CHAINS_AT_CLOCK)] && $::env(TOP_CHAINS_AT_CLOCK)} {
+  set engine_chain_in {}
+  set engine_chain_out {}
+  for {set bit 0} {$bit < 80} {incr bit} {
+    lappend engine_chain_in scan_in\[$bit\]
+    lappend engine_chain_out scan_out\[$bit\]
+  }
+  set_multicycle_path -setup 9 -from [get_ports $engine_chain_in]
+  set_multicycle_path -hold 8 -from [get_ports $engine_chain_in]
+  set_multicycle_path -setup 9 -to [get_ports $engine_chain_out]
+  set_multicycle_path -hold 8 -to [get_ports $engine_chain_out]
+} else {
+  set_multicycle_path -setup 9 -from [get_ports scan_in*]
+  set_multicycle_path -hold 8 -from [get_ports scan_in*]
+  set_multicycle_path -setup 9 -to [get_ports scan_out*]
+  set_multicycle_path -hold 8 -to [get_ports scan_out*]
 }
-set_multicycle_path -setup 9 -from [get_ports $engine_chain_in]
-set_multicycle_path -hold 8 -from [get_ports $engine_chain_in]
-set_multicycle_path -setup 9 -to [get_ports $engine_chain_out]
-set_multicycle_path -hold 8 -to [get_ports $engine_chain_out]
 
 # scan_en and test_mode: every mode holds them by case analysis, so sign-off times no path from them. Left free
 # at the functional clock, their trees to every flop read down to -176.2 ps in 4,593 endpoints, and the repair

@@ -61,7 +61,8 @@ $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 # placement, then timing repair of the placed design, then its timing, regions and DEF
 # placement and the tree time the partitions by their views, which the floorplan's database does not hold. The
 # flow's settings and hooks count here too, since a change to a placement hook leaves the floorplan as it was.
-$(eval $(call content,$(TOP_STAMPS)/place.sha256,$(TOP_BUILD)/floorplan/floorplan.odb $(TOP_FLOW_DIR)/place_report.tcl \
+$(eval $(call content,$(TOP_STAMPS)/place.sha256,$(TOP_BUILD)/floorplan/floorplan.odb $(TOP_BUILD)/floorplan/floorplan.sdc \
+  $(TOP_FLOW_DIR)/place_report.tcl \
   $(TOP_FLOW_DIR)/libraries.tcl $(TOP_VIEW_FILES) $(TOP_FLOW_FILES)))
 
 $(TOP_BUILD)/place/rte_top.def: $(TOP_STAMPS)/place.sha256
@@ -106,7 +107,7 @@ endef
 
 cts-top: $(TOP_BUILD)/cts/rte_top.odb
 
-$(eval $(call content,$(TOP_STAMPS)/cts.sha256,$(TOP_BUILD)/place/rte_top.def $(TOP_REPORT_FILES) \
+$(eval $(call content,$(TOP_STAMPS)/cts.sha256,$(TOP_BUILD)/place/rte_top.def $(TOP_BUILD)/place/rte_top.sdc $(TOP_REPORT_FILES) \
   $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl config.mk) $(TOP_VIEW_FILES)))
 
 $(TOP_BUILD)/cts/rte_top.odb: $(TOP_STAMPS)/cts.sha256
@@ -124,7 +125,8 @@ $(TOP_BUILD)/cts/rte_top.odb: $(TOP_STAMPS)/cts.sha256
 
 grt-top: $(TOP_BUILD)/grt/rte_top.odb
 
-$(eval $(call content,$(TOP_STAMPS)/grt.sha256,$(TOP_BUILD)/cts/rte_top.odb $(TOP_FLOW_DIR)/global_route_pre.tcl \
+$(eval $(call content,$(TOP_STAMPS)/grt.sha256,$(TOP_BUILD)/cts/rte_top.odb $(TOP_BUILD)/cts/rte_top.sdc \
+  $(TOP_FLOW_DIR)/global_route_pre.tcl \
   $(TOP_FLOW_DIR)/config.mk tools/noise_cures_off.tcl))
 
 $(TOP_BUILD)/grt/rte_top.odb: $(TOP_STAMPS)/grt.sha256
@@ -143,7 +145,8 @@ $(TOP_BUILD)/grt/rte_top.odb: $(TOP_STAMPS)/grt.sha256
 # detailed route, then the parasitics that the later stages and reports read
 route-top: $(TOP_BUILD)/route/rte_top.odb
 
-$(eval $(call content,$(TOP_STAMPS)/route.sha256,$(TOP_BUILD)/grt/rte_top.odb $(TOP_FLOW_DIR)/write_spef.tcl))
+$(eval $(call content,$(TOP_STAMPS)/route.sha256,$(TOP_BUILD)/grt/rte_top.odb $(TOP_BUILD)/grt/rte_top.sdc \
+  $(TOP_FLOW_DIR)/write_spef.tcl))
 
 $(TOP_BUILD)/route/rte_top.odb: $(TOP_STAMPS)/route.sha256
 	rm -rf $(TOP_BUILD)/route && mkdir -p $(TOP_BUILD)/route
@@ -170,6 +173,7 @@ $(eval $(call content,$(TOP_STAMPS)/eco.sha256,$(TOP_BUILD)/route/rte_top.odb to
 $(TOP_BUILD)/eco/rte_top.odb: $(TOP_STAMPS)/eco.sha256
 	rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco
 	DB=$(TOP_BUILD)/route/rte_top.odb SPEF=$(TOP_BUILD)/route/rte_top.spef OUT=$(TOP_BUILD)/eco/stage TOP_FLOW_SDC_FILE=$(TOP_FLOW_SDC) \
+	  TOP_CHAINS_AT_CLOCK=1 \
 	  $(TOP_ECO_MARGINS) $(call router,tools/eco_top.tcl,$(TOP_BUILD)/eco/eco.log)
 	mv $(TOP_BUILD)/eco/stage.sdc $(TOP_BUILD)/eco/rte_top.sdc
 	DB=$(TOP_BUILD)/eco/stage.odb OUT=$(TOP_BUILD)/eco/rte_top.spef \
