@@ -120,7 +120,7 @@ $(ENGINE)/cts/cts.odb: $(ENGINE_STAMPS)/cts.sha256
 
 grt-engine: $(ENGINE)/grt/grt.odb
 
-$(eval $(call content,$(ENGINE_STAMPS)/grt.sha256,$(ENGINE)/cts/cts.odb $(ENGINE_CONFIG)))
+$(eval $(call content,$(ENGINE_STAMPS)/grt.sha256,$(ENGINE)/cts/cts.odb $(ENGINE)/cts/cts.sdc $(ENGINE_CONFIG)))
 
 $(ENGINE)/grt/grt.odb: $(ENGINE_STAMPS)/grt.sha256
 	rm -rf $(ENGINE)/grt && mkdir -p $(ENGINE)/grt
@@ -136,7 +136,7 @@ $(ENGINE)/grt/grt.odb: $(ENGINE_STAMPS)/grt.sha256
 
 route-engine: $(ENGINE)/route/route.odb
 
-$(eval $(call content,$(ENGINE_STAMPS)/route.sha256,$(ENGINE)/grt/grt.odb))
+$(eval $(call content,$(ENGINE_STAMPS)/route.sha256,$(ENGINE)/grt/grt.odb $(ENGINE)/grt/grt.sdc))
 
 $(ENGINE)/route/route.odb: $(ENGINE_STAMPS)/route.sha256
 	rm -rf $(ENGINE)/route && mkdir -p $(ENGINE)/route

@@ -98,3 +98,7 @@ grade_1111_pins_1_6_first,2026-12-25,rte_top,sign-off timing (1111 ps),20.6,,11.
 grade_1111_pins_1_6,2026-12-25,rte_top,sign-off timing (1111 ps),3.7,,12.0,,,,
 grade_1111_flow_test_ports,2026-12-25,rte_top,sign-off timing (1111 ps),28.7,,11.5,,,,
 closure_2_0_release,2026-12-25,both,make signoff with the release bars from an empty build (commit 5d722b2; 25 of 25 items; SIGNOFF PASS at both levels),28.7,0,11.5,,0,4589.2,28250
+open_wait_16_engine,2026-12-25,rte_engine,sign-off timing (1111 ps),20.3,,8.5,,,5330.4,32717
+open_wait_16_top_first,2026-12-25,rte_top,sign-off timing (1111 ps),-0.1,,11.6,,,,
+open_wait_16_top_chains_repair,2026-12-25,rte_top,sign-off timing (1111 ps),31.4,,11.6,,,4621.7,28664
+open_wait_16_top_chains_from_placement,2026-12-25,rte_top,detailed route (extraction refused 37 shorts),,,,,57,,
