@@ -145,7 +145,8 @@ that covers the fix. Bench runs are named by their ``+test`` plusarg (see the ve
      - Retirement is held in three flags per pair in the extent pool, so an acknowledgment that retires its
        extent writes nothing to C. B is written when a pair retires, opens from decode's slot, and a finish
        only with a mismatch or truncation. The interface gives the single-engine rate (Latency and rate).
-     - ``engine_rate`` (999 per 1,000), and every other run
+     - ``engine_rate`` (997 per 1,000, the lower of its 4/64 mix and its four-extent case), and every other
+       run
 
 Review of the changed merge
 ---------------------------

@@ -233,10 +233,13 @@ input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Port dela
 arrival at the registers, with 0 as the least delay but on the partition's outputs (see below).
 
 The top's flow constraints leave ``scan_en`` free and time the chain ports (from ``scan_in``, to ``scan_out``)
-over nine cycles, as in shift. In ``func`` and ``mbist`` those ports are held by the gates that ``scan_en`` closes,
-and in ``shift`` they have 10 ns, so no mode that sign-off reads has a path that the exception serves; at the
-functional clock they had read -498.6 ps in the flow and taken the repair from every other path. The mode
-constraints time the same paths with no exception. Paths from ``scan_en`` and ``test_mode`` are timed over nine
+over nine cycles, as in shift, up to the detailed route. The engines' chain ports (``scan_in[79:0]``,
+``scan_out[79:0]``) are held in ``func`` and ``mbist`` by the gates that ``scan_en`` closes, and in ``shift`` they
+have 10 ns, so no mode that sign-off reads has a path that the exception serves; at the functional clock they had
+read -498.6 ps in the flow and taken the repair from every other path. The top's own chains (``scan_in[99:80]``,
+``scan_out[99:80]``) are timed in one cycle by ``func`` and ``mbist``, so the routed repair, which sets
+``TOP_CHAINS_AT_CLOCK``, times them at the functional clock. Timed so from placement on, they left the detailed
+route with shorts in the south strip. The mode constraints time all these paths with no exception. Paths from ``scan_en`` and ``test_mode`` are timed over nine
 cycles in the flow as well: every mode holds both by case analysis, shift included, so sign-off times no path
 from them, and the nine cycles (9,999 ps) keep their trees within the 10 ns shift clock at which the tester
 changes them. At the functional clock they had read down to -176.2 ps at 4,593 endpoints in the routed top,
