@@ -53,58 +53,58 @@ constraints on the final database, so that every budget is a number and no file 
 The kit has one set of extraction rules, so there is one SPEF for each level and every corner uses it. The
 file ``source.txt`` of each folder names the database and the commit that the views were written from.
 
-The views of release 2.0 were written by ``make handoff`` within the release closure run on commit 5d722b2, from
+The views of release 2.1 were written by ``make handoff`` within the release closure run on commit 41f789c, from
 that run's databases, which equal those of the working build byte for byte. Their SHA-256 checksums follow, as
 ``build/handoff/manifest.sha256`` lists them (``source.txt`` aside, which holds the commit). The top's LEF keeps
 release 1.6's 966 pins, outline and M8 and M9 obstructions (``make check-top-lef`` in the same run: 0 pins moved,
 resized, renamed, added or removed), so the top is a drop-in for release 1.6's place on the chip. Release 1.6's
 views are those of commit 69c0293.
 
-.. list-table:: Checksums of the hand-off views of release 2.0
+.. list-table:: Checksums of the hand-off views of release 2.1
    :header-rows: 1
 
    * - View
      - SHA-256
    * - ``rte_engine/rte_engine.gds``
-     - ``8603f9990d4e36dd7623b1b6fde8e00c9ed3199df053af0f95dc8471d4392edd``
+     - ``c8870e916c3501462f887fed3401a1529273b338be5723526bfb7091b8b9e8c2``
    * - ``rte_engine/rte_engine.lef``
      - ``33ca9711e0b4308578f17a28dfd6cf000d19aa55f129b516440f03b4ff97a8ce``
    * - ``rte_engine/rte_engine.spef``
-     - ``b486cad5106c783f0df3415735e1c5a65bca80e36df35e2351d753b2d24a549a``
+     - ``64817cb93f8a789d02416085c5e0b3c421b81190d7964d2f9e823e2e7dc6fe7e``
    * - ``rte_engine/rte_engine.v``
-     - ``365ad76d04d081c693b6c71374b53a89635581dcba70de29d6a88caaf8e8117b``
+     - ``27e3c2529dba62cd85fe3d28d17599e4b27187a01f6974b81f14a563274f2aba``
    * - ``rte_engine/rte_engine_ff.lib``
-     - ``74ef7ce2a0f8d78eb39db3b078eb1a753f1b16b7dca372277090f522521e8f8c``
+     - ``74666794cdf7e5510196190e787fe0923663d4a0bb00dc05d684fae28e3f8741``
    * - ``rte_engine/rte_engine_func.sdc``
-     - ``fe89ee1f1d507235c906ab9137e4892ae893cb1e9b64c230e181d6a50fabb393``
+     - ``f59a07bf830a219ccab6396c05e1340ae33676c06b2d27545eecd4bc5e456c8e``
    * - ``rte_engine/rte_engine_mbist.sdc``
-     - ``ef44b76ef0dd06e57f80ca9a0dbca616e8cbbef3483e1125e271d5e8f9862c4c``
+     - ``31d7f773bebb1a553a1c3a6e28b927cc33f073c10a9967d398438c7b4d9845a1``
    * - ``rte_engine/rte_engine_shift.sdc``
-     - ``c428d62ad150a2d06ca50646d81c073f590b205db12a65a6736b246e4c3be434``
+     - ``4da0d02935ad4ccfa0ecc097f5c7177ec1d83e235721fe1556cd11fc62fba6d6``
    * - ``rte_engine/rte_engine_ss.lib``
-     - ``3a55b869ecc83488ecbae73e90952df223b0598de7e0bcc193e59a525452d5d4``
+     - ``301b7d7ecdbf4a137461afb0f0155c569a160487bd2e8b446b0e54593d7b28ca``
    * - ``rte_engine/rte_engine_tt.lib``
-     - ``e29e5223543fe44a6b8932b46ec33a10a7f67e6d9f0c13721fed6a85618aff14``
+     - ``8a02f38d85bad732e0289798c20a2361342ea60b1dba168033672923043e0ae6``
    * - ``rte_top/rte_top.gds``
-     - ``a14bdb8d8ce573d73d543ef08dddddebccebf79ff467148a7e6a4f0c318945b8``
+     - ``20a594b7afd0fbd509f5427fc13f266592cec67c4b0dfce25d5e884df56300b8``
    * - ``rte_top/rte_top.lef``
      - ``d03622e81fba9248d28091c3aca3015ff5643b678a38e6f0fa97624a0f88ec88``
    * - ``rte_top/rte_top.spef``
-     - ``88b05f679f78c761cd03630a591bea7c075f7b6aac66681f14973eb70eee1fef``
+     - ``800bb3884120b1f453e669ad725408efc5fbb6dbd18da1021b90f6c50a297bfd``
    * - ``rte_top/rte_top.v``
-     - ``1ce46545088a98c750ae9ac906b2954718951ed426291ae94c75bf4443cd247d``
+     - ``e4b2d5a667c6b463a67e684ab8eb84fe6d2639f8462d7781ecbb2bdde78c4a14``
    * - ``rte_top/rte_top_ff.lib``
-     - ``73c3b58178ca2585f935ccff7a4afe33257b39ae7a1a55241532ea7aee07999f``
+     - ``62048103c4789d9c8ed17d859e489d030142d81d4c48553941002de82f12f814``
    * - ``rte_top/rte_top_func.sdc``
-     - ``aebe021d5b579dbe51f14e6b207d1ee89f983751aa23fdc98d49960871fa6c32``
+     - ``20ccf1b1ef23128fad4681cda7c051948f43016d09ba1768f8c85e551027f87b``
    * - ``rte_top/rte_top_mbist.sdc``
-     - ``b7e80a456cb68ee2c94d4fc03376868ae3e8750ed590a28c911ec576d1e01e2b``
+     - ``d307fdf181ca8974dc584b03690ac3651928634a40ff8a3b493b7d9ff4bdead2``
    * - ``rte_top/rte_top_shift.sdc``
-     - ``caaa8a53aa4875ff70b9b287a4f7c75c00e45a0900a4783af99d0d1323841af5``
+     - ``d2f48fcfc8f920c267e0dbcbedf7be1754dc962ffa9aaa5f354b17b698848d43``
    * - ``rte_top/rte_top_ss.lib``
-     - ``4a68494ba2f80b1f9be741f4ece022fe1cbdd1b279923ba5b421e19733b6399e``
+     - ``0aff4f187c0e77997553240ea92b693a90619d00c7f3664b2d2178177da6ac7e``
    * - ``rte_top/rte_top_tt.lib``
-     - ``c54ca7bd90542a0c977568980b346fc0411b4cf904fec4e8d70cb2f7e7b79215``
+     - ``4764138c23713e0fe6009ea1b63567d09ad4aa4b1b0dce6c35435171e265475c``
 
 Outline and pins
 ----------------
@@ -223,10 +223,10 @@ Clock and reset
 A clock tree of the top drives the top's registers from the pin, and a trunk up the spine drives the four
 partitions, balanced to the top's registers. Port delays are budgeted from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the latency that the block's
-timing view states. In the whole sign-off of the top in the release closure run of release 2.0 on commit 5d722b2
-that mean arrival is 379.8 ps after the pin at SS, 288.5 ps at TT and 235.9 ps at FF, and the skew that sign-off
-reports at the port registers is 9.5 ps at SS (10.6 ps at FF). In the partition the mean arrival is 217.7 ps at SS, with 16.1 ps
-of skew at its port registers.
+timing view states. In the whole sign-off of the top in the release closure run of release 2.1 on commit 41f789c
+that mean arrival is 404.6 ps after the pin at SS, 306.9 ps at TT and 250.6 ps at FF, and the skew that sign-off
+reports at the port registers is 7.2 ps at SS (8.1 ps at FF). In the partition the mean arrival is 227.8 ps at
+SS, with 15.9 ps of skew at its port registers.
 
 ``rst_n`` is synchronous and active low, and is sampled at each rising edge. It must come from a register
 clocked by ``clk``, within the input budget of 625 ps, and must be held low for at least 16 cycles. The
@@ -408,8 +408,9 @@ registers (``runs/port_budgets.rst``). In the closure run of release 1.5 (commit
 every one with at least +71.9 ps of setup and +37.5 ps of hold. In that of release 1.6 (commit 69c0293), on the
 changed top, all 192 pass again with at least +71.9 ps and +37.3 ps, and no line's margin moves by more than
 1.1 ps. In the release closure run of release 2.0 (commit 5d722b2), at 1,111 ps with the budgets above, all 192
-lines pass, every timed one with at least +72.8 ps of setup and +29.6 ps of hold. The table gives the worst margin of
-each group in ``func`` in that run; in ``func`` the partitions' chain outputs are constant, since ``scan_en`` is 0.
+lines pass, every timed one with at least +72.8 ps of setup and +29.6 ps of hold, and in that of release 2.1
+(commit 41f789c) all 192 pass with at least +96.2 ps and +28.6 ps. The table gives the worst margin of each group
+in ``func`` in the run of release 2.1; in ``func`` the partitions' chain outputs are constant, since ``scan_en`` is 0.
 
 .. list-table:: Margin of each placement against the budget, ``func`` (ps; setup at SS / hold at FF, negative is a miss)
    :header-rows: 1
@@ -420,40 +421,40 @@ each group in ``func`` in that run; in ``func`` the partitions' chain outputs ar
      - ``u_engine2``
      - ``u_engine3``
    * - south, in
-     - +227.7 / +80.2
-     - +238.2 / +83.5
-     - +204.9 / +86.4
-     - +212.3 / +92.2
+     - +255.1 / +81.0
+     - +190.7 / +76.5
+     - +220.3 / +86.9
+     - +172.0 / +83.8
    * - north, out
-     - +72.8 / +44.3
-     - +119.3 / +45.6
-     - +125.4 / +33.8
-     - +138.4 / +29.6
+     - +96.2 / +47.5
+     - +120.8 / +49.1
+     - +153.3 / +31.6
+     - +143.3 / +38.1
    * - east, in
-     - +178.8 / +145.6
-     - +234.2 / +133.4
-     - +283.0 / +77.6
-     - +297.5 / +80.1
+     - +207.7 / +136.0
+     - +202.8 / +138.2
+     - +268.3 / +52.1
+     - +270.9 / +90.0
    * - east, out
-     - +131.7 / +68.5
-     - +159.9 / +63.7
-     - +190.8 / +63.1
-     - +177.5 / +79.7
+     - +132.4 / +93.3
+     - +179.5 / +81.6
+     - +201.9 / +74.3
+     - +143.7 / +88.9
    * - BIST, in
-     - +190.9 / +130.3
-     - +190.9 / +130.3
-     - +264.0 / +55.2
-     - +263.7 / +63.2
+     - +159.9 / +135.3
+     - +160.1 / +135.5
+     - +274.7 / +69.3
+     - +274.9 / +73.3
    * - BIST, out
-     - +183.5 / +90.9
-     - +236.2 / +67.8
-     - +250.1 / +80.2
-     - +236.4 / +90.0
+     - +167.8 / +83.7
+     - +232.7 / +65.4
+     - +268.1 / +78.1
+     - +258.2 / +76.9
    * - reset and test, in
-     - +240.5 / +119.7
-     - +362.9 / +72.7
-     - +226.4 / +142.2
-     - +209.3 / +138.2
+     - +342.4 / +73.7
+     - +352.9 / +70.2
+     - +211.0 / +127.9
+     - +233.3 / +118.3
    * - scan out
      - constant
      - constant
@@ -571,17 +572,17 @@ The nearest bumps of the two nets lie about 23 um apart. A chip that feeds the b
 analyse the drop again.
 
 Static drop is held to 2% of the supply at the top and 1% in each partition, so that the two together stay within
-3%. The whole sign-off of ``rte_top`` in the release closure run of release 2.0 (commit 5d722b2) finds 1.02% on VDD, worst
-in ``u_engine3``, and 0.90% on VSS, worst in ``u_engine0``, with ideal supplies at the feed points of the assumed
-bumps. The whole sign-off of ``rte_engine`` in the same run finds 0.51% on VDD and 0.47% on VSS in the partition,
-both worst at macro A, with ideal supplies at the partition's M6 supply pins. Added together, the worst drops come
-to at most 1.54% on VDD and 1.37% on VSS (1.42% and 1.27% in release 1.5). These rest on the macro power that
+3%. The whole sign-off of ``rte_top`` in the release closure run of release 2.1 (commit
+41f789c) finds 1.02% on VDD, worst in ``u_engine3``, and 0.90% on VSS, worst in ``u_engine0``, with ideal supplies
+at the feed points of the assumed bumps. The whole sign-off of ``rte_engine`` in the same run finds 0.51% on VDD
+and 0.47% on VSS in the partition, both worst at macro A, with ideal supplies at the partition's M6 supply pins.
+Added together, the worst drops come to at most 1.53% on VDD and 1.37% on VSS (1.54% and 1.37% in release 2.0). These rest on the macro power that
 sign-off adds, set for 800 MHz; scaled to 900 MHz it would add about 0.75 mW a partition.
 
 The power below is that of the sign-off workload in ``func`` at TT, with the activity of a simulation without
 cell delays, so glitch power is left out.
 
-.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the release closure run of release 2.0 (commit 5d722b2) at 900 MHz
+.. list-table:: Power at the sign-off workload (mW), whole sign-off runs of the release closure run of release 2.1 (commit 41f789c) at 900 MHz
    :header-rows: 1
 
    * - Level
@@ -591,31 +592,31 @@ cell delays, so glitch power is left out.
      - Leakage
      - Macros
      - With stated macro power scaled to 900 MHz
-     - Release 1.5 (800 MHz)
+          - Release 2.0
    * - ``rte_engine``
+     - 20.08
+     - 12.16
+     - 1.22
+     - 0.70
+     - 16.25
+     - 20.83
      - 20.12
-     - 12.17
-     - 1.24
-     - 0.71
-     - 16.24
-     - 20.87
-     - 18.66
    * - ``rte_top``
+     - 86.36
+     - 3.81
+     - 2.18
+     - 0.04
+     - 80.33
+     - 89.36
      - 86.41
-     - 3.75
-     - 2.16
-     - 0.03
-     - 80.47
-     - 89.41
-     - 80.11
 
 In the partition, internal, switching and leakage power are those of the Liberty views, and the macros'
-15.18 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
+16.25 mW holds their share of those and 6.0 mW more that sign-off assumes for the five macros (1.4 mW for each
 128-word macro and 0.9 mW for each 64-word one), which is not split by kind. The macros' share rests on the kit's
 timing view, which charges the clock pins 1.345 pJ on every edge and holds no other model of their power, so the
 saving of the gated macro clocks (specification, Power and clock gating) is measured on that view. At the top,
-the macros are the four partitions, each counted with the 20.12 mW of the partition's run and not split by kind,
-so the top's own logic takes the 5.94 mW of internal, switching and leakage power. The stated 6.0 mW a partition
+the macros are the four partitions, each counted with the 20.08 mW of the partition's run and not split by kind, so the top's own logic takes the
+6.03 mW of internal, switching and leakage power. The stated 6.0 mW a partition
 is set for 800 MHz and sign-off adds it as it stands at 900 MHz; the column beside scales it by 900/800. The macros' power is an
 estimate at both levels.
 
@@ -680,10 +681,11 @@ In release 1.6 the flop of ``DONE`` was not scan-tested: its scan pins stayed on
 passed it. Release 2.0 is a new base of both levels at 900 MHz, with ``DONE`` a register of the configuration
 unit's RTL, placed, clocked and stitched into a chain like the others, and revision 0x05 in the RTL. Its spare
 groups are placed again by the same scripts. Release 1.6's change list and patch name cells of the release 1.5
-netlist and are not applied at release 2.0; release 1.6 builds from its own commit (69c0293). The scratch changes
-of both levels apply to the release 2.0 base as they stand, since they name spare cells and registers by their
-RTL paths (``make metal-demo-top metal-demo-engine``: 12 edits each, 0 cells changed, 0 routing violations), and
-the stage still refuses a change list with a resized cell (``make check-metal-fault``).
+netlist and are not applied at release 2.0; release 1.6 builds from its own commit (69c0293). Release 2.1 is a new layout of both levels on the same RTL but
+for the acknowledgment merge. The scratch changes of both levels apply to its base as they stand, since they name
+spare cells and registers by their RTL paths (``make metal-demo-top metal-demo-engine``: 12 edits each, 0 cells
+changed, 0 routing violations, and sign-off's frozen, timing and routing checks pass on both), and the stage still
+refuses a change list with a resized cell (``make check-metal-fault``).
 
 Not checked
 -----------

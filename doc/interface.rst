@@ -198,7 +198,8 @@ Software can therefore tell a pass of all 20 macros (flags 0, ``DONE`` 1) from a
 since reset (both 0). Bits 31 to 21 of ``MBIST_RESULT`` read 0. Releases 1.5 and earlier have no ``DONE`` bit,
 and bit 20 reads 0 there.
 
-The revision in the low byte of ``ID`` is 0x05 in release 2.0, which holds ``DONE`` as a register of its RTL. It
+The revision in the low byte of ``ID`` is 0x05 in releases 2.0 and 2.1, which hold ``DONE`` as a register of
+their RTL. It
 was 0x01 in release 1.3, 0x02 in release 1.4, set by a change of the metal layers, 0x03 in release 1.5 and 0x04
 in release 1.6, whose ``DONE`` was also a change of the metal layers alone. A later change of the metal layers can set it again (see the integration notes, Metal-only changes), so
 software must compare bits 31 to 8 alone to find the block. A read returns the register in the response's data. A write to a register that can be written returns data 0

@@ -391,6 +391,8 @@ Not checked
   slots of an earlier transfer rely on the engine giving the same pairs to the next transfers, and the duplicate
   that arrives back to back with a partial acknowledgment relies on meeting that transfer's first pair in one of
   its rounds. Neither can be seen at the ports. The expected causes do not depend on either.
+* The open among failed acknowledgments of ``errors`` runs on engine 1 alone, so a fault in the open wait of
+  another engine's merge is seen only where the partition's draw mutates every engine alike.
 * The wait of an open in decode's slot cannot be seen at the ports. ``errors`` sees it only through the first
   descriptor of the header behind it, and the merge's assertion bounds it in simulation.
 * Seed 2 of ``random`` starts from the state that seed 1 and a reset leave, with generations carried on, and not
@@ -420,11 +422,12 @@ Surviving mutants
 
 Sign-off draws its mutants from the RTL of both levels, ``rte_top`` with the full bench and ``rte_engine`` with the
 same bench judged at ``u_engine0``. The mutants below survived every run of their level in the whole sign-off
-runs of the release 2.0 closure run, commit 5d722b2 (27 of 30 caught at the top, 29 of 30 in the partition, 20 of
-20 control mutants at each, as in release 1.6), because they change nothing that the interface
-document defines at the ports. They stay in the draw and count against its bar. The two mutants that took one
+runs of the release 2.1 closure run, commit 41f789c (27 of 30 caught at the top, 29 of 30 in the partition, 20 of
+20 control mutants at each), because they change nothing that the interface document defines at the ports. They stay in the draw and count against its bar. The two mutants that took one
 pair from the pool, which survived before the interface gave the pool's capacity, fail ``mbist_busy`` at both
-levels. The pool mutant that survived in release 1.5 now fails ``pool_single``. No mutant of release 2.0's draw
+levels. The pool mutant that survived in release 1.5 now fails ``pool_single``. The control mutant that stops the
+merge's open wait counter (``rte_ack_merge.sv`` line 257, ``open_waited + 5'd0``), which survived the first
+whole sign-off run of the partition of release 2.1, fails ``errors``. No mutant of release 2.0's draw
 falls in the logic of ``DONE``. In release 1.6 a copy that set it on a refused start and one without its reset
 both failed ``mbist_done``; those copies were not made again for the RTL register.
 

@@ -102,3 +102,4 @@ open_wait_16_engine,2026-12-25,rte_engine,sign-off timing (1111 ps),20.3,,8.5,,,
 open_wait_16_top_first,2026-12-25,rte_top,sign-off timing (1111 ps),-0.1,,11.6,,,,
 open_wait_16_top_chains_repair,2026-12-25,rte_top,sign-off timing (1111 ps),31.4,,11.6,,,4621.7,28664
 open_wait_16_top_chains_from_placement,2026-12-25,rte_top,detailed route (extraction refused 37 shorts),,,,,57,,
+closure_2_1_release,2026-12-25,both,make signoff with the release bars from an empty build (commit 41f789c; 27 of 27 items; SIGNOFF PASS at both levels),31.4,0,11.6,,0,4621.7,28664
