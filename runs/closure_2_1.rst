@@ -79,6 +79,10 @@ in the routed repair only, and the stamps hold the constraints (commit 41f789c).
 those stamps, the working tree gave the routed repair's database byte for byte, and this run's final DEF equals
 it.
 
+After the run, commit 05651f5 added the constraints written by the stage before to the partition's global and
+detailed route stamps, as 41f789c did at the top. Rerun on the working build, those stages gave the same
+database, so the partition's final GDS is unchanged.
+
 Figures
 -------
 
