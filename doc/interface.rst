@@ -373,8 +373,9 @@ port shows the descriptor or completion, with no other traffic and ``ready`` hel
 
 The descriptor port issues one descriptor a cycle while ``desc_ready`` is 1 and any engine has one to issue.
 Each engine issues at most one a cycle. One engine alone, with every extent taking one descriptor, transfers of 4
-to 512 extents and each acknowledgment returned a few cycles after its descriptor at one a cycle, issues at least
-980 descriptors in every 1,000 cycles from its 600th descriptor on.
+to 512 extents and each acknowledgment returned with status 0 a few cycles after its descriptor at one a cycle,
+issues at least 980 descriptors in every 1,000 cycles from its 600th descriptor on. Failed writes can lower the
+rate.
 
 Each engine keeps 256 extent slots, taken in pairs (slots 2k and 2k+1) by consecutive extents of one transfer. A
 slot is in use from the decode of its extent until the extent has retired and the pair's other extent has too,
